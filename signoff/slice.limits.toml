@@ -1,0 +1,30 @@
+# Slice partition (rc_slice, four instances): the specification's limits.
+kind = "block"
+kit = "asap7"
+
+# twice the specification's estimate of 20,000 cells
+cells = 40000
+
+[limits]
+# 3% per rail shared as 0.5% in each partition and 2.5% in the top
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 6.0
+macro_mw.fakeregfile_64x64 = 2.0
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
