@@ -60,6 +60,12 @@ Kind Packet                 Fields
 3    reserved               discarded
 ==== ====================== ================================================
 
+The stream must keep every instance within the band ring: an instance's
+last tile-row is at most ``M + 3``, where ``M`` is one past the highest
+tile-row named by a marker sent before it. An instance beyond that waits for
+a ring slot that only later markers can free, and up to 32 of them fill the
+scoreboard and stop the stream. The block does not check this rule.
+
 ``x`` is the column of the tile's left edge, -15 to 255. An instance with
 ``x`` below -15 covers no column of the pipe and is discarded at the FIFO
 head. ``y`` is the swath row of the tile's top row, and its tile-rows are
@@ -117,12 +123,14 @@ Case                                        Outcome
 =========================================== ==================================================
 two instances overlap in some pixel         composited in stream order
 instance after its tile-row's marker        discarded (first tile-row below M)
-marker older than an overlapping instance   the marker waits until the instance has issued
+marker behind an older instance of any      the marker waits until the instance has issued
+tile-row up to the marker's
 two packets on one key, first a miss        one miss request; the second joins it
 two misses in one set                       two ways; each fill writes its own slot
 an eviction of the key that the next        the next packet misses again and waits for the
 packet carries                              new fill
-fill beat for an id with no pending miss    dropped, no SRAM write, the beat counter counts it
+fill whose id has no pending miss at its   dropped whole, no SRAM write, the beat counter
+first beat                                  counts its beats
 probe and tag write                         never in one cycle (probe and write phases)
 issue and drain on one band word            never: the drain reads only closed tile-rows
 composite read and drain read on one bank   the composite read wins; the drain reads later

@@ -112,8 +112,56 @@ issue, so the lookup knows when an issued instance has read its tile (cycle
 6, or 8 at 16 pixels) and when its last row is written.
 
 The lookup accepts one packet every 2 cycles. Probes (tag reads) use cycles of
-one parity and tag writes the other. The lookup input register is loaded only
-in the probe phase, so a packet can wait one cycle at the FIFO head.
+one parity and tag writes the other. The lookup input register is loaded so that
+cycle 1 falls in a probe cycle, so a packet can wait one cycle at the FIFO
+head.
+
+Clocks and modes
+----------------
+
+============ ========== ============================================== =========
+Clock        Period     Domain                                          Shift
+============ ========== ============================================== =========
+core_clk     1.000 ns   everything except the input FIFO's write side  10 ns
+dec_clk      1.333 ns   input FIFO write side, ``inst_*``              10 ns
+============ ========== ============================================== =========
+
+The two clocks are asynchronous. Every level has two modes. In ``func``
+``scan_en`` is 0. In ``shift`` ``scan_en`` is 1 and both clocks run at 10 ns.
+Capture uses the functional clocks and is timed as ``func``. There is no test
+mode port: the clock gates are the only cells that need one, and their test
+enable is ``scan_en``.
+
+Setup is closed at SS (0.63 V, 100 C) with 5% on-chip variation on cells and
+nets, early and late, and 10% on the SRAM macros, which have only a typical
+view. Hold is closed at SS and FF. The setup uncertainty is 30 ps on
+``core_clk`` and 40 ps on ``dec_clk``, and the hold uncertainty 8 ps.
+
+The only paths between the clocks are the FIFO's Gray pointers and its data
+words (read only after the write pointer that covers them has been
+synchronized), the core-ready level into ``dec_clk`` and the reset
+synchronizers. Each is bounded to one ``core_clk`` period with
+``set_max_delay -ignore_clock_latency`` and has no hold check.
+
+Scan
+----
+
+Every flip-flop but the six reset synchronizer cells is a scan flip-flop
+(``SDFHx*``, which has only an inverted output, so the chains invert at each
+stage). The chains are stitched by location, one clock domain each, and no
+chain ends on a synchronizer's first stage.
+
+===== ====================================================== =========
+Chain Path                                                   Clock
+===== ====================================================== =========
+0-3   lookup, then slice0, slice1, slice2, slice3            core_clk
+4, 5  the top's own core flip-flops                          core_clk
+6     the top's ``dec_clk`` flip-flops (FIFO write side)     dec_clk
+===== ====================================================== =========
+
+Each partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``,
+which the top's RTL connects in series. The clock gates take ``scan_en`` as
+their test enable, so every register is clocked during shift.
 
 Input FIFO and resets
 ---------------------
@@ -142,7 +190,9 @@ fifo write       dec_clk    core_rst_n or dec_rst_n     FIFO write side,
                                                         inst_ready
 ================ ========== =========================== ===================
 
-Every other flip-flop has a synchronous reset. The partitions receive a
+Every other control flip-flop has a synchronous reset. Wide data registers
+(FIFO words, rotation, fill, drain chain and output buffer data) have none,
+since a valid bit that is reset qualifies each of them. The partitions receive a
 registered synchronous reset ``rst_n`` from the top and register it once more.
 
 The minimum assertion of either reset pin is 4 ns with both clocks running
@@ -199,8 +249,10 @@ Fills
 ~~~~~
 
 A fill is 16 beats with one ``fill_id``. The beat counter counts every
-accepted beat and wraps at 16. A beat whose id has no valid entry is dropped
-without an SRAM write. Beat ``k`` is tile row ``k``, which is written to SRAM
+accepted beat and wraps at 16. Whether a fill is written is decided at its
+first beat (the id has a valid entry whose fill has not completed) and held
+for all 16 beats, so a stray fill is dropped whole without an SRAM write even
+if its id is given to a new miss while its beats arrive. Beat ``k`` is tile row ``k``, which is written to SRAM
 ``k / 4`` of slice ``k mod 4`` at the slot of the entry. Four cycles after the
 last beat is accepted the entry is freed and the way becomes present.
 
@@ -224,11 +276,14 @@ eligible waiting entry issues. If none is eligible, the new packet in cycle 3
 may issue. A packet is eligible when:
 
 1. no older waiting entry overlaps its footprint (rows ``y`` to ``y+15``,
-   columns ``x`` to ``x+15``; a marker's footprint is its tile-rows, all
-   columns, and a marker also waits for every older marker),
+   columns ``x`` to ``x+15``). A marker for tile-row ``T`` covers every
+   tile-row up to ``T`` over all columns, so it waits for every older
+   instance whose first tile-row is at most ``T`` and for every older marker,
 2. its tile is present (instances only),
 3. every tile-row it touches is open: at most ``B + 3``, where ``B`` is the
-   oldest tile-row not yet drained (``drn_base``),
+   oldest tile-row not yet drained (``drn_base``). Markers write no band row
+   and are exempt, because a marker may close tile-rows beyond ``B + 3``
+   that only it can close,
 4. the drain does not claim the slot (``drn_claim``).
 
 The overlap vector is computed in cycle 2 with the bypass, so that the issue
@@ -238,11 +293,162 @@ polarity, so that a change of the ordering rule touches only the overlap term.
 Tile-row state
 ~~~~~~~~~~~~~~
 
+The cache invalidate waits until every earlier packet has been looked up,
+no pending-miss entry is valid (including the four cycles after a last beat),
+the scoreboard is empty and no issued instance still has to read its tile. It
+then clears every valid bit and the PLRU bits.
+
 The lookup keeps ``M``, one past the highest tile-row named by a marker that
 it has accepted (0 after reset). An instance whose first tile-row is below
 ``M`` arrived after its tile-row's marker and is dropped. A marker for a
 tile-row below ``M`` is dropped. A marker for tile-row ``T >= M`` sets
 ``M = T + 1`` and, when it issues, closes every tile-row up to ``T``.
+
+Model checking
+--------------
+
+The miss and fill protocol and the lookup pipeline are model-checked in
+Murphi (rumur) by two models in ``model/murphi``, written before the lookup
+RTL. Both are run by ``make model``, which fails if either model reports an
+error. Neither model is run in CI.
+
+Message model
+~~~~~~~~~~~~~
+
+``miss_fill.m`` models the miss requests (key, slot, id), the fill beats,
+a stray fill for an id with no pending miss, and a core reset of the lookup
+and the rasterizer together. It includes the scoreboard with its ordering
+rules, the tile-row state (M, closed and drained tile-rows), INVALIDATE
+and the miss limit. The decompressor sends every stream of three
+instances, one optional marker, one optional INVALIDATE and a final marker.
+A message that a state does not expect fails an assertion. The checks are:
+
+* a fill writes only a pending way holding the fill's key, and no way is
+  evicted while it is pending, referred to by an entry or in flight
+* an instance reads the tile of its own key
+* overlapping instances are composited in stream order, no instance is
+  composited into a closed tile-row, and a marker issues after every older
+  instance that touches a tile-row it closes
+* every stream completes, with miss limits 0 and 2 and with INVALIDATE.
+  Apart from the one reset, the state graph has no cycles, so a state in
+  which no rule is enabled is reported as a deadlock.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``lookup_pipeline.m`` models the lookup cycle by cycle at 32 pixels, with
+probe and tag-write parities and one packet every 2 cycles. It holds the
+tag keys as the array holds them, the valid, pending and PLRU flops, the
+pending-miss table, the scoreboard, the bypass register and the in-flight
+instances. It starts from an empty cache and from a cache whose two ways
+hold present keys, so that the first miss evicts. It checks the same
+properties as the message model. It also checks that the tag array holds
+the key of every valid way once the writes have landed, and that no two
+valid ways hold one key. Completion is checked as a liveness property.
+
+The model uses this timing. Cycle 1 reads the tag array and the flops.
+Cycle 2 compares with the bypass of the packet ahead, chooses the victim,
+computes the overlap vector and loads the bypass register. At the end of
+cycle 3 the flops, the pending-miss table, the miss queue and the
+scoreboard are written. The tag array is written in cycle 4, and the miss
+request leaves after that write. The packet two cycles behind therefore
+sees the scoreboard insertion of the packet ahead in its own cycle 2. The
+overlap term needs no bypass, and only the keys need the bypass register.
+The victim choice may use the PLRU bits read in cycle 1, because a stale
+PLRU only changes which unlocked way is chosen.
+
+Sizes and results
+~~~~~~~~~~~~~~~~~
+
+=================== ============================ ============================
+Item                Message model                Pipeline model
+=================== ============================ ============================
+sets, ways          1, 2                         1, 2
+keys                3 (symmetric)                3 and the zero key
+miss ids, limit     2, limits 0 and 2            2, limit 2
+scoreboard          3 entries                    3 entries
+tile-rows, slots    3, 2 ring slots              2, window not modelled
+stream              3 instances, markers,        3 instances, INVALIDATE,
+                    INVALIDATE                   final marker
+fill                2 beats                      1 beat
+states              4,182,278                    2,585,227
+rules fired         16,169,539                   6,556,778
+run time (4 thr.)   26 s                         45 s
+=================== ============================ ============================
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message model composites atomically at issue and uses one column, so
+overlap is in tile-rows only. It checks order by stream position and not
+by pixel values. Because the ordering rule ignores polarity, stream order
+gives the right result for any mix of dark and clear instances. A fill
+has 2 beats instead of 16. The ring has 2 slots instead of 4, and the
+stream rule is scaled to match. A dec reset appears only as lost markers.
+A core reset is atomic for the lookup and the rasterizer.
+
+The pipeline model has one set of two ways, so the PLRU tree has one bit
+and the four-way victim order is not checked. It does not model the
+drain, ``drn_claim``, reset, stray fills, or 16 pixels. A fill is
+one beat, and a miss completes at any later cycle instead of exactly four
+cycles after its last beat. Neither model has more than one set, so
+set-index aliasing is not checked.
+
+Rules found by model checking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rule below was first modelled as the plan stated it. The model failed,
+and with the rule as given here it passes. Each model keeps the rule as a
+constant (``MARKER_COVERS_BELOW``, ``MARKER_IGNORES_WINDOW``,
+``FILL_DROP_AT_FIRST_BEAT``, ``BYPASS``, ``SB_RESERVE``, ``HOLD_REFRESH``);
+setting one to false shows its counterexample again.
+
+Marker footprint
+  A marker for tile-row T overlaps every older instance whose first
+  tile-row is at most T. Failing case: instance I (tile-row 0) waits for
+  its fill, the marker for tile-row 0 is lost, and the marker for
+  tile-row 1 issues at once and closes tile-rows 0 and 1. I then issues
+  into a closed tile-row.
+
+Markers and the open window
+  The condition that every touched tile-row is at most B + 3 applies to
+  instances only. Failing case: a marker for a tile-row more than three
+  above B, with the markers in between never sent, waits for B to advance.
+  Only that marker can close the tile-rows below it, so issue hangs.
+
+Stray fills
+  Whether a fill is written is decided at its first beat (beat counter 0)
+  and held for its 16 beats. Failing case: a stray fill for the free id 0
+  starts, a probe misses and takes id 0, and the stray fill's next beat
+  is written into the new slot. A stray fill whose first beat arrives
+  while a miss is pending on its id cannot be told apart from the real
+  fill. The rasterizer must never send one.
+
+Held packet at cycle 2
+  A packet held at cycle 2 keeps the bypass of the packet ahead until it
+  leaves cycle 2, and reloads the valid, pending and PLRU bits of its set
+  every cycle while it is held. Failing case for the bypass: I1 (K2) and
+  I2 (K3) miss into ways 0 and 1, and I3 (K1) is held. The bypass of I2 is
+  released when I2's tag write lands. When way 0 frees, I3 writes the set
+  as it read it before I2's write, and way 1 loses K3. Failing case for
+  the flops: I3 is held while both ways read as pending, both fills
+  complete, and I3 never sees them.
+
+Scoreboard room
+  The input register is loaded only when the free scoreboard entries
+  exceed the packets in cycles 1 to 3. Failing case: three packets
+  already in the pipeline find the scoreboard full at cycle 3.
+
+Stream rule
+  The decompressor must not send an instance whose last tile-row is more
+  than M + 3. Otherwise instances waiting for tile-rows beyond the ring
+  can fill the scoreboard, and the markers that would open those
+  tile-rows never enter.
+
+With the bypass removed, the pipeline model fails on every case of the
+design review (DR-2, DR-3). Two packets with one new key take two ways.
+A packet that carries a key evicted by the packet ahead issues with the
+other key's tile. A stale set write removes a key.
 
 Slice
 -----
@@ -303,11 +509,22 @@ While compositing runs at one instance every 2 cycles, a slice reads at most
 three of the four banks of each row group in a cycle, and the free bank
 follows the instance's ``x``. With ``x`` spread over the band, a slice can
 fetch about one word a cycle, against the half word a cycle that the link
-takes from it, so the link runs at full rate beside compositing. A tile-row
-with ``N`` instances takes ``2N`` cycles to composite, so one instance every 2
-cycles is sustained with drains running when ``2N`` exceeds the drain's 256
-cycles and its start-up, ``N >= 144`` (a mean coverage of 9 instances a pixel).
-The sustained workload uses 192 instances per tile-row.
+takes from it, so fetching keeps ahead of the link.
+
+The link itself loses a few cycles at each of the 15 changes of slice in a
+tile-row, because the next slice gets its first credit only when the last
+beat of the current one is seen, which keeps the beats in order on the chain.
+With a three-cycle path from credit to beat, a tile-row takes about 307
+cycles, 83% of the link, plus a start-up of about 20 cycles. A tile-row with
+``N`` instances takes ``2N`` cycles to composite, so one instance every 2
+cycles is sustained with drains running when ``2N`` exceeds about 330
+cycles, ``N >= 165`` (a mean coverage of about 10 instances a pixel). The
+sustained workload uses 192 instances per tile-row.
+
+Each tile-row pays its own start-up: no row is fetched across a tile-row
+boundary. The drain controller has an explicit boundary state, entered when
+one tile-row has fully entered the output buffer and before the next one's
+row requests, where a hold can act.
 
 Top
 ---

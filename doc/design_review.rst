@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each row gives the failing case that was shown, its
+severity, the fix now in the specification, and the test or run that covers
+it. Test names are runs of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 38 28 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - Instance I (dark, x 40, y 8) misses and waits for its fill. The
+       tile-row 0 marker, two cycles behind, holds no scoreboard entry,
+       issues at once and closes tile-row 0 about 12 cycles later. Tile-row 0
+       drains without I, and I then writes into the ring slot of tile-row 4 or
+       waits for ever.
+     - A marker takes a scoreboard entry whose footprint is its whole
+       tile-row, so it issues behind every older instance that touches it. An
+       instance for a closed tile-row is discarded.
+     - ``markers``
+   * - DR-2
+     - serious
+     - Packets O and A leave the FIFO two cycles apart. O's tag write and
+       scoreboard insertion land after A's probe. If O evicts K2 and A carries
+       K2, A hits a way that is being refilled with another tile. If both
+       carry a new key, two ways get the same key. If O is a dark miss and A
+       an overlapping clear hit, A issues first and a pixel at 255 ends at 255
+       instead of 0.
+     - Bypass registers hold each packet's allocation and insertion until the
+       array and the scoreboard show them. Compare, victim choice and the
+       overlap vector take them in cycle 2.
+     - Murphi pipeline model; ``miss``, ``order``
+   * - DR-3
+     - serious
+     - The tag SRAM has no write mask. Clearing way 1's pending bit after its
+       fill rewrites the whole set, and a copy taken at an earlier allocation
+       puts a stale key back into way 0.
+     - Valid and pending bits are flip-flops. The array holds keys only and
+       is written once per allocation with the set as probed, merged through
+       the bypass.
+     - Murphi pipeline model; ``miss``
+   * - DR-4
+     - serious
+     - At 32 pixels every cycle reads three banks in each row group, so both
+       banks of a drain beat are free about one cycle in 32. The drain then
+       runs only when issue stops, and one instance every 4 cycles results.
+     - The drain reads in whichever bank is free and claims issue slots when
+       it falls behind. The specification derives the coverage at which one
+       instance every 2 cycles holds with drains running.
+     - ``workload`` (hit_cycles_per_instance), ``drain``
+   * - DR-5
+     - serious
+     - A new instance issues in cycle 5 and a waiting instance whose fill
+       completed issues in cycle 6. Their rows meet in one slice output
+       register and the band buffer sees twelve accesses for eight register
+       files.
+     - At most one issue per issue interval. The instance that loses the slot
+       enters the scoreboard.
+     - ``order``
+   * - DR-6
+     - serious
+     - core_rst_n falls. The FIFO read side is in reset 2 to 3 core cycles
+       later, the write side up to 4 ns later, and packets accepted in between
+       are lost. After a dec reset alone the read side can replay an old
+       entry. A lost marker hangs issue three tile-rows later.
+     - Either reset pin asserts both FIFO sides' synchronizers at once, each
+       side leaves reset on its own clock, and inst_ready rises only when both
+       sides and the tag walk are ready. After a dec reset the stream resumes
+       at a tile-row boundary, and a marker closes every tile-row up to the
+       one it names.
+     - ``core_reset``, ``dec_reset``, ``resets``
+   * - DR-7
+     - serious
+     - The rasterizer holds miss id 0 (key K1) when core_rst_n pulses. After
+       reset the first miss (K2) gets id 0 again and K1's fill lands in K2's
+       slot. A reset after fill beat 7 leaves the beat counter out of step.
+     - The rasterizer's miss and fill side is reset with core_rst_n. A fill
+       beat whose id has no pending miss is dropped without an SRAM write.
+     - ``core_reset``, ``miss``
+   * - DR-8
+     - serious
+     - A drain hold set after tile-row T-1 stops issue, the scoreboard and
+       FIFO fill, and the release write behind them is never decoded. A miss
+       limit of 0 stalls the next miss the same way.
+     - The drain has an explicit tile-row boundary state for the hold, whose
+       definition must not stop the stream that carries its release. A miss
+       limit of 0 acts as 1.
+     - ``config`` (miss limit 0); the hold itself is part of the second ECO
+   * - DR-9
+     - serious
+     - A slice's SRAMs draw about 2.7 W/mm2. Scaled from a measured 1.3% at
+       1.6 W/mm2 with feed points under 16 um pads, the top would drop about
+       2.2% before logic power, over a 2% share.
+     - 0.5% in each partition and 2.5% in the top, with feed points on the
+       M9 straps at a pitch of at most 40 um.
+     - static IR drop at each level (after routing)
+   * - DR-10
+     - moderate
+     - SRAM inputs need about five hold buffers each, so a synthesis of
+       112,000 cells places at about 130,000. Choosing SLICE_PIXELS on the
+       synthesized count can pick the wrong value.
+     - SLICE_PIXELS is set from the placed count, and the logic columns
+       beside the tile SRAMs leave room for the hold buffers.
+     - first synthesis and placement counts in the run records
+   * - DR-11
+     - serious
+     - With a drain window of four words (one per bank) and compositing at
+       one instance every 2 cycles, the one free bank of a row group changes
+       with each instance's x. Filling four distinct banks is a coupon
+       collection: about 17 cycles for four words, a quarter of a word a
+       cycle against the half word that the link takes from each slice. The
+       drain then claims issue slots at any coverage.
+     - Each slice has four bank queues of eight words (one band row), so any
+       free bank can be read ahead and a slice prefetches its next row while
+       the other three send theirs.
+     - ``workload``, ``drain``
