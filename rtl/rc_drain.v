@@ -1,0 +1,182 @@
+`include "rc_params.vh"
+
+module rc_drain #(
+  parameter CAPACITY = 10
+) (
+  input         clk,
+  input         reset,
+
+  input         iss_valid,
+  input         iss_marker,
+  input  [11:0] iss_row,
+
+  output [11:0] drn_base,
+  output        drn_claim,
+
+  output  [3:0] drn_row_valid,
+  output  [3:0] drn_row,
+  output  [3:0] drn_credit,
+  input   [3:0] drn_out_valid,
+
+  output        last_expected,
+  input         last_entered,
+  input         buffer_take
+);
+
+  // a marker issued in cycle 3 closes at the end of cycle 11, or 13 at 16 pixels
+  localparam CLOSE_STAGES = (`RC_SLICE_PIXELS == 32) ? 7 : 9;
+
+  localparam [1:0] STATE_BOUNDARY = 2'd0;
+  localparam [1:0] STATE_RUN = 2'd1;
+  localparam [1:0] STATE_LAST = 2'd2;
+
+  // marker in cycle 5 + t
+  reg     [CLOSE_STAGES-1:0] close_valid;
+  reg  [12*CLOSE_STAGES-1:0] close_row;
+
+  always @(posedge clk) begin
+    if (reset)
+      close_valid <= {CLOSE_STAGES{1'b0}};
+    else
+      close_valid <= {close_valid[CLOSE_STAGES-2:0], iss_valid && iss_marker};
+  end
+
+  always @(posedge clk) begin
+    close_row <= {close_row[12*CLOSE_STAGES-13:0], iss_row};
+  end
+
+  wire        close = close_valid[CLOSE_STAGES-1];
+  wire [11:0] close_limit = close_row[12*CLOSE_STAGES-1 -: 12] + 12'd1;
+
+  // tile-row bounds: base is the oldest not drained, closed is one past
+  // the highest closed
+  reg  [1:0] state;
+  reg [11:0] base;
+  reg [11:0] closed;
+  reg        claim;
+
+  wire [11:0] closed_ahead = closed - base;
+
+  // markers issue in order with rising tile-rows, so a close only moves
+  // the bound up
+  always @(posedge clk) begin
+    if (reset) begin
+      closed <= 12'h000;
+      claim <= 1'b0;
+    end else begin
+      if (close)
+        closed <= close_limit;
+      claim <= (closed_ahead > 12'd1);
+    end
+  end
+
+  // tile-row boundary: the last tile-row has entered the output buffer and
+  // no row of the next one has been requested. A drain hold acts here.
+  wire at_boundary = (state == STATE_BOUNDARY);
+  wire start = at_boundary && (base != closed);
+
+  // turns: slice 0 to 3 for each of the four row steps
+  reg  [1:0] step;
+  reg  [1:0] turn;
+  reg  [4:0] given;
+  reg  [3:0] sent;
+  reg  [4:0] outstanding;
+  reg  [3:0] row_valid;
+  reg  [3:0] row;
+  reg  [3:0] credit;
+
+  wire       running = (state == STATE_RUN);
+  wire       beat_sent = running && (|drn_out_valid);
+  wire       turn_done = beat_sent && (sent == 4'd15);
+  wire       final_turn = (step == 2'd3) && (turn == 2'd3);
+  wire       pass_turn = turn_done && !final_turn;
+  wire [1:0] next_turn = turn + 2'd1;
+
+  // every credited beat not yet out of the buffer holds a buffer entry
+  wire       room = (outstanding < CAPACITY);
+
+  // the next slice gets no credit before the last beat of the current one
+  // is seen, so beats never pass each other on the chain
+  wire       give = running && room && (pass_turn || (!turn_done && (given != 5'd16)));
+  wire [1:0] target = pass_turn ? next_turn : turn;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      state <= STATE_BOUNDARY;
+      base <= 12'h000;
+      step <= 2'd0;
+      turn <= 2'd0;
+      given <= 5'd0;
+      sent <= 4'd0;
+    end else begin
+      case (state)
+        STATE_BOUNDARY: begin
+          if (start) begin
+            state <= STATE_RUN;
+            step <= 2'd0;
+            turn <= 2'd0;
+            given <= 5'd0;
+            sent <= 4'd0;
+          end
+        end
+        STATE_RUN: begin
+          if (turn_done) begin
+            sent <= 4'd0;
+            given <= {4'd0, give};
+            if (final_turn) begin
+              state <= STATE_LAST;
+            end else begin
+              turn <= next_turn;
+              if (turn == 2'd3)
+                step <= step + 2'd1;
+            end
+          end else begin
+            sent <= sent + {3'd0, beat_sent};
+            given <= given + {4'd0, give};
+          end
+        end
+        default: begin
+          if (last_entered) begin
+            state <= STATE_BOUNDARY;
+            base <= base + 12'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // row requests: all four slices at the start, then each slice its next
+  // row once it has sent the current one
+  wire [1:0] slot = base[1:0];
+  wire       prefetch = turn_done && (step != 2'd3);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      row_valid <= 4'b0000;
+      row <= 4'h0;
+      credit <= 4'b0000;
+      outstanding <= 5'd0;
+    end else begin
+      if (start) begin
+        row_valid <= 4'b1111;
+        row <= {slot, 2'd0};
+      end else if (prefetch) begin
+        row_valid <= 4'b0001 << turn;
+        row <= {slot, step + 2'd1};
+      end else begin
+        row_valid <= 4'b0000;
+      end
+      credit <= give ? (4'b0001 << target) : 4'b0000;
+      outstanding <= outstanding + {4'd0, give} - {4'd0, buffer_take};
+    end
+  end
+
+  assign last_expected = running && final_turn && (sent == 4'd15);
+
+  assign drn_base = base;
+  assign drn_claim = claim;
+  assign drn_row_valid = row_valid;
+  assign drn_row = row;
+  assign drn_credit = credit;
+
+endmodule
