@@ -1,0 +1,31 @@
+module fakeram7_64x256 (
+  output reg [255:0] rd_out,
+  input      [5:0]   addr_in,
+  input              we_in,
+  input      [255:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [255:0] mem [0:63];
+
+  integer index;
+
+  // a write cycle also returns the old contents of the addressed word
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if ((^addr_in === 1'bx) || (we_in === 1'bx)) begin
+        for (index = 0; index < 64; index = index + 1) begin
+          mem[index] <= {256{1'bx}};
+        end
+        rd_out <= {256{1'bx}};
+      end else begin
+        if (we_in) begin
+          mem[addr_in] <= wd_in;
+        end
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule
