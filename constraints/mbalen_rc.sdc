@@ -1,0 +1,136 @@
+# mode
+if {[info exists ::sdc_mode]} {
+  set mode $::sdc_mode
+} elseif {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} else {
+  set mode func
+}
+if {$mode ni {func shift flow views}} {
+  error "mbalen_rc.sdc: unknown mode $mode"
+}
+
+# clocks
+if {$mode eq "shift"} {
+  set core_period 10000
+  set dec_period 10000
+} else {
+  set core_period 1000
+  set dec_period 1333
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+create_clock -name dec_clk -period $dec_period [get_ports dec_clk]
+set_clock_uncertainty -setup 40 [get_clocks dec_clk]
+set_clock_uncertainty -hold 8 [get_clocks dec_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# mode
+if {$mode eq "shift"} {
+  # scan_en is held high while the chains shift
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode ne "flow"} {
+  # scan_en is held low in functional operation. The flow leaves it free so
+  # that hold is repaired on the shift paths.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# The timing models are written without a clock driver, which would be
+# counted into every arc.
+if {$mode ne "views"} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk dec_clk}]
+}
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set dec_edge [at_mean_arrival dec_clk]
+
+# decompressor link, dec_clk
+set budget [expr {$mode eq "shift" ? 0.4 * $dec_period : 600}]
+set_input_delay {*}$dec_edge -max $budget [get_ports {inst_valid inst_data*}]
+set_input_delay {*}$dec_edge -min 0 [get_ports {inst_valid inst_data*}]
+set_output_delay {*}$dec_edge -max $budget [get_ports inst_ready]
+set_output_delay {*}$dec_edge -min 0 [get_ports inst_ready]
+
+# rasterizer link
+set budget [expr {$mode eq "shift" ? 0.4 * $core_period : 400}]
+set_input_delay {*}$core_edge -max $budget [get_ports {fill_valid fill_data* fill_id* miss_ready}]
+set_input_delay {*}$core_edge -min 0 [get_ports {fill_valid fill_data* fill_id* miss_ready}]
+set_output_delay {*}$core_edge -max $budget [get_ports {fill_ready miss_valid miss_data*}]
+set_output_delay {*}$core_edge -min 0 [get_ports {fill_ready miss_valid miss_data*}]
+
+# comparator link
+set budget [expr {$mode eq "shift" ? 0.4 * $core_period : 500}]
+set_input_delay {*}$core_edge -max $budget [get_ports out_ready]
+set_input_delay {*}$core_edge -min 0 [get_ports out_ready]
+set_output_delay {*}$core_edge -max $budget [get_ports {out_valid out_data* out_last}]
+set_output_delay {*}$core_edge -min 0 [get_ports {out_valid out_data* out_last}]
+
+# scan, chains 0 to 5 on core_clk and 6 on dec_clk
+set core_scan [expr {0.4 * $core_period}]
+set dec_scan [expr {0.4 * $dec_period}]
+set_input_delay {*}$core_edge -max $core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay {*}$dec_edge -max $dec_scan [get_ports {scan_in[6]}]
+set_input_delay {*}$dec_edge -min 0 [get_ports {scan_in[6]}]
+set_output_delay {*}$core_edge -max $core_scan [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}$dec_edge -max $dec_scan [get_ports {scan_out[6]}]
+set_output_delay {*}$dec_edge -min 0 [get_ports {scan_out[6]}]
+
+if {$mode eq "flow"} {
+  set_input_delay {*}$core_edge -max 4000 [get_ports scan_en]
+  set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+
+  # scan_en changes only between shift and capture, on the 10 ns shift
+  # clock, so the flow times it as shift does, in both domains, and leaves
+  # its hold to the tester.
+  set_max_delay 10000 -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+} else {
+  set_input_delay {*}$core_edge -max $core_scan [get_ports scan_en]
+  set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+}
+
+# input FIFO crossings
+set fifo u_input_fifo
+
+# The Gray write pointer, the Gray read pointer and the core ready level are
+# each taken by a two-flop synchronizer. Their skew is bounded to one core
+# period so that a pointer is never seen more than one count apart, and hold
+# between the unrelated clocks is cut.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks dec_clk] -to [get_pins $fifo.u_write_gray_sync.sync_stage1*/D]
+set_false_path -hold -from [get_clocks dec_clk] -to [get_pins $fifo.u_write_gray_sync.sync_stage1*/D]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins "$fifo.u_read_gray_sync.sync_stage1*/D $fifo.u_core_ready_sync.sync_stage1*/D"]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins "$fifo.u_read_gray_sync.sync_stage1*/D $fifo.u_core_ready_sync.sync_stage1*/D"]
+
+# A FIFO word is stable for more than two core periods before a core
+# register takes it, because the write pointer first passes two synchronizer
+# stages. Its paths into core_clk are bounded to one core period and their
+# hold is cut.
+set_max_delay 1000 -ignore_clock_latency -from [get_pins $fifo.g_word*.word*/CLK] -to [get_clocks core_clk]
+set_false_path -hold -from [get_pins $fifo.g_word*.word*/CLK] -to [get_clocks core_clk]
+
+# resets
+set raw_resets [get_ports {core_rst_n dec_rst_n}]
+set reset_pins [get_pins {u_*_reset_sync.u_stage1/SETN u_*_reset_sync.u_stage2/RESETN}]
+
+# The raw resets assert the reset synchronizers asynchronously and are
+# released on each clock by two flops, so the pins are bounded to one core
+# period and their removal check is cut.
+set_max_delay 1000 -ignore_clock_latency -from $raw_resets -to $reset_pins
+set_false_path -hold -from $raw_resets -to $reset_pins

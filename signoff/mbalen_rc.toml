@@ -1,0 +1,78 @@
+include = "signoff/mbalen_rc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mbalen_rc/synth.v"
+odb = "build/mbalen_rc/final.odb"
+gds = "build/mbalen_rc/final.gds"
+
+# hardened partitions
+[[macro]]
+name = "rc_lookup"
+lef = "build/lookup/rc_lookup.lef"
+gds = "build/lookup/final.gds"
+lib = { slow = "build/lookup/rc_lookup_SS.lib", typical = "build/lookup/rc_lookup_TT.lib", fast = "build/lookup/rc_lookup_FF.lib" }
+
+[[macro]]
+name = "rc_slice"
+lef = "build/slice/rc_slice.lef"
+gds = "build/slice/final.gds"
+lib = { slow = "build/slice/rc_slice_SS.lib", typical = "build/slice/rc_slice_TT.lib", fast = "build/slice/rc_slice_FF.lib" }
+
+# kit memories inside the partitions, with models of our own
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/macros/fakeram7_64x256.v"]
+
+# one SDC serves both modes by SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/mbalen_rc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mbalen_rc.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains 4 to 6 of the top and the chains inside the partitions are stitched after global placement"
+
+# clock-domain crossings of the input FIFO
+[[crossing]]
+scheme = "qualified"
+from = ["u_input_fifo.g_word*"]
+reason = "FIFO words, selected on the read side only after the synchronized write pointer has passed them"
+
+# Synthesis merges the top bit of each Gray pointer with its binary count and
+# names registers after any net they drive, so the launching registers are
+# named by the FIFO alone. The structure of every such crossing is still
+# checked.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.*"]
+reason = "Gray write and read pointers of the input FIFO, and the core ready level into dec_clk, each through rc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "dec_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken by rc_reset_sync on the clocks it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "dec_rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizers stay out of the chains and have no bypass, so shift keeps the functional structure"
+
+[power]
+workload = "test=workload"
