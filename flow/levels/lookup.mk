@@ -1,0 +1,18 @@
+lookup_MODULE = rc_lookup
+lookup_SDC ?= constraints/rc_lookup_flow.sdc
+lookup_VIEW_SDC ?= constraints/rc_lookup.sdc
+
+# synthesis
+lookup_BLACKBOXES =
+lookup_ABC_DELAY = 1000
+
+# floorplan and power grid
+lookup_FLOORPLAN = flow/floorplan_lookup.tcl
+lookup_PDN = flow/pdn_partition.tcl
+lookup_BLOCKS =
+lookup_TOP_LAYER = M6
+
+# placement
+lookup_DENSITY = 0.60
+lookup_SCAN_CHAINS = core_clk {0 1 2 3}
+lookup_SPARES = u_scoreboard 40
