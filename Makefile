@@ -6,7 +6,8 @@ OPENROAD = openroad -no_init -no_splash -exit
 PYTHON_KLAYOUT = klayout -b -r
 
 include $(foreach level,$(LEVELS),flow/levels/$(level).mk)
--include flow/ci.mk
+include flow/ci.mk
+include flow/model.mk
 
 RTL = $(sort $(wildcard rtl/*.v rtl/*.vh))
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))

@@ -118,25 +118,38 @@ with what it holds.
 Where requests meet
 -------------------
 
-=========================================== ==================================================
-Case                                        Outcome
-=========================================== ==================================================
-two instances overlap in some pixel         composited in stream order
-instance after its tile-row's marker        discarded (first tile-row below M)
-marker behind an older instance of any      the marker waits until the instance has issued
-tile-row up to the marker's
-two packets on one key, first a miss        one miss request; the second joins it
-two misses in one set                       two ways; each fill writes its own slot
-an eviction of the key that the next        the next packet misses again and waits for the
-packet carries                              new fill
-fill whose id has no pending miss at its   dropped whole, no SRAM write, the beat counter
-first beat                                  counts its beats
-probe and tag write                         never in one cycle (probe and write phases)
-issue and drain on one band word            never: the drain reads only closed tile-rows
-composite read and drain read on one bank   the composite read wins; the drain reads later
-fill write and issue read on one tile SRAM  the read wins; the write waits one cycle
-INVALIDATE with misses pending              waits until no miss is pending
-=========================================== ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - two instances overlap in some pixel
+     - composited in stream order
+   * - an instance after its tile-row's marker
+     - discarded (its first tile-row is below M)
+   * - a marker behind an older instance of any tile-row up to its own
+     - the marker waits until the instance has issued
+   * - two packets on one key, the first a miss
+     - one miss request; the second joins it
+   * - two misses in one set
+     - two ways; each fill writes its own slot
+   * - an eviction of the key that the next packet carries
+     - the next packet misses again and waits for the new fill
+   * - a fill whose id has no pending miss at its first beat
+     - dropped whole without an SRAM write; the beat counter counts its beats
+   * - a probe and a tag write
+     - never in one cycle (probe and write phases)
+   * - an issue and the drain on one band word
+     - never: the drain reads only closed tile-rows
+   * - a composite read and a drain read on one bank
+     - the composite read wins; the drain reads later
+   * - a fill write and an issue read on one tile SRAM
+     - the read wins; the write waits one cycle
+   * - INVALIDATE with misses pending
+     - waits until no miss is pending and the scoreboard is empty
+   * - configuration writes and packets
+     - in stream order: a write applies to every later packet
 
 Partition ports
 ---------------

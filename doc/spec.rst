@@ -32,8 +32,8 @@ rotation bus width (bits)    4 x 256      4 x 128
 last row written (cycle)     11           13
 ============================ ============ ============
 
-The value in force and the cell counts that chose it are recorded in the
-section on size.
+The value in force is 16. The cell counts that chose it are in the section
+on size.
 
 Function
 --------
@@ -162,6 +162,35 @@ Chain Path                                                   Clock
 Each partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``,
 which the top's RTL connects in series. The clock gates take ``scan_en`` as
 their test enable, so every register is clocked during shift.
+
+Observing hit latency at the ports
+----------------------------------
+
+Hit latency is measured by the testbench at the ports, the same way on RTL
+and on netlists. A probe is an idle block that receives one hit instance in
+an otherwise empty tile-row, followed on the next ``dec_clk`` cycle by that
+tile-row's marker. ``L_port`` is the number of core edges from the first
+core edge after the ``dec_clk`` edge that accepted the instance to the edge
+at which ``out_valid`` of the tile-row's beat 0 is first seen high. The
+least ``L_port`` over probes at several clock phases is taken, which removes
+the wait for the probe phase. Then
+
+``hit latency = L_port - (1 + I + 12)``
+
+where ``I`` is the issue interval. The terms are:
+
+* 2 edges from the first core edge to FIFO exit (the two synchronizer
+  stages), less 1 because the exit cycle is counted in the latency,
+* ``I`` cycles from the instance's issue to the marker's,
+* 12 cycles from the marker's close, which is at the same offset from its
+  issue as the last row of an instance, to ``out_valid`` of beat 0 with the
+  drain idle. They pass the row request to the slices, the band read and
+  bank queue, the slice's drain output register, the drain chain and the
+  output buffer. The 12 were read from the probes at both pixel counts.
+
+At 16 pixels ``I`` is 4 and the offset is 17. The probes of run
+``workload`` see ``L_port = 31``, so the hit latency is 14 cycles, as the
+pipeline table gives. At 32 pixels the same run saw 27 and 12.
 
 Input FIFO and resets
 ---------------------
@@ -542,7 +571,27 @@ Configuration packets are decoded at the FIFO head in stream order.
 Size
 ----
 
-To be completed from the first synthesis and placement.
+``SLICE_PIXELS`` was set from the first synthesis and placement of every
+level, taking the value whose placed total lies nearest the planned 112,000
+cells. Counts exclude tap and end-cap cells and include scan flip-flops,
+clock gates and the repair buffers of placement (before the clock tree and
+hold repair). The first placement of the lookup and the top was at 32
+pixels. The top's own logic at 16 pixels is smaller (10,067 against 11,057
+cells in a synthesis of the RTL alone), so its count at 32 is an upper
+bound for 16.
+
+=========== ================ ============== ============== ==============
+Level       Copies           Synthesis, 32  Placed, 32     Placed, 16
+=========== ================ ============== ============== ==============
+slice       4                20,870         23,239         21,030
+lookup      1                23,391         24,377         24,377
+top         1                14,328         16,236         at most 16,236
+total                        121,199        133,569        at most 124,733
+=========== ================ ============== ============== ==============
+
+16 pixels lies nearer 112,000 and is the value in force. Hits then take one
+instance every 4 cycles (64 pixels a cycle), which the requirements accept.
+The run records give the runs behind each count.
 
 Floorplan
 ---------

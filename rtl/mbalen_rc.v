@@ -76,7 +76,17 @@ module mbalen_rc (
       fill_open <= partition_rst_n;
   end
 
-  assign fill_ready = fill_open;
+  // handshake outputs fall with the pin, not two cycles later, so that no
+  // transfer is offered or taken while the logic behind the port is in reset
+  assign fill_ready = fill_open & !core_reset_sync;
+
+  wire fifo_inst_ready;
+  wire lookup_miss_valid;
+  wire buffer_out_valid;
+
+  assign inst_ready = fifo_inst_ready & !fifo_write_reset;
+  assign miss_valid = lookup_miss_valid & !core_reset_sync;
+  assign out_valid = buffer_out_valid & !core_reset_sync;
 
   // input FIFO and configuration
   wire         head_valid;
@@ -93,7 +103,7 @@ module mbalen_rc (
     .test_enable  (scan_en),
     .inst_valid   (inst_valid),
     .inst_data    (inst_data),
-    .inst_ready   (inst_ready),
+    .inst_ready   (fifo_inst_ready),
     .core_clk     (core_clk),
     .read_reset   (fifo_read_reset),
     .lookup_ready (pkt_init_done && partition_rst_n),
@@ -138,7 +148,7 @@ module mbalen_rc (
     .pkt_ready      (pkt_ready),
     .pkt_init_done  (pkt_init_done),
     .cfg_miss_limit (cfg_miss_limit),
-    .miss_valid     (miss_valid),
+    .miss_valid     (lookup_miss_valid),
     .miss_data      (miss_data),
     .miss_ready     (miss_ready),
     .fill_valid     (fill_valid),
@@ -236,7 +246,7 @@ module mbalen_rc (
     .beat_data   (beat_data),
     .beat_last   (beat_last),
     .take        (buffer_take),
-    .out_valid   (out_valid),
+    .out_valid   (buffer_out_valid),
     .out_data    (out_data),
     .out_last    (out_last),
     .out_ready   (out_ready)

@@ -1,0 +1,937 @@
+`timescale 1ns/100fs
+`include "rc_params.vh"
+
+module mbalen_rc_tb;
+
+  localparam int SLICE_PIXELS = `RC_SLICE_PIXELS;
+  localparam int HIT_INTERVAL = 64 / SLICE_PIXELS;
+  localparam int LATENCY_BOUND = 16;
+  // cycles that the ports add to the pipeline's hit latency (Mbalen-RC
+  // specification, Observing hit latency at the ports)
+  localparam int LATENCY_PORT_OFFSET = 1 + HIT_INTERVAL + 12;
+
+  localparam real DEC_PERIOD = 1.333;
+  localparam real EDGE_MARGIN = 0.1;
+  localparam real RESET_MARGIN = 0.15;
+  localparam real RUN_LIMIT_NS = 400000.0;
+  localparam real STALL_LIMIT_NS = 40000.0;
+
+  localparam int PLAN_MAX = 2048;
+  localparam int PACKETS_MAX = 4096;
+  localparam int BEATS_MAX = 8192;
+  localparam int MISSES_MAX = 1024;
+  localparam int KEYS_MAX = 512;
+  localparam int ROWS_MAX = 4096;
+
+  localparam int NEW_EPOCH = 1;
+  localparam int MISSES_CHECKED = 2;
+  localparam int STRAY_AT_START = 4;
+
+  localparam int ORDER_OLDEST = 0;
+  localparam int ORDER_RANDOM = 1;
+  localparam int ORDER_NEWEST = 2;
+
+  // ports
+  logic core_clk = 0;
+  logic dec_clk = 0;
+  logic core_rst_n = 1;
+  logic dec_rst_n = 1;
+  logic inst_valid = 0;
+  logic [127:0] inst_data = '0;
+  wire inst_ready;
+  wire miss_valid;
+  wire [71:0] miss_data;
+  logic miss_ready = 0;
+  logic fill_valid = 0;
+  logic [127:0] fill_data = '0;
+  logic [3:0] fill_id = '0;
+  wire fill_ready;
+  wire out_valid;
+  wire [127:0] out_data;
+  wire out_last;
+  logic out_ready = 0;
+  wire [6:0] scan_out;
+
+  mbalen_rc dut (
+    .core_clk   (core_clk),
+    .dec_clk    (dec_clk),
+    .core_rst_n (core_rst_n),
+    .dec_rst_n  (dec_rst_n),
+    .inst_valid (inst_valid),
+    .inst_data  (inst_data),
+    .inst_ready (inst_ready),
+    .miss_valid (miss_valid),
+    .miss_data  (miss_data),
+    .miss_ready (miss_ready),
+    .fill_valid (fill_valid),
+    .fill_data  (fill_data),
+    .fill_id    (fill_id),
+    .fill_ready (fill_ready),
+    .out_valid  (out_valid),
+    .out_data   (out_data),
+    .out_last   (out_last),
+    .out_ready  (out_ready),
+    .scan_en    (1'b0),
+    .scan_in    (7'd0),
+    .scan_out   (scan_out)
+  );
+
+  // case data
+  string test_name = "workload";
+  int unsigned seed = 1;
+  logic [31:0] plan [0:PLAN_MAX-1];
+  logic [159:0] packets [0:PACKETS_MAX-1];
+  logic [127:0] beats [0:BEATS_MAX-1];
+  logic [71:0] misses [0:MISSES_MAX-1];
+  logic [56:0] keys [0:KEYS_MAX-1];
+  logic [127:0] tiles [0:16*KEYS_MAX-1];
+  int key_index [logic [56:0]];
+  int phase_total;
+  int event_total;
+
+  function automatic int phase_word(int phase, int word);
+    return int'(plan[8 + 16 * phase + word]);
+  endfunction
+
+  function automatic int event_word(int number, int word);
+    return int'(plan[8 + 16 * phase_total + 8 * number + word]);
+  endfunction
+
+  // clocks: dec_clk edges fall on whole picoseconds and core_clk edges half a
+  // picosecond off them, so the two never coincide. Inputs change a margin
+  // after an edge and outputs are read a margin before the next, because a
+  // process woken by the edge itself can run after the design's flops.
+  real core_period = 1.0;
+  real core_offset = 0.2505;
+  real dec_offset = 0.5;
+  event core_drive;
+  event core_sample;
+  event dec_drive;
+  event dec_sample;
+
+  initial begin
+    #(core_offset);
+    forever begin
+      core_clk = 1;
+      #(EDGE_MARGIN);
+      ->core_drive;
+      #(core_period / 2 - EDGE_MARGIN);
+      core_clk = 0;
+      #(core_period / 2 - EDGE_MARGIN);
+      ->core_sample;
+      #(EDGE_MARGIN);
+    end
+  end
+
+  initial begin
+    #(dec_offset);
+    forever begin
+      dec_clk = 1;
+      #(EDGE_MARGIN);
+      ->dec_drive;
+      #(DEC_PERIOD / 2 - EDGE_MARGIN);
+      dec_clk = 0;
+      #(DEC_PERIOD / 2 - EDGE_MARGIN);
+      ->dec_sample;
+      #(EDGE_MARGIN);
+    end
+  end
+
+  function automatic int core_edge_after(realtime moment);
+    return int'($ceil((moment - core_offset) / core_period));
+  endfunction
+
+  function automatic bit clear_of_edges(realtime moment);
+    real core_phase;
+    real dec_phase;
+    core_phase = moment - core_offset - core_period * $floor((moment - core_offset) / core_period);
+    dec_phase = moment - dec_offset - DEC_PERIOD * $floor((moment - dec_offset) / DEC_PERIOD);
+    return core_phase > RESET_MARGIN && core_phase < core_period - RESET_MARGIN - EDGE_MARGIN
+        && dec_phase > RESET_MARGIN && dec_phase < DEC_PERIOD - RESET_MARGIN - EDGE_MARGIN;
+  endfunction
+
+  // random streams
+  int unsigned driver_random;
+  int unsigned sink_random;
+  int unsigned raster_random;
+
+  function automatic int unsigned next_random(inout int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic bit chance(inout int unsigned state, input int percent);
+    return (next_random(state) % 100) < percent;
+  endfunction
+
+  // errors
+  int errors = 0;
+  bit verbose = 0;
+  realtime last_progress = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 25)
+      $display("ERROR at %0.3f ns: %s", $realtime, text);
+    if (errors == 25)
+      $display("ERROR further errors not printed");
+  endfunction
+
+  function automatic logic [5:0] set_of(logic [56:0] key);
+    logic [5:0] folded;
+    folded = {3'b000, key[56:54]};
+    for (int shift = 0; shift < 54; shift += 6)
+      folded ^= key[shift +: 6];
+    return folded;
+  endfunction
+
+  function automatic int first_row(logic [127:0] packet);
+    return int'(packet[82:67]) >> 4;
+  endfunction
+
+  function automatic int last_row(logic [127:0] packet);
+    int bottom;
+    bottom = int'(packet[82:67]) + 15;
+    return (bottom > 65535 ? 65535 : bottom) >> 4;
+  endfunction
+
+  function automatic bit covers_pipe(logic [127:0] packet);
+    return $signed(packet[66:58]) >= -15;
+  endfunction
+
+  // reset state, kept per clock domain at each drive point
+  bit reset_seen = 0;
+  bit started = 0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int dec_low_edges = 0;
+  int dec_high_edges = 0;
+  realtime core_release_time = 0;
+  int resets_busy = 0;
+  bit core_abort = 0;
+  bit dec_reset_hit = 0;
+
+  initial forever begin
+    @(core_drive);
+    core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+    core_high_edges = core_rst_n ? core_high_edges + 1 : 0;
+  end
+
+  initial forever begin
+    @(dec_drive);
+    dec_low_edges = (core_rst_n && dec_rst_n) ? 0 : dec_low_edges + 1;
+    dec_high_edges = (core_rst_n && dec_rst_n) ? dec_high_edges + 1 : 0;
+  end
+
+  // port rules around reset: the synchronizers assert at once, so ready must be
+  // low from the second edge after a pin falls and valid from the fourth, and
+  // both until the release has passed the synchronizer
+  initial forever begin
+    @(core_sample);
+    if (reset_seen) begin
+      if (!core_rst_n && core_low_edges >= 1 && fill_ready)
+        fail("fill_ready high during core reset");
+      if (core_rst_n && core_high_edges == 0 && fill_ready)
+        fail("fill_ready high at the first core edge after core reset");
+      if (core_rst_n && core_high_edges >= 7 && fill_ready !== 1'b1)
+        fail("fill_ready low with the core domain out of reset");
+      if ((!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges <= 3)) begin
+        if (miss_valid)
+          fail("miss_valid high during core reset");
+        if (out_valid)
+          fail("out_valid high during core reset");
+      end
+      if (core_rst_n && core_high_edges >= 7) begin
+        if ($isunknown({miss_valid, fill_ready, out_valid}))
+          fail("control output unknown after reset");
+        if (out_valid && $isunknown({out_last, out_data}))
+          fail("out_data or out_last unknown with out_valid high");
+        if (miss_valid && $isunknown(miss_data))
+          fail("miss_data unknown with miss_valid high");
+      end
+    end
+  end
+
+  initial forever begin
+    @(dec_sample);
+    if (reset_seen) begin
+      if ((!core_rst_n || !dec_rst_n) && dec_low_edges >= 1 && inst_ready)
+        fail("inst_ready high during reset");
+      if (core_rst_n && dec_rst_n && dec_high_edges == 0 && inst_ready)
+        fail("inst_ready high at the first dec_clk edge after reset");
+      if (core_rst_n && $realtime - core_release_time < 128 * core_period && inst_ready)
+        fail("inst_ready high before the tag walk after core reset can be done");
+      if (core_rst_n && dec_rst_n && dec_high_edges >= 2 && $isunknown(inst_ready))
+        fail("inst_ready unknown after reset");
+    end
+  end
+
+  // comparator sink
+  int out_percent = 100;
+  int beat_base = 0;
+  int beat_end = 0;
+  int beat_count = 0;
+  bit skip_row [0:ROWS_MAX-1];
+  bit out_waiting = 0;
+  logic [128:0] out_held;
+  bit probe_armed = 0;
+  int probe_beat = 0;
+  int probe_edge = 0;
+  int probe_start_edge = 0;
+  real probe_phase = 0;
+  int probe_best = 1 << 30;
+  int probes_done = 0;
+
+  task automatic receive_beat();
+    int index;
+    int row;
+    int band_row;
+    int column;
+    logic [127:0] expected;
+    index = beat_base + beat_count;
+    row = beat_count / 256;
+    band_row = (beat_count / 16) % 16;
+    column = 16 * (beat_count % 16);
+    if (index >= beat_end) begin
+      fail($sformatf("beat %0d of the epoch (tile-row %0d) is beyond the %0d expected", beat_count, row, beat_end - beat_base));
+    end else begin
+      expected = beats[index];
+      if (out_last !== (beat_count % 256 == 255))
+        fail($sformatf("out_last is %0b on beat %0d of tile-row %0d", out_last, beat_count % 256, row));
+      if (!skip_row[row] && out_data !== expected) begin
+        for (int pixel = 0; pixel < 16; pixel++) begin
+          if (out_data[8*pixel +: 8] !== expected[8*pixel +: 8]) begin
+            fail($sformatf("tile-row %0d swath row %0d column %0d: expected %0d, seen %0d (beat %0d of the epoch)",
+                           row, 16 * row + band_row, column + pixel, expected[8*pixel +: 8], out_data[8*pixel +: 8], beat_count));
+            break;
+          end
+        end
+      end
+    end
+    beat_count++;
+    last_progress = $realtime;
+  endtask
+
+  initial forever begin
+    @(core_drive);
+    out_ready = started && chance(sink_random, out_percent);
+    @(core_sample);
+    if (out_waiting && core_rst_n && core_high_edges > 4 && (!out_valid || {out_last, out_data} !== out_held))
+      fail("out_valid dropped or out_data changed while out_ready was low");
+    if (probe_armed && out_valid && beat_count == probe_beat) begin
+      probe_edge = core_edge_after($realtime);
+      probe_armed = 0;
+      probes_done++;
+      if (probe_edge - probe_start_edge < probe_best)
+        probe_best = probe_edge - probe_start_edge;
+      $display("probe %0d: instance accepted %0.3f ns after a core edge, first beat %0d core edges later", probes_done,
+               probe_phase, probe_edge - probe_start_edge);
+    end
+    if (out_valid && out_ready && core_rst_n && started)
+      receive_beat();
+    out_waiting = out_valid && !out_ready && core_rst_n;
+    out_held = {out_last, out_data};
+  end
+
+  // rasterizer
+  int miss_percent = 100;
+  int latency_low = 4;
+  int latency_high = 40;
+  int fill_order = ORDER_RANDOM;
+  int fill_gap = 0;
+  int core_cycle = 0;
+  bit pending [0:15];
+  logic [56:0] pending_key [0:15];
+  logic [7:0] pending_slot [0:15];
+  int pending_ready [0:15];
+  int pending_age [0:15];
+  int miss_sequence = 0;
+  bit fill_active = 0;
+  bit fill_stray = 0;
+  bit fill_offered = 0;
+  int fill_number = 0;
+  int fill_beats = 0;
+  int fill_key = 0;
+  bit stray_request = 0;
+  int raster_idle = 0;
+  int miss_limit = 16;
+  int peak_seen = 0;
+  bit miss_waiting = 0;
+  logic [71:0] miss_held;
+
+  int miss_base = 0;
+  int miss_end = 0;
+  int miss_count = 0;
+  bit misses_checked = 0;
+  int misses_seen = 0;
+
+  function automatic int outstanding();
+    int count;
+    count = 0;
+    for (int id = 0; id < 16; id++)
+      count += pending[id];
+    return count;
+  endfunction
+
+  task automatic accept_miss();
+    logic [56:0] key;
+    logic [7:0] slot;
+    int id;
+    key = miss_data[56:0];
+    slot = miss_data[64:57];
+    id = int'(miss_data[68:65]);
+    misses_seen++;
+    last_progress = $realtime;
+    if (verbose)
+      $display("%0.3f miss %0d of the epoch: key %h slot %0d id %0d", $realtime, miss_count, key, slot, id);
+    if (miss_data[71:69] != 3'b000)
+      fail($sformatf("miss_data reserved bits are %b", miss_data[71:69]));
+    if (slot[7:2] != set_of(key))
+      fail($sformatf("miss for key %h names set %0d, its set is %0d", key, slot[7:2], set_of(key)));
+    if (pending[id])
+      fail($sformatf("miss id %0d reused while its fill is outstanding", id));
+    for (int other = 0; other < 16; other++) begin
+      if (pending[other] && pending_key[other] == key)
+        fail($sformatf("second outstanding miss for key %h (ids %0d and %0d)", key, other, id));
+      if (pending[other] && pending_slot[other] == slot)
+        fail($sformatf("slot %0d has two outstanding misses (ids %0d and %0d)", slot, other, id));
+    end
+    if (misses_checked) begin
+      if (miss_base + miss_count >= miss_end) begin
+        fail($sformatf("miss %0d of the epoch for key %h is beyond the %0d expected", miss_count, key, miss_end - miss_base));
+      end else if (misses[miss_base + miss_count][56:0] != key) begin
+        fail($sformatf("miss %0d of the epoch: expected key %h, seen %h", miss_count, misses[miss_base + miss_count][56:0], key));
+      end else if (misses[miss_base + miss_count][65] && misses[miss_base + miss_count][64:57] != slot) begin
+        fail($sformatf("miss %0d of the epoch for key %h: expected slot %0d, seen %0d", miss_count, key,
+                       misses[miss_base + miss_count][64:57], slot));
+      end
+    end
+    miss_count++;
+    if (!key_index.exists(key)) begin
+      fail($sformatf("miss for key %h, which no instance carries", key));
+      return;
+    end
+    pending[id] = 1;
+    pending_key[id] = key;
+    pending_slot[id] = slot;
+    pending_ready[id] = core_cycle + latency_low + int'(next_random(raster_random) % (latency_high - latency_low + 1));
+    pending_age[id] = miss_sequence++;
+    if (outstanding() > peak_seen)
+      peak_seen = outstanding();
+    if (miss_limit > 0 && outstanding() > miss_limit)
+      fail($sformatf("%0d misses outstanding with MISS_LIMIT in force at %0d", outstanding(), miss_limit));
+  endtask
+
+  // newest first waits for the newest miss, so two close misses are answered in reverse
+  function automatic int choose_fill();
+    int chosen;
+    int ready;
+    chosen = -1;
+    ready = 0;
+    if (fill_order == ORDER_NEWEST) begin
+      for (int id = 0; id < 16; id++)
+        if (pending[id] && (chosen < 0 || pending_age[id] > pending_age[chosen]))
+          chosen = id;
+      return chosen >= 0 && pending_ready[chosen] <= core_cycle ? chosen : -1;
+    end
+    for (int id = 0; id < 16; id++) begin
+      if (pending[id] && pending_ready[id] <= core_cycle) begin
+        ready++;
+        if (chosen < 0
+            || (fill_order == ORDER_OLDEST && pending_age[id] < pending_age[chosen])
+            || (fill_order == ORDER_RANDOM && next_random(raster_random) % ready == 0))
+          chosen = id;
+      end
+    end
+    return chosen;
+  endfunction
+
+  function automatic int free_id();
+    int id;
+    id = int'(next_random(raster_random) % 16);
+    for (int step = 0; step < 16; step++)
+      if (!pending[(id + step) % 16])
+        return (id + step) % 16;
+    return -1;
+  endfunction
+
+  initial forever begin
+    @(core_drive);
+    core_cycle++;
+    if (!core_rst_n || !reset_seen) begin
+      for (int id = 0; id < 16; id++)
+        pending[id] = 0;
+      fill_active = 0;
+      fill_offered = 0;
+      fill_beats = 0;
+      miss_waiting = 0;
+      fill_valid = 0;
+      miss_ready = 0;
+    end else begin
+      miss_ready = chance(raster_random, miss_percent);
+      if (!fill_active) begin
+        fill_number = stray_request ? free_id() : choose_fill();
+        if (fill_number >= 0) begin
+          fill_active = 1;
+          fill_stray = stray_request;
+          fill_beats = 0;
+          fill_key = fill_stray ? 0 : key_index[pending_key[fill_number]];
+        end
+      end
+      if (fill_active && !fill_offered) begin
+        if (chance(raster_random, 100 - fill_gap)) begin
+          fill_valid = 1;
+          fill_id = fill_number[3:0];
+          fill_data = fill_stray ? {16{8'hA5 ^ 8'(fill_beats)}} : tiles[16 * fill_key + fill_beats];
+          fill_offered = 1;
+        end else begin
+          fill_valid = 0;
+        end
+      end else if (!fill_active) begin
+        fill_valid = 0;
+      end
+    end
+
+    @(core_sample);
+    if (core_rst_n && reset_seen) begin
+      if (miss_waiting && core_high_edges > 4 && (!miss_valid || miss_data !== miss_held))
+        fail("miss_valid dropped or miss_data changed while miss_ready was low");
+      if (miss_valid && miss_ready)
+        accept_miss();
+      miss_waiting = miss_valid && !miss_ready;
+      miss_held = miss_data;
+      if (fill_valid && fill_ready) begin
+        if (!fill_stray && !pending[fill_number])
+          fail($sformatf("fill sent for id %0d with no pending miss", fill_number));
+        fill_offered = 0;
+        if (verbose)
+          $display("%0.3f fill id %0d beat %0d, stray %0b", $realtime, fill_number, fill_beats, fill_stray);
+        fill_beats++;
+        last_progress = $realtime;
+        if (fill_beats == 16) begin
+          if (fill_stray)
+            stray_request = 0;
+          else
+            pending[fill_number] = 0;
+          fill_active = 0;
+        end
+      end
+      raster_idle = (fill_active || miss_valid || outstanding() > 0) ? 0 : raster_idle + 1;
+    end else begin
+      raster_idle = 0;
+    end
+  end
+
+  // decompressor driver
+  int inst_percent = 100;
+  int accepted_total = 0;
+  int rows_sent = 0;
+  int limit_pending = -1;
+  int history_kind [0:7];
+  int history_first [0:7];
+  int history_last [0:7];
+  int history_count = 0;
+  bit resume_pending = 0;
+  bit skipping = 0;
+  int resume_row = 0;
+  int next_event = 0;
+  realtime handshake_time;
+
+  real fit_xy = 0;
+  real fit_xx = 0;
+  int fit_row = -1;
+  int fit_n = 0;
+  real fit_i = 0;
+  real fit_t = 0;
+  real fit_ii = 0;
+  real fit_it = 0;
+  int measured = 0;
+
+  task automatic close_fit();
+    if (fit_n > 1) begin
+      fit_xy += fit_it - fit_i * fit_t / fit_n;
+      fit_xx += fit_ii - fit_i * fit_i / fit_n;
+    end
+    fit_n = 0;
+    fit_i = 0;
+    fit_t = 0;
+    fit_ii = 0;
+    fit_it = 0;
+  endtask
+
+  // cycles per instance as the least-squares slope of handshake time against
+  // instance number, pooled over tile-rows, so dec_clk quantization cancels
+  task automatic measure(logic [127:0] packet);
+    real cycles;
+    if (first_row(packet) != fit_row)
+      close_fit();
+    fit_row = first_row(packet);
+    cycles = (handshake_time - core_offset) / core_period;
+    fit_i += fit_n;
+    fit_t += cycles;
+    fit_ii += fit_n * fit_n;
+    fit_it += fit_n * cycles;
+    fit_n++;
+    measured++;
+  endtask
+
+  task automatic apply_reset(int number);
+    int kind;
+    int fill_beat;
+    real delay;
+    real length;
+    realtime start;
+    kind = event_word(number, 0);
+    fill_beat = event_word(number, 2);
+    delay = event_word(number, 3) / 1000.0;
+    length = event_word(number, 4) / 1000.0;
+    resets_busy++;
+    if (fill_beat > 0)
+      wait (fill_active && !fill_stray && fill_beats == fill_beat);
+    #(delay);
+    start = $realtime;
+    while (!clear_of_edges(start) || !clear_of_edges(start + length))
+      start += 0.01;
+    #(start - $realtime);
+    $display("reset %0d: %s%s asserted at %0.3f ns for %0.3f ns", number, kind[0] ? "core_rst_n " : "",
+             kind[1] ? "dec_rst_n" : "", $realtime, length);
+    if (kind[0]) begin
+      core_rst_n = 0;
+      core_abort = 1;
+      fill_valid = 0;
+      miss_ready = 0;
+    end
+    if (kind[1]) begin
+      dec_rst_n = 0;
+      dec_reset_hit = !kind[0];
+    end
+    #(length);
+    core_rst_n = 1;
+    dec_rst_n = 1;
+    if (kind[0])
+      core_release_time = $realtime;
+    resets_busy--;
+  endtask
+
+  task automatic record_handshake(int index, logic [127:0] packet, int control);
+    int kind;
+    accepted_total++;
+    last_progress = $realtime;
+    kind = int'(packet[127:126]);
+    history_kind[history_count % 8] = kind == 0 && covers_pipe(packet) ? 0 : kind == 0 ? 3 : kind;
+    history_first[history_count % 8] = kind == 2 ? int'(packet[11:0]) : first_row(packet);
+    history_last[history_count % 8] = kind == 2 ? int'(packet[11:0]) : last_row(packet);
+    history_count++;
+    if (kind == 2 && int'(packet[11:0]) + 1 > rows_sent)
+      rows_sent = int'(packet[11:0]) + 1;
+    if (kind == 1 && packet[7:0] == 8'h02) begin
+      limit_pending = packet[12:8] == 0 ? 1 : packet[12:8] > 16 ? 16 : int'(packet[12:8]);
+      miss_limit = 0;
+    end
+    if (control[18])
+      measure(packet);
+    if (control[19]) begin
+      probe_armed = 1;
+      probe_beat = 256 * first_row(packet);
+      probe_start_edge = core_edge_after(handshake_time);
+      probe_phase = handshake_time - core_offset - core_period * (probe_start_edge - 1);
+    end
+    while (index >= 0 && next_event < event_total && event_word(next_event, 1) == index) begin
+      automatic int number = next_event;
+      fork
+        apply_reset(number);
+      join_none
+      next_event++;
+    end
+  endtask
+
+  task automatic offer(logic [127:0] packet, output bit accepted);
+    accepted = 0;
+    forever begin
+      @(dec_drive);
+      if (dec_reset_hit || core_abort) begin
+        inst_valid = 0;
+        return;
+      end
+      inst_valid = 1;
+      inst_data = packet;
+      @(dec_sample);
+      if (inst_ready) begin
+        accepted = 1;
+        handshake_time = $realtime + EDGE_MARGIN;
+        return;
+      end
+    end
+  endtask
+
+  task automatic idle_cycle();
+    @(dec_drive);
+    inst_valid = 0;
+  endtask
+
+  task automatic wait_quiet(int cycles);
+    // count from now, since a miss of the packet just accepted is still on its way
+    idle_cycle();
+    raster_idle = 0;
+    while (!core_abort && !dec_reset_hit && !(raster_idle >= cycles && beat_count >= 256 * rows_sent))
+      idle_cycle();
+    peak_seen = outstanding();
+    if (limit_pending >= 0) begin
+      miss_limit = limit_pending;
+      limit_pending = -1;
+      $display("MISS_LIMIT %0d in force from %0.3f ns", miss_limit, $realtime);
+    end
+  endtask
+
+  task automatic send_stray();
+    idle_cycle();
+    stray_request = 1;
+    while (stray_request && !core_abort)
+      idle_cycle();
+  endtask
+
+  // after a dec reset the packets that may have been in the FIFO are the last
+  // eight accepted; the stream resumes with the marker of the newest tile-row
+  // they touch, and the tile-rows that they or the skipped packets touch are not compared
+  task automatic plan_resume();
+    int newest;
+    newest = -1;
+    for (int back = 1; back <= 8 && back <= history_count; back++) begin
+      int slot;
+      slot = (history_count - back) % 8;
+      if (history_kind[slot] == 0 || history_kind[slot] == 2)
+        newest = history_first[slot] > newest ? history_first[slot] : newest;
+      if (history_kind[slot] == 0)
+        for (int row = history_first[slot]; row <= history_last[slot]; row++)
+          skip_row[row] = 1;
+    end
+    resume_row = newest < 0 ? (rows_sent > 0 ? rows_sent - 1 : 0) : newest;
+    resume_pending = 1;
+    skipping = 0;
+    dec_reset_hit = 0;
+    $display("dec reset: resuming with the marker of tile-row %0d", resume_row);
+  endtask
+
+  task automatic drive_phase(int first, int count);
+    int index;
+    int control;
+    logic [127:0] packet;
+    bit accepted;
+    index = first;
+    while (index < first + count && !core_abort) begin
+      if (dec_reset_hit) begin
+        plan_resume();
+        continue;
+      end
+      if (resume_pending) begin
+        offer({2'd2, 114'd0, 12'(resume_row)}, accepted);
+        if (accepted) begin
+          record_handshake(-1, {2'd2, 114'd0, 12'(resume_row)}, 0);
+          resume_pending = 0;
+          skipping = 1;
+        end
+        continue;
+      end
+      packet = packets[index][127:0];
+      control = int'(packets[index][159:128]);
+      if (skipping) begin
+        if ((packet[127:126] == 2'd2 && int'(packet[11:0]) <= resume_row)
+            || (packet[127:126] == 2'd0 && first_row(packet) <= resume_row)
+            || packet[127:126] == 2'd1 || packet[127:126] == 2'd3) begin
+          if (packet[127:126] == 2'd0 && covers_pipe(packet))
+            for (int row = first_row(packet); row <= last_row(packet); row++)
+              skip_row[row] = 1;
+          index++;
+          continue;
+        end
+        skipping = 0;
+      end
+      if (control[16])
+        wait_quiet(control[15:0]);
+      else
+        repeat (control[15:0]) idle_cycle();
+      if (control[17])
+        send_stray();
+      while (!chance(driver_random, inst_percent) && !core_abort && !dec_reset_hit)
+        idle_cycle();
+      if (core_abort || dec_reset_hit)
+        continue;
+      offer(packet, accepted);
+      if (accepted) begin
+        record_handshake(index, packet, control);
+        index++;
+      end
+    end
+  endtask
+
+  task automatic start_epoch(int phase);
+    beat_base = phase_word(phase, 2);
+    beat_count = 0;
+    miss_base = phase_word(phase, 4);
+    miss_count = 0;
+    rows_sent = 0;
+    miss_limit = 16;
+    limit_pending = -1;
+    history_count = 0;
+    resume_pending = 0;
+    skipping = 0;
+    probe_armed = 0;
+    for (int row = 0; row < ROWS_MAX; row++)
+      skip_row[row] = 0;
+  endtask
+
+  task automatic run_phase(int phase);
+    int flags;
+    int first;
+    int count;
+    bit core_event;
+    int peak;
+    flags = phase_word(phase, 6);
+    first = phase_word(phase, 0);
+    count = phase_word(phase, 1);
+    if (flags & NEW_EPOCH)
+      start_epoch(phase);
+    beat_end = phase_word(phase, 3);
+    miss_end = phase_word(phase, 5);
+    misses_checked = (flags & MISSES_CHECKED) != 0;
+    latency_low = phase_word(phase, 7);
+    latency_high = phase_word(phase, 8);
+    fill_order = phase_word(phase, 9);
+    fill_gap = phase_word(phase, 10);
+    miss_percent = phase_word(phase, 11);
+    out_percent = phase_word(phase, 12);
+    inst_percent = phase_word(phase, 13);
+    peak = phase_word(phase, 14);
+    peak_seen = 0;
+    if (flags & STRAY_AT_START)
+      stray_request = 1;
+    core_event = 0;
+    for (int number = 0; number < event_total; number++)
+      if (event_word(number, 1) >= first && event_word(number, 1) < first + count && event_word(number, 0) % 2 == 1)
+        core_event = 1;
+    $display("phase %0d: packets %0d to %0d, %0d tile-rows expected in the epoch", phase, first, first + count - 1,
+             (beat_end - beat_base) / 256);
+    drive_phase(first, count);
+    if (peak > 0) begin
+      idle_cycle();
+      raster_idle = 0;
+      while (raster_idle < 64 && !core_abort)
+        idle_cycle();
+      if (peak_seen != peak)
+        fail($sformatf("phase %0d reached %0d outstanding misses, %0d expected", phase, peak_seen, peak));
+    end
+    if (core_event) begin
+      idle_cycle();
+      wait (core_abort);
+      wait (resets_busy == 0);
+      core_abort = 0;
+      $display("phase %0d ended by core reset after %0d beats and %0d misses of the epoch", phase, beat_count, miss_count);
+    end
+  endtask
+
+  // watchdog
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > RUN_LIMIT_NS || $realtime - last_progress > STALL_LIMIT_NS) begin
+        $display("ERROR at %0.3f ns: time-out, %0d packets accepted, beat %0d of %0d, %0d misses outstanding", $realtime,
+                 accepted_total, beat_count, beat_end - beat_base, outstanding());
+        $display("BENCH FAIL %s: time-out", test_name);
+        $finish;
+      end
+    end
+  end
+
+  task automatic load_case();
+    string prefix;
+    prefix = {"tests/cases/", test_name};
+    plan[0] = '0;
+    $readmemh({prefix, "_plan.hex"}, plan);
+    $readmemh({prefix, "_packets.hex"}, packets);
+    $readmemh({prefix, "_beats.hex"}, beats);
+    $readmemh({prefix, "_misses.hex"}, misses);
+    $readmemh({prefix, "_keys.hex"}, keys);
+    $readmemh({prefix, "_tiles.hex"}, tiles);
+    phase_total = int'(plan[0]);
+    event_total = int'(plan[1]);
+    for (int number = 0; number < int'(plan[5]); number++)
+      key_index[keys[number]] = number;
+  endtask
+
+  task automatic finish_run();
+    real slope;
+    int latency;
+    $display("summary %s: %0d packets accepted, %0d beats, %0d misses, %0d errors", test_name, accepted_total,
+             beat_count, misses_seen, errors);
+    if (measured > 0 || probes_done > 0) begin
+      close_fit();
+      slope = fit_xx > 0 ? fit_xy / fit_xx : 0.0;
+      latency = probe_best - LATENCY_PORT_OFFSET;
+      $display("FIGURE hit_cycles_per_instance %0.2f", slope);
+      $display("FIGURE slice_pixels_per_cycle %0d", SLICE_PIXELS);
+      $display("FIGURE hit_latency_cycles %0d", latency);
+      if (measured < 400)
+        fail($sformatf("only %0d instances measured for throughput", measured));
+      if (probes_done < 4)
+        fail($sformatf("only %0d latency probes completed", probes_done));
+      if (int'($floor(slope * 100.0 + 0.5)) > 100 * HIT_INTERVAL)
+        fail($sformatf("hit throughput %0.3f cycles per instance, above %0d", slope, HIT_INTERVAL));
+      if (latency > LATENCY_BOUND)
+        fail($sformatf("hit latency %0d cycles at the ports less %0d, above %0d", probe_best, LATENCY_PORT_OFFSET,
+                       LATENCY_BOUND));
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+  initial begin
+    realtime start;
+    if ($value$plusargs("test=%s", test_name) == 0)
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    verbose = $test$plusargs("verbose");
+    driver_random = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
+    sink_random = 32'h0BAD_5EED ^ (seed * 32'h85EB_CA6B);
+    raster_random = 32'h7F4A_7C15 ^ (seed * 32'hC2B2_AE35);
+    load_case();
+    if (phase_total == 0) begin
+      $display("ERROR no case files for test %s under tests/cases", test_name);
+      $display("BENCH FAIL %s: no case", test_name);
+      $finish;
+    end
+
+    // power-on reset of both domains
+    start = 2.0;
+    while (!clear_of_edges(start) || !clear_of_edges(start + 20.0))
+      start += 0.01;
+    #(start);
+    reset_seen = 1;
+    core_rst_n = 0;
+    dec_rst_n = 0;
+    #(20.0);
+    core_rst_n = 1;
+    dec_rst_n = 1;
+    core_release_time = $realtime;
+    started = 1;
+
+    for (int phase = 0; phase < phase_total; phase++)
+      run_phase(phase);
+    idle_cycle();
+
+    // every expected beat and miss, then nothing more
+    while (beat_count < beat_end - beat_base || (misses_checked && miss_count < miss_end - miss_base) || !(raster_idle > 64))
+      @(core_drive);
+    repeat (600)
+      @(core_drive);
+    if (misses_checked && miss_count != miss_end - miss_base)
+      fail($sformatf("%0d misses seen in the last epoch, %0d expected", miss_count, miss_end - miss_base));
+    finish_run();
+  end
+
+endmodule
