@@ -229,6 +229,9 @@ def miss():
         intruder = case.key(target)
         case.inst(intruder, 3, wait=True, gap=64)
         evicted = next(key for key in before if key not in case.model.tags(target))
+        # in three sets of four a spacer first, so the second victim is known too
+        if target % 4:
+            case.inst(case.rng.choice(spacers), 3)
         case.inst(evicted, 3)
         case.inst(intruder, 3)
         case.inst(evicted, 3)

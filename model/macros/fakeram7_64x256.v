@@ -9,22 +9,13 @@ module fakeram7_64x256 (
 
   reg [255:0] mem [0:63];
 
-  integer index;
-
   // a write cycle also returns the old contents of the addressed word
   always @(posedge clk) begin
     if (ce_in) begin
-      if ((^addr_in === 1'bx) || (we_in === 1'bx)) begin
-        for (index = 0; index < 64; index = index + 1) begin
-          mem[index] <= {256{1'bx}};
-        end
-        rd_out <= {256{1'bx}};
-      end else begin
-        if (we_in) begin
-          mem[addr_in] <= wd_in;
-        end
-        rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
       end
+      rd_out <= mem[addr_in];
     end
   end
 
