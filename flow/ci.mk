@@ -1,7 +1,9 @@
 CI_LEVELS = slice lookup mbalen_rc
-CI_CHECKS = lock,design,bench
+CI_CHECKS = lock,design,bench,mutants
 CI_LOGS = build/ci
 SIGNOFF = signoff
+# mutant runs take most of the cores
+SIGNOFF_THREADS ?= 12
 
 # placed and synthesized views that the early runs judge
 EARLY_slice = build/slice/4_gpl.odb
@@ -25,7 +27,7 @@ ci:
 	  fi; \
 	}; \
 	for level in $(CI_LEVELS); do \
-	  step signoff-$$level $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) -j $(THREADS); \
+	  step signoff-$$level $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS); \
 	done; \
 	step gpl-slice $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gpl-slice; \
 	step check-floorplan-slice $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan-slice; \

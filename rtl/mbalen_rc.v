@@ -46,6 +46,16 @@ module mbalen_rc (
     .rst       (core_reset_sync)
   );
 
+  // a second core synchronizer at the east end gates out_valid, so that
+  // the gate is local to the output register
+  wire out_reset_sync;
+
+  rc_reset_sync u_out_reset_sync (
+    .clk       (core_clk),
+    .raw_rst_n (core_rst_n),
+    .rst       (out_reset_sync)
+  );
+
   rc_reset_sync u_fifo_read_reset_sync (
     .clk       (core_clk),
     .raw_rst_n (fifo_rst_n),
@@ -86,7 +96,7 @@ module mbalen_rc (
 
   assign inst_ready = fifo_inst_ready & !fifo_write_reset;
   assign miss_valid = lookup_miss_valid & !core_reset_sync;
-  assign out_valid = buffer_out_valid & !core_reset_sync;
+  assign out_valid = buffer_out_valid & !out_reset_sync;
 
   // input FIFO and configuration
   wire         head_valid;

@@ -87,7 +87,23 @@ module rc_drain #(
 
   wire       running = (state == STATE_RUN);
   wire       beat_sent = running && (|drn_out_valid);
-  wire       turn_done = beat_sent && (sent == 4'd15);
+  wire       turn_end = beat_sent && (sent == 4'd15);
+
+  // the end of a turn is registered before it steers credits and rows,
+  // since the beat valid comes from up to four slices away
+  reg        turn_done;
+  reg        last_seen;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      turn_done <= 1'b0;
+      last_seen <= 1'b0;
+    end else begin
+      turn_done <= turn_end;
+      last_seen <= last_entered;
+    end
+  end
+
   wire       final_turn = (step == 2'd3) && (turn == 2'd3);
   wire       pass_turn = turn_done && !final_turn;
   wire [1:0] next_turn = turn + 2'd1;
@@ -120,8 +136,11 @@ module rc_drain #(
           end
         end
         STATE_RUN: begin
-          if (turn_done) begin
+          if (turn_end)
             sent <= 4'd0;
+          else
+            sent <= sent + {3'd0, beat_sent};
+          if (turn_done) begin
             given <= {4'd0, give};
             if (final_turn) begin
               state <= STATE_LAST;
@@ -131,12 +150,11 @@ module rc_drain #(
                 step <= step + 2'd1;
             end
           end else begin
-            sent <= sent + {3'd0, beat_sent};
             given <= given + {4'd0, give};
           end
         end
         default: begin
-          if (last_entered) begin
+          if (last_seen) begin
             state <= STATE_BOUNDARY;
             base <= base + 12'd1;
           end
@@ -173,7 +191,18 @@ module rc_drain #(
 
   assign last_expected = running && final_turn && (sent == 4'd15);
 
-  assign drn_base = base;
+  // a copy of base drives the lookup at the west end, so that base itself
+  // stays beside the drain's turn logic
+  reg [11:0] base_copy;
+
+  always @(posedge clk) begin
+    if (reset)
+      base_copy <= 12'h000;
+    else
+      base_copy <= base;
+  end
+
+  assign drn_base = base_copy;
   assign drn_claim = claim;
   assign drn_row_valid = row_valid;
   assign drn_row = row;

@@ -1,0 +1,72 @@
+Runs
+====
+
+One row per run that reached a stage of the flow. Slack is setup at SS
+(0.63 V, 100 C) with 5% on-chip variation and 10% on the SRAM views, after
+placement, with ideal clocks. Hold, overflow and DRC are not measured before
+the clock tree and routing. Area is the core area. Cells exclude taps and
+end caps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - SLICE_PIXELS
+     - Stage reached
+     - Cells (synthesis / placed)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Core area (um2)
+     - Record
+   * - P1-slice
+     - slice
+     - 32
+     - placement
+     - 20,870 / 23,239
+     - +59.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 14,822
+     - first_placement
+   * - P1-lookup
+     - lookup
+     - 32
+     - placement
+     - 23,391 / 24,377
+     - -325.2
+     - -218,256
+     - not run
+     - not run
+     - not run
+     - 9,197
+     - first_placement
+   * - P1-top
+     - mbalen_rc
+     - 32
+     - placement
+     - 14,328 / 16,236
+     - -119.5
+     - -1,091
+     - not run
+     - not run
+     - not run
+     - 113,940
+     - first_placement
+   * - P2-slice16
+     - slice
+     - 16
+     - placement
+     - 18,743 / 21,030
+     - -18.5
+     - -46
+     - not run
+     - not run
+     - not run
+     - 14,247
+     - first_placement
