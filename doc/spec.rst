@@ -596,4 +596,73 @@ The run records give the runs behind each count.
 Floorplan
 ---------
 
-To be completed from the first synthesis.
+The block is a strip of 727.5 x 154.4 um (4.7:1). The partitions stand in
+one row along the south edge, west to east the lookup, slice0, slice1,
+slice2 and slice3, with channels of 4.32 um between them (the limit is
+10 um). A top-level band of 55.08 um runs the full width along the north.
+It holds the input FIFO at its west end, the drain output at its east end,
+and the rotation registers above each slice, and carries the rotation buses,
+the fill broadcast, the drain chain and the issue command on M2, M4 and M6.
+At 16 pixels the band carries 512 rotation bits, 128 fill bits, 128 drain
+bits and about 40 issue and control bits, about 810 wires along the strip.
+M4 and M6 alone give 1,147 and 860 tracks over 55 um, so the band's height is
+set by the area of its registers and their repeaters rather than by tracks,
+and leaves room for a second register stage on the rotation and issue hops.
+
+Every partition is 97.2 um tall. Its width gives a starting utilization
+(synthesized standard-cell area after the scan swap, over the core area less
+the macros) of 46% in a slice and 48% in the lookup:
+``width = (cell_area / utilization + macro_area) / core_height``, rounded up
+to the 0.432 um grid. This gave 152.1 um for a slice and 99.4 um for the
+lookup from the first synthesis at 16 pixels. Placement, repair and the scan
+swap then raise the utilization to about 55% (run records).
+
+In a slice the four tile SRAMs (16.72 x 84 um, all pins on the west edge on
+M4) stand along the south in two mirrored pairs, SRAM 0 and 2 mirrored so
+that each pair's pin edges face an 8.64 um logic column for their output
+select and hold buffers. The eight band register files (8.36 x 28 um) stand
+in two rows at the north east, row group 0 above row group 1, each pair of
+banks facing a 6.48 um column, near the north edge where rotated rows
+arrive. The tag SRAM of the lookup (33.25 x 46.8 um) stands in its south
+west corner with its pin edge facing east into the lookup logic.
+
+Partition signal pins are on the north edge on M5, in the order in which
+their buses run along the band. Partitions route signals up to M6 and have
+their supply pins on M6. The top routes signals up to M7, and M8 and M9 carry
+only power. Top pins: ``inst_*``, ``dec_clk``, ``dec_rst_n`` and ``scan_*``
+on the west edge, ``out_*`` on the east edge, ``miss_*`` and ``fill_*`` on
+the north edge above the lookup, ``core_clk`` and ``core_rst_n`` on the north
+edge at the centre. The south edge, which faces the next pipe, has no signal
+pins.
+
+Port budgets of the partitions
+------------------------------
+
+Every partition port except clocks, ``scan_en`` and ``slice_id`` is
+registered inside the partition, so every top-level path between partitions
+is one hop from an output register to an input register.
+
+============================== =========== ===================================
+Share of the 1,000 ps period   Time (ps)   Constraint
+============================== =========== ===================================
+clock-to-output and wire to    170         output delay 800 ps
+the output pin
+top wire, repeaters and the    530         the top's own timing
+rotation select
+input pin to register, setup   270         input delay 700 ps
+setup uncertainty              30
+============================== =========== ===================================
+
+The top's own ports fit inside this. For example, ``fill_*`` arrive with
+400 ps used outside, which leaves about 300 ps of top wire before the
+lookup's 700 ps input delay. ``slice_id`` is tied in the top and is static.
+
+Power and IR drop
+-----------------
+
+The static IR drop limit of 3% of the supply per rail is shared between the
+levels, because their drops add: 0.5% in each partition and 2.5% in the top.
+A slice's SRAMs alone draw 40 mW (four 256x128 at 6 mW and eight 64x64 at
+2 mW) over 14,247 um2, about 2.8 W/mm2. The top is fed at bump points on its
+M9 straps at a pitch of at most 40 um. The grid and the drop are judged after
+routing, which has not been run yet.

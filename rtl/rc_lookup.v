@@ -151,7 +151,7 @@ module rc_lookup (
   reg   [3:0] s2_id;
   reg         s2_present;
   reg         s2_open;
-  reg         s2_eligible;
+  reg         s2_unblocked;
   reg  [31:0] s2_blocked_by;
   reg [255:0] s2_set_data;
 
@@ -274,6 +274,7 @@ module rc_lookup (
       assign tag_write_data[64*field +: 64] = walking ? 64'h0 : allocated_field;
     end
   endgenerate
+
   wire [255:0] tag_read_data;
 
   rc_tag_ram u_tag_ram (
@@ -311,10 +312,8 @@ module rc_lookup (
     bypass_match <= (s2_key == read_key);
   end
 
-  wire [3:0] key_match;
-  wire [255:0] merged_data;
-  wire       victim_found;
-  wire [1:0] victim_way;
+  wire   [3:0] key_match;
+  wire [255:0] probed_set;
 
   genvar way;
 
@@ -322,7 +321,7 @@ module rc_lookup (
     for (way = 0; way < 4; way = way + 1) begin : g_way
       wire [56:0] stored_key = tag_read_data[64*way +: 57];
       assign key_match[way] = bypass_way[way] ? bypass_match : (stored_key == s1_key);
-      assign merged_data[64*way +: 64] = bypass_way[way] ? {7'h00, s2_key} : tag_read_data[64*way +: 64];
+      assign probed_set[64*way +: 64] = bypass_way[way] ? {7'h00, s2_key} : tag_read_data[64*way +: 64];
     end
   endgenerate
 
@@ -333,6 +332,8 @@ module rc_lookup (
   wire [3:0] scoreboard_ways;
   wire [3:0] inflight_ways;
   wire [3:0] locked_ways = s1_way_pending | scoreboard_ways | inflight_ways;
+  wire       victim_found;
+  wire [1:0] victim_way;
 
   rc_plru_victim u_victim (
     .valid  (s1_way_valid),
@@ -364,7 +365,7 @@ module rc_lookup (
   wire       s1_open = s1_marker || (s1_spans ? ({1'b0, s1_y[15:4]} < open_limit) : ({1'b0, s1_y[15:4]} <= open_limit));
 
   wire [31:0] probe_blocked;
-  wire        s1_eligible = !(|probe_blocked) && (s1_marker || s1_present) && s1_open;
+  wire        s1_unblocked = !(|probe_blocked) && s1_open;
 
   assign flags_clear = write_cycle && s1_invalidate && invalidate_ready;
 
@@ -397,9 +398,9 @@ module rc_lookup (
     s2_id <= miss_free_id;
     s2_present <= s1_present;
     s2_open <= s1_open;
-    s2_eligible <= s1_eligible;
+    s2_unblocked <= s1_unblocked;
     s2_blocked_by <= probe_blocked;
-    s2_set_data <= merged_data;
+    s2_set_data <= probed_set;
   end
 
   always @(posedge clk) begin
@@ -444,7 +445,7 @@ module rc_lookup (
   wire  [7:0] entry_slot;
 
   wire issue_entry = slot_open && any_eligible;
-  wire issue_new = slot_open && !any_eligible && s2_active && s2_eligible;
+  wire issue_new = slot_open && !any_eligible && s2_active && s2_unblocked && (s2_marker || s2_present);
   wire insert = s2_active && !issue_new;
   wire insert_present = s2_present || (complete_valid && (complete_slot == s2_slot));
 
