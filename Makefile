@@ -84,21 +84,21 @@ build/%/3_pdn.odb: build/%/pdn.key
 
 # global placement, scan chains and spare cells
 build/%/gpl.key: build/%/3_pdn.odb FORCE
-	$(call update_key,$< $($*_SDC) $(CONSTRAINTS) flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(THREADS) $($*_DENSITY) $($*_SCAN_CHAINS) $($*_SPARES))
+	$(call update_key,$< $(addsuffix .lib,$($*_BLOCKS)) $($*_SDC) $(CONSTRAINTS) flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(THREADS) $($*_DENSITY) $($*_SCAN_CHAINS) $($*_SPARES))
 
 build/%/4_gpl.odb: build/%/gpl.key
 	$(call run,$*,4_gpl,$(OPENROAD) flow/global_place.tcl)
 
 # port buffers, repair and detailed placement
 build/%/place.key: build/%/4_gpl.odb FORCE
-	$(call update_key,$< $($*_SDC) $(CONSTRAINTS) flow/common.tcl flow/detail_place.tcl,$(THREADS))
+	$(call update_key,$< $(addsuffix .lib,$($*_BLOCKS)) $($*_SDC) $(CONSTRAINTS) flow/common.tcl flow/detail_place.tcl,$(THREADS))
 
 build/%/5_place.odb: build/%/place.key
 	$(call run,$*,5_place,$(OPENROAD) flow/detail_place.tcl)
 
 # timing at ss, counts and a picture
 build/%/report.key: build/%/5_place.odb FORCE
-	$(call update_key,$< $($*_SDC) $(CONSTRAINTS) flow/common.tcl flow/report.tcl flow/image.py,)
+	$(call update_key,$< $(addsuffix .lib,$($*_BLOCKS)) $($*_SDC) $(CONSTRAINTS) flow/common.tcl flow/report.tcl flow/image.py,)
 
 build/%/reports/place.txt: build/%/report.key
 	@mkdir -p $(@D)

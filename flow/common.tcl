@@ -168,12 +168,14 @@ proc design_areas {} {
   return [list $cells $macros]
 }
 
-proc add_macro_halos {distance} {
+proc add_macro_halos {x y} {
   set block [ord::get_db_block]
-  set halo [expr {round($distance * [$block getDbUnitsPerMicron])}]
+  set units [$block getDbUnitsPerMicron]
+  set x [expr {round($x * $units)}]
+  set y [expr {round($y * $units)}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      odb::dbBox_create $inst $halo $halo $halo $halo
+      odb::dbBox_create $inst $x $y $x $y
     }
   }
 }

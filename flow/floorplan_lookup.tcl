@@ -27,7 +27,7 @@ puts [format "floorplan: %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utiliz
 # tag sram in the south west corner, its pin edge facing east into the logic
 place_macro -macro_name [lindex [find_macros fakeram7_64x256] 0] -location "$margin $margin" -orientation MY
 
-add_macro_halos 1.08
+add_macro_halos 1.08 1.08
 
 repair_tie_fanout -separation 0 $tie_low/L
 repair_tie_fanout -separation 0 $tie_high/H

@@ -61,7 +61,7 @@ foreach group {0 1} {
   }
 }
 
-add_macro_halos 1.08
+add_macro_halos 1.08 1.08
 
 repair_tie_fanout -separation 0 $tie_low/L
 repair_tie_fanout -separation 0 $tie_high/H

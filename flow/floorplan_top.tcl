@@ -15,11 +15,12 @@ source flow/scan_swap.tcl
 # band above carries the rotation, fill, drain and issue buses on M2, M4 and
 # M6, and its height follows from their track count
 set db [ord::get_db]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
 set lookup [lindex [find_macros rc_lookup] 0]
 set slices [find_macros rc_slice]
-set lookup_width [expr {[[$db findMaster rc_lookup] getWidth] / 1000.0}]
-set slice_width [expr {[[$db findMaster rc_slice] getWidth] / 1000.0}]
-set partition_height [expr {[[$db findMaster rc_slice] getHeight] / 1000.0}]
+set lookup_width [expr {double([[$db findMaster rc_lookup] getWidth]) / $units}]
+set slice_width [expr {double([[$db findMaster rc_slice] getWidth]) / $units}]
+set partition_height [expr {double([[$db findMaster rc_slice] getHeight]) / $units}]
 set margin 1.08
 set side 1.296
 set channel 4.32
@@ -40,12 +41,12 @@ foreach slice $slices {
   set x [expr {$x + $slice_width + $channel}]
 }
 
-add_macro_halos 1.08
+# rows only in the band: the halos fill the channels
+add_macro_halos [expr {$channel / 2}] 1.08
 
 repair_tie_fanout -separation 0 $tie_low/L
 repair_tie_fanout -separation 0 $tie_high/H
 
-# rows only in the band: the halo covers half a channel on each side
 tapcell -distance 25 -tapcell_master $tap -endcap_master $tap -halo_width_x [expr {$channel / 2}] -halo_width_y 1.08
 
 # decompressor and scan pins on the west edge and output on the east edge,

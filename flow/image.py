@@ -6,7 +6,7 @@ build = os.environ["BUILD"]
 lefs = [platform + "asap7_tech_1x_201209.lef"]
 lefs += [platform + "asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("L", "R", "SL")]
 lefs += [platform + name + ".lef" for name in ("fakeram_256x128", "fakeram7_64x256", "fakeregfile_64x64")]
-lefs += [block + ".lef" for block in os.environ["BLOCKS"].split()]
+lefs += [os.path.abspath(block + ".lef") for block in os.environ["BLOCKS"].split()]
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs

@@ -65,8 +65,8 @@ foreach inst [$block getInsts] {
 
 # each domain is cut into as many strips as it has chains, side by side along
 # the edge that holds the scan pins. a chain runs away from that edge through
-# one half of its strip and back through the other, in bands of alternating
-# direction, so that both of its ends are near the pins
+# one half of its strip and back through the other, band by band, so that
+# both of its ends are near the pins
 set die [$block getDieArea]
 set band [expr {round(4.32 * $units)}]
 dict for {clock indices} $chains {
@@ -97,27 +97,28 @@ dict for {clock indices} $chains {
   set total [llength $flops]
   for {set chain 0} {$chain < $count} {incr chain} {
     set strip [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set ordered {}
-    foreach part [list [lrange $strip 0 [expr {$half - 1}]] [lrange $strip $half end]] outward {1 0} {
-      set bands [dict create]
-      foreach flop $part {
-        dict lappend bands [expr {[lindex $flop 2] / $band}] $flop
-      }
-      set keys [lsort -integer [dict keys $bands]]
-      if {!$outward} {
-        set keys [lreverse $keys]
-      }
-      set forward $outward
-      foreach key $keys {
-        set row [lsort -integer -index 1 [dict get $bands $key]]
-        if {!$forward} {
-          set row [lreverse $row]
-        }
-        lappend ordered {*}$row
-        set forward [expr {!$forward}]
-      }
+    set bands [dict create]
+    foreach flop $strip {
+      dict lappend bands [expr {[lindex $flop 2] / $band}] $flop
     }
+    set outward {}
+    set back {}
+    set forward 1
+    foreach key [lsort -integer [dict keys $bands]] {
+      set row [lsort -integer -index 1 [dict get $bands $key]]
+      set half [expr {([llength $row] + 1) / 2}]
+      set near [lrange $row 0 [expr {$half - 1}]]
+      set far [lrange $row $half end]
+      if {$forward} {
+        set far [lreverse $far]
+      } else {
+        set near [lreverse $near]
+      }
+      lappend outward {*}$near
+      set back [concat $far $back]
+      set forward [expr {!$forward}]
+    }
+    set ordered [concat $outward $back]
 
     # a chain must not end on a synchronizer's first stage
     set last [expr {[llength $ordered] - 1}]

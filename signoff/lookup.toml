@@ -2,7 +2,7 @@ include = "signoff/lookup.limits.toml"
 design = "designs/lookup.json"
 
 [files]
-synth = "build/lookup/synth.v"
+synth = "build/lookup/1_synth.v"
 odb = "build/lookup/final.odb"
 gds = "build/lookup/final.gds"
 

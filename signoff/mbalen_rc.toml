@@ -2,7 +2,7 @@ include = "signoff/mbalen_rc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/mbalen_rc/synth.v"
+synth = "build/mbalen_rc/1_synth.v"
 odb = "build/mbalen_rc/final.odb"
 gds = "build/mbalen_rc/final.gds"
 

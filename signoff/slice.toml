@@ -2,7 +2,7 @@ include = "signoff/slice.limits.toml"
 design = "designs/slice.json"
 
 [files]
-synth = "build/slice/synth.v"
+synth = "build/slice/1_synth.v"
 odb = "build/slice/final.odb"
 gds = "build/slice/final.gds"
 
