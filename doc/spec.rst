@@ -271,8 +271,12 @@ A probe that misses allocates a victim way and a free entry, marks the way
 valid and pending, writes the key to the tag array, and queues the miss
 message. At most ``MISS_LIMIT`` entries are in use (0 acts as 1, over 16 as
 16). A probe that hits a pending way joins that miss and sends nothing. A miss
-that finds no free entry, or no unlocked way in its set, holds the lookup at
-cycle 2 until one frees.
+that finds no free entry, no unlocked way in its set, or a full miss queue
+(four entries and the output register), holds the lookup at cycle 2 until one
+frees. A held packet reads its set's keys and flags again in every probe
+cycle and keeps the bypass of the packet ahead until it leaves cycle 2. The
+input register is loaded only while the waiting entries and the packets in
+cycles 1 to 3 number fewer than 32.
 
 Fills
 ~~~~~
@@ -300,7 +304,10 @@ The scoreboard has 32 entries in age order. Each holds its kind (instance or
 marker), footprint, polarity, slot and state. A packet that cannot issue at
 once enters it. When it is full the lookup takes no packet.
 
-One packet issues per issue interval at most. In each issue slot the oldest
+One packet issues per issue interval at most. The issue slot floats: the
+next slot is the first cycle a full interval after the last issue, so that a
+lone hit always issues in its cycle 3. An issued marker carries zero slot,
+``x`` and polarity. In each issue slot the oldest
 eligible waiting entry issues. If none is eligible, the new packet in cycle 3
 may issue. A packet is eligible when:
 

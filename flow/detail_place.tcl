@@ -9,6 +9,10 @@ buffer_ports
 repair_design -pre_placement
 repair_design
 
+# setup repair by sizing and vt swap; the clock tree is not built yet, so
+# this only closes what wires and fanout cost over synthesis
+repair_timing -setup -skip_pin_swap -max_passes 5
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

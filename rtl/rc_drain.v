@@ -72,8 +72,12 @@ module rc_drain #(
 
   // tile-row boundary: the last tile-row has entered the output buffer and
   // no row of the next one has been requested. A drain hold acts here.
+  // whether a closed tile-row waits is registered from the next values of
+  // base and closed, because start fans out to registers along the band
+  reg pending;
+
   wire at_boundary = (state == STATE_BOUNDARY);
-  wire start = at_boundary && (base != closed);
+  wire start = at_boundary && pending;
 
   // turns: slice 0 to 3 for each of the four row steps
   reg  [1:0] step;
@@ -161,6 +165,17 @@ module rc_drain #(
         end
       endcase
     end
+  end
+
+  wire        base_step = (state == STATE_LAST) && last_seen;
+  wire [11:0] base_next = base + {11'd0, base_step};
+  wire [11:0] closed_next = close ? close_limit : closed;
+
+  always @(posedge clk) begin
+    if (reset)
+      pending <= 1'b0;
+    else
+      pending <= (base_next != closed_next);
   end
 
   // row requests: all four slices at the start, then each slice its next
