@@ -70,3 +70,39 @@ end caps.
      - not run
      - 14,247
      - first_placement
+   * - P3-slice
+     - slice
+     - 16
+     - placement
+     - 18,668 / 20,944
+     - -19.7
+     - -97
+     - not run
+     - not run
+     - not run
+     - 14,247
+     - placement_timing
+   * - P3-lookup
+     - lookup
+     - 16
+     - placement
+     - 23,932 / 25,217
+     - -10.3
+     - -16
+     - not run
+     - not run
+     - not run
+     - 9,238
+     - placement_timing
+   * - P3-top
+     - mbalen_rc
+     - 16
+     - placement
+     - 12,139 / 13,373
+     - +5.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 110,387
+     - placement_timing

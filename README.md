@@ -10,18 +10,18 @@ hardened partition: the lookup and four copies of the slice.
 
 ![Placed top level](runs/mbalen_rc_placed.png)
 
-Status: trial netlist, placed at every level. The design is not signed off:
-there is no clock tree, routing or GDS yet, and placed setup timing still
-misses at some levels (below).
+Status: trial netlist, placed at every level within 50 ps of the 1.0 GHz
+period at SS. The design is not signed off: there is no clock tree, routing
+or GDS yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup at SS after placement | 1.0 GHz, within 50 ps at placement | see runs/runs.rst | P3 |
+| core_clk, setup WNS at SS after placement | within 50 ps of 1.0 GHz | slice -19.7 ps, lookup -10.3 ps, top +5.2 ps | P3 |
 | hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles | bench `workload`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
-| cells, all levels placed | about 112,000 | 97,163 (P3) | P3 |
+| cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
 | SLVT share | at most 28% of cells | at most 1.7% placed | P3 |
 | starting utilization | 46% slice, 48% lookup | 45.8%, 47.9% | P3 |
 | channels between partitions | at most 10 um | 4.32 um | P3 |
@@ -44,7 +44,8 @@ scan chains stitched by location; CI.
 
 Open:
 
-- Placed setup timing is not yet within 50 ps at every level (runs/runs.rst).
+- Placed setup at the slice still misses by 19.7 ps on its drain output
+  ports, and at the lookup by 10.3 ps (run P3), with ideal clocks.
 - Mutant survivors at the top level have no better test yet: the tag walk's
   zero key (bit 8), an overlap compare in scoreboard entry 19, the
   configuration write's head valid, stage 2 of the FIFO read reset
