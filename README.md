@@ -51,7 +51,9 @@ Open:
   configuration write's head valid, stage 2 of the FIFO read reset
   synchronizer, the PLRU update forwarded to a probe right behind, the
   lookup's issue slot term for a new packet, and the in-flight lock of the
-  first issue slot. The mutant check itself passes its bars.
+  first issue slot. The mutant check passes its bars at the top and the
+  slice. At the lookup level it catches 24 of 30 (80% against 85%), which
+  stands in tb/pending with the tests that its survivors need.
 - Clock tree, routing, GDS, hand-off views, hold, IR drop, DRC, LVS,
   gate-level simulation, equivalence, crossings and the rest of sign-off
   have not been run.
