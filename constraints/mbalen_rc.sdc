@@ -109,14 +109,19 @@ if {$mode eq "flow"} {
 # input FIFO crossings
 set fifo u_input_fifo
 
-# The Gray write pointer, the Gray read pointer and the core ready level are
-# each taken by a two-flop synchronizer. Their skew is bounded to one core
-# period so that a pointer is never seen more than one count apart, and hold
-# between the unrelated clocks is cut.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks dec_clk] -to [get_pins $fifo.u_write_gray_sync.sync_stage1*/D]
-set_false_path -hold -from [get_clocks dec_clk] -to [get_pins $fifo.u_write_gray_sync.sync_stage1*/D]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins "$fifo.u_read_gray_sync.sync_stage1*/D $fifo.u_core_ready_sync.sync_stage1*/D"]
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins "$fifo.u_read_gray_sync.sync_stage1*/D $fifo.u_core_ready_sync.sync_stage1*/D"]
+# The Gray pointers, the core ready level, the core reset level into
+# dec_clk and the three levels of the flush handshake (flush into dec_clk,
+# request and acknowledge into core_clk) are each taken by a two-flop
+# synchronizer. Their skew is bounded to one core
+# period so that a pointer is never seen more than one count apart and a
+# handshake level never arrives a cycle later than the synchronizer allows
+# for, and hold between the unrelated clocks is cut.
+set into_core [get_pins "$fifo.u_write_gray_sync.sync_stage1*/D $fifo.u_request_sync.sync_stage1*/D $fifo.u_acknowledge_sync.sync_stage1*/D"]
+set into_dec [get_pins "$fifo.u_read_gray_sync.sync_stage1*/D $fifo.u_core_ready_sync.sync_stage1*/D $fifo.u_core_reset_seen_sync.sync_stage1*/D $fifo.u_flush_sync.sync_stage1*/D"]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks dec_clk] -to $into_core
+set_false_path -hold -from [get_clocks dec_clk] -to $into_core
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $into_dec
+set_false_path -hold -from [get_clocks core_clk] -to $into_dec
 
 # A FIFO word is stable for more than two core periods before a core
 # register takes it, because the write pointer first passes two synchronizer
@@ -129,8 +134,9 @@ set_false_path -hold -from [get_pins $fifo.g_word*.word*/CLK] -to [get_clocks co
 set raw_resets [get_ports {core_rst_n dec_rst_n}]
 set reset_pins [get_pins {u_*_reset_sync.u_stage1/SETN u_*_reset_sync.u_stage2/RESETN}]
 
-# The raw resets assert the reset synchronizers asynchronously and are
-# released on each clock by two flops, so the pins are bounded to one core
-# period and their removal check is cut.
+# Each raw reset asserts the reset synchronizers of its own clock
+# asynchronously and is released by two flops, so the pins are bounded to
+# one core period and their removal check is cut. Neither pin reaches the
+# other clock's domain except through the synchronizers above.
 set_max_delay 1000 -ignore_clock_latency -from $raw_resets -to $reset_pins
 set_false_path -hold -from $raw_resets -to $reset_pins

@@ -73,7 +73,8 @@
       "+test=dec_reset",
       "+test=resets",
       "+test=drain",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=swath"
     ]
   },
   "spec": "doc/spec.rst",

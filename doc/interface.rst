@@ -12,6 +12,11 @@ All links are valid/ready: a transfer takes place at a rising edge of the
 link's clock where both valid and ready are high. Valid must not wait for
 ready, and data is held while valid is high and ready is low.
 
+Every output changes only just after an edge of its clock, also when a reset
+pin falls: a reset closes the ports at the first edge of their clock after
+it, and a transfer at that edge completes. The neighbours' ``inst_valid`` and
+``fill_valid`` must likewise change only at edges of their clocks.
+
 ============== ==== ===== ========= ==================================================
 Port           Dir  Width Clock     Function
 ============== ==== ===== ========= ==================================================
@@ -60,11 +65,18 @@ Kind Packet                 Fields
 3    reserved               discarded
 ==== ====================== ================================================
 
-The stream must keep every instance within the band ring: an instance's
-last tile-row is at most ``M + 3``, where ``M`` is one past the highest
-tile-row named by a marker sent before it. An instance beyond that waits for
-a ring slot that only later markers can free, and up to 32 of them fill the
-scoreboard and stop the stream. The block does not check this rule.
+Every instance must lie within the band ring: its last tile-row is at most
+``M + 3``, where ``M`` is one past the highest tile-row named by a marker sent
+before it in the current swath. The lookup drops an instance beyond that,
+because it would wait for a ring slot that only later markers can free, and 32
+of them would fill the scoreboard ahead of those markers. An instance whose
+first tile-row is below ``M`` arrived after its tile-row's marker and is
+dropped too. A dropped instance has no effect: no miss request, no change of
+the cache and no pixels. Markers need not name every tile-row, because a
+marker closes every tile-row up to the one it names.
+
+A swath is ended by a write to SWATH. ``y`` then counts from 0 again, and the
+next swath's tile-rows leave after every tile-row of the old one.
 
 ``x`` is the column of the tile's left edge, -15 to 255. An instance with
 ``x`` below -15 covers no column of the pipe and is discarded at the FIFO
@@ -102,9 +114,19 @@ Address Name         Reset   Function
                              pending and the scoreboard is empty
 0x02    MISS_LIMIT   16      bits 4:0, most misses outstanding; 0 acts as 1,
                              over 16 as 16
+0x03    SWATH        \-      a write ends the swath (see below)
 ======= ============ ======= ==================================================
 
 Writes to other addresses are ignored. There is no read path.
+
+A write to SWATH acts as a marker for tile-row ``L - 1``, where ``L`` is one
+past the highest tile-row that a marker named or an instance that was not
+dropped touched since reset or the last SWATH. It closes every tile-row up to
+``L - 1``, so the tile-rows that instances touched after the last marker are
+drained too. Later packets wait until the last beat of these tile-rows has
+entered the output buffer (up to 10 beats may still be leaving ``out_*``), and
+the next swath then starts at tile-row 0 with ``M`` at 0. The
+cache keeps its contents. A write with ``L`` at 0 has no effect.
 
 Output
 ------
@@ -150,6 +172,19 @@ Where requests meet
      - waits until no miss is pending and the scoreboard is empty
    * - configuration writes and packets
      - in stream order: a write applies to every later packet
+   * - an instance beyond ``M + 3`` and the marker that would open its
+       tile-row
+     - the instance is dropped, the marker goes on
+   * - SWATH and instances of the old swath still waiting or in flight
+     - they composite and drain first, then the new swath starts
+   * - SWATH and INVALIDATE, in either order
+     - each waits for the packets ahead of it, and each takes effect once
+   * - two misses in one set in consecutive issue intervals
+     - the second's tag write carries the first's allocation, so an evicted
+       key misses again
+   * - INVALIDATE with an instance waiting on a miss, then an instance of the
+       same key
+     - the first composites the first fill's tile, the second misses again
 
 Partition ports
 ---------------
@@ -188,9 +223,10 @@ iss_marker     out  1     the command is a marker
 iss_slot       out  8
 iss_x          out  9
 iss_y          out  16    top row; for a marker 16 times its tile-row
-iss_polarity   out  1
+iss_polarity   out  1     for a marker, 1 when it ends the swath
 drn_base       in   12    oldest tile-row not yet drained
 drn_claim      in   1     the drain claims the next issue slot
+drn_swath      in   1     toggles when the drain has finished a swath
 ============== ==== ===== =====================================================
 
 rc_slice

@@ -139,9 +139,10 @@ view. Hold is closed at SS and FF. The setup uncertainty is 30 ps on
 
 The only paths between the clocks are the FIFO's Gray pointers and its data
 words (read only after the write pointer that covers them has been
-synchronized), the core-ready level into ``dec_clk`` and the reset
-synchronizers. Each is bounded to one ``core_clk`` period with
-``set_max_delay -ignore_clock_latency`` and has no hold check.
+synchronized), and the levels of the FIFO's flush handshake, core ready and
+core reset, each through a two-stage synchronizer. Each is bounded to one
+``core_clk`` period with ``set_max_delay -ignore_clock_latency`` and has no
+hold check.
 
 Scan
 ----
@@ -203,21 +204,73 @@ a ``dec_clk`` edge is seen by the first synchronizer stage at the first
 the lookup input register at the third.
 
 Configuration packets and discarded instances are consumed at the FIFO head in
-the top and never reach the lookup, except the cache invalidate command, which
-is passed to the lookup in stream order.
+the top and never reach the lookup, except writes to INVALIDATE and SWATH,
+which are passed to the lookup in stream order.
 
-There are three reset synchronizers, each of two ``DFFASRHQNx1`` flip-flops
-with asynchronous assertion, outside the scan chains:
+Each reset pin is taken only by synchronizers on its own domain's clock. There
+are three reset synchronizers, each of two ``DFFASRHQNx1`` flip-flops with
+asynchronous assertion, outside the scan chains:
 
-================ ========== =========================== ===================
-Synchronizer     Clock      Asserted by                  Resets
-================ ========== =========================== ===================
-core             core_clk   core_rst_n                  the core domain and
-                                                        the partitions
-fifo read        core_clk   core_rst_n or dec_rst_n     FIFO read side
-fifo write       dec_clk    core_rst_n or dec_rst_n     FIFO write side,
-                                                        inst_ready
-================ ========== =========================== ===================
+================== ========== ============= ====================================
+Synchronizer       Clock      Pin           Resets
+================== ========== ============= ====================================
+u_core_reset_sync  core_clk   core_rst_n    the core domain, the FIFO read side
+                                            and the partitions
+u_out_reset_sync   core_clk   core_rst_n    the ``out_valid`` gate
+u_dec_reset_sync   dec_clk    dec_rst_n     the FIFO write side
+================== ========== ============= ====================================
+
+A reset never reaches the other clock's flip-flops asynchronously, because
+their synchronous resets and enables would then change between two of their
+clock edges, and some bits of a pointer could clear while others do not. The
+FIFO instead passes each reset to its other side as a level through a
+two-stage synchronizer (``rc_sync``), and the two sides clear their pointers
+by a handshake:
+
+================== ========== =================================================
+Synchronizer       Clock      Carries
+================== ========== =================================================
+write pointer      core_clk   Gray write pointer, held at 0 while pops are
+                              blocked for a flush
+read pointer       dec_clk    Gray read pointer, held at 0 during a flush
+request            core_clk   the write side asks for a flush
+acknowledge        core_clk   the write side has cleared its pointer
+flush              dec_clk    the read side has blocked pops
+core ready         dec_clk    the read side runs again
+core reset seen    dec_clk    the core domain is in reset
+================== ========== =================================================
+
+Every port changes only just after an edge of its own clock, so a reset acts
+on the ports at the first edge of their clock after the pin falls, and a
+transfer at that edge completes. The neighbours must do the same with
+``inst_valid`` and ``fill_valid``.
+
+A dec reset runs as follows (a level is seen at the second edge of the other
+clock, or the third if the first stage resolves late):
+
+1. ``inst_ready`` falls after the first ``dec_clk`` edge.
+2. If a packet was written since the last flush, the write side raises the
+   request. Otherwise the FIFO is already empty and nothing more happens.
+3. The read side sees the request, stops popping, holds its copy of the write
+   pointer at 0 and raises flush.
+4. The write side sees flush, clears its pointer and count, holds its copy of
+   the read pointer at 0 and raises the acknowledge.
+5. The read side sees the acknowledge, clears its read pointer and drops
+   flush.
+6. The write side sees flush fall, releases its copy and drops the
+   acknowledge.
+7. The read side sees that, pops again and raises core ready.
+8. ``inst_ready`` rises one ``dec_clk`` edge after core ready arrives, and not
+   before the fourth ``dec_clk`` edge after the pin rises.
+
+The handshake takes 16 to 33 ns, whatever the pin's length. Packets already
+in the FIFO may still reach the lookup for about 7 ns after the pin falls,
+until the read side has seen the request.
+
+A core reset closes ``fill_ready``, ``miss_valid`` and ``out_valid`` after the
+first core edge, and blocks pops from the second. ``inst_ready`` falls within
+three ``dec_clk`` edges (four if a first stage resolves late). The flush runs
+during the reset, and packets accepted before ``inst_ready`` fell are lost.
 
 Every other control flip-flop has a synchronous reset. Wide data registers
 (FIFO words, rotation, fill, drain chain and output buffer data) have none,
@@ -225,11 +278,13 @@ since a valid bit that is reset qualifies each of them. The partitions receive a
 registered synchronous reset ``rst_n`` from the top and register it once more.
 
 The minimum assertion of either reset pin is 4 ns with both clocks running
-(three ``dec_clk`` cycles). A core reset lasts, inside, from assertion until
-the release has passed both synchronizer stages and the two reset registers
-(four core cycles after the pin rises). After a core reset the lookup writes
-zero keys to all 64 sets (128 cycles), and ``inst_ready`` rises only when both
-FIFO sides are out of reset and this walk is done.
+(three ``dec_clk`` cycles), because each reset synchronizer holds its output
+until two edges after the pin rises and the flush completes by itself. A core
+reset lasts, inside, from assertion until the release has passed both
+synchronizer stages and the two reset registers (four core cycles after the
+pin rises). After a core reset the lookup writes zero keys to all 64 sets
+(128 cycles), and ``inst_ready`` rises only when the flush is done, the core
+is out of reset and this walk is done.
 
 A dec reset alone empties the FIFO: packets in it are lost, packets already
 loaded into the lookup input register go on. The core domain keeps its tag,
@@ -306,8 +361,8 @@ once enters it. When it is full the lookup takes no packet.
 
 One packet issues per issue interval at most. The issue slot floats: the
 next slot is the first cycle a full interval after the last issue, so that a
-lone hit always issues in its cycle 3. An issued marker carries zero slot,
-``x`` and polarity. In each issue slot the oldest
+lone hit always issues in its cycle 3. An issued marker carries zero slot
+and ``x``, and polarity 0, or 1 when it ends a swath. In each issue slot the oldest
 eligible waiting entry issues. If none is eligible, the new packet in cycle 3
 may issue. A packet is eligible when:
 
@@ -335,10 +390,32 @@ the scoreboard is empty and no issued instance still has to read its tile. It
 then clears every valid bit and the PLRU bits.
 
 The lookup keeps ``M``, one past the highest tile-row named by a marker that
-it has accepted (0 after reset). An instance whose first tile-row is below
-``M`` arrived after its tile-row's marker and is dropped. A marker for a
-tile-row below ``M`` is dropped. A marker for tile-row ``T >= M`` sets
-``M = T + 1`` and, when it issues, closes every tile-row up to ``T``.
+it has accepted, and ``H``, one past the highest last tile-row of an instance
+that it has accepted (both 0 after reset). Both are 13 bits, since tile-row
+4095 is legal. In cycle 1 an instance is dropped when its first tile-row is
+below ``M`` (it arrived after its tile-row's marker) or its last tile-row is
+above ``M + 3`` (it would wait for a ring slot that only a later marker can
+free, and 32 such instances would fill the scoreboard ahead of that marker). A
+marker for a tile-row below ``M`` is dropped. A marker for tile-row ``T >= M``
+sets ``M = T + 1`` and, when it issues, closes every tile-row up to ``T``.
+
+Every accepted instance therefore lies within ``M + 3``, and its ring slot is
+freed by markers that are already in the lookup, so waiting instances never
+hold the stream. Four of them may lock every way of a set, and a fifth miss
+in that set then holds cycle 2 only until one of them issues.
+
+A SWATH write reaches the lookup in stream order. With ``L = max(M, H)`` at 0
+it is dropped in cycle 1. Otherwise it becomes a marker for tile-row
+``L - 1`` (4095 at most, since tile-row 4096 holds no row of the swath) with
+the swath flag, which is issued with ``iss_polarity`` at 1. The rule that
+drops a marker below ``M`` does not apply to it, and when ``L = M`` it closes
+nothing new. When it is accepted, ``M`` and ``H`` return to 0, and from the
+cycle in which SWATH reaches the lookup's input register the lookup takes no
+packet. The drain finishes every tile-row up to the flagged one, then sets its
+base and closed count to 0 and toggles ``drn_swath``. The lookup keeps the
+parity that it expects and takes packets again once the registered
+``drn_swath`` equals it, so the first packet of the new swath sees
+``drn_base`` at 0.
 
 Model checking
 --------------
@@ -535,7 +612,13 @@ buffer never overflows when ``out_ready`` is low.
 
 ``B`` advances when the last beat of tile-row ``B`` enters the output buffer.
 The drain claims every issue slot (``drn_claim``) while two or more closed
-tile-rows wait to be drained, so that the banks are free for it.
+tile-rows wait to be drained, so that the banks are free for it. ``B`` and the
+closed count are 13 bits inside the drain, so that a marker for tile-row 4095
+closes 4096 tile-rows, and ``drn_base`` carries the low 12 bits.
+
+A marker with the swath flag closes like any marker. When ``B`` then reaches
+the closed count at a tile-row boundary, the drain sets both to 0 and toggles
+``drn_swath``, which releases the lookup for the next swath.
 
 Drain cost and sustained coverage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -573,7 +656,9 @@ destination ``d`` is source ``(d - y) mod 4`` for the instance in that cycle.
 Fill data is registered at the port, registered again beside the lookup's
 ``fwr_*`` output, and broadcast along the band.
 
-Configuration packets are decoded at the FIFO head in stream order.
+Configuration packets are decoded at the FIFO head in stream order. Writes to
+INVALIDATE and SWATH are passed to the lookup unchanged, since both act on its
+state in stream order.
 
 Size
 ----

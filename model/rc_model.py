@@ -9,11 +9,16 @@ KIND_RESERVED = 3
 REG_CTRL = 0x00
 REG_INVALIDATE = 0x01
 REG_MISS_LIMIT = 0x02
+REG_SWATH = 0x03
 
 SETS = 64
 WAYS = 4
 PIPE_COLUMNS = 256
 LAST_ROW = 65535
+RING_AHEAD = 3
+
+# fills of a miss requested after an odd number of invalidates carry this in every byte
+VARIANT_MASK = 0x3C
 
 
 def instance(key, polarity, x, y):
@@ -78,17 +83,25 @@ def tile(key):
     return _tiles[key]
 
 
+def variant_tile(key, variant):
+    if not variant:
+        return tile(key)
+    return [bytes(value ^ VARIANT_MASK for value in row) for row in tile(key)]
+
+
 def row_word(pixels):
     """128-bit word with pixel p in bits 8p+7:8p."""
     return int.from_bytes(bytes(pixels), "little")
 
 
 class Miss:
-    def __init__(self, key, set_number, way, way_exact):
+    def __init__(self, key, set_number, way, way_exact, variant=0, beats_before=0):
         self.key = key
         self.set = set_number
         self.way = way
         self.way_exact = way_exact
+        self.variant = variant
+        self.beats_before = beats_before
 
     @property
     def slot(self):
@@ -126,13 +139,26 @@ class RenderCache:
     a miss's way is exact when all states choose the same one. A packet pushed
     with quiet=True follows an idle period, so no way is locked and no update lags.
     One pushed with settled=True follows a shorter pause, in which every hit has
-    read its tile but no fill since the last quiet packet has completed.
+    read its tile but no fill since the last quiet packet has completed. One
+    pushed with held=True is a miss that is held at cycle 2 past the update of
+    the probe ahead, so it reads fresh PLRU bits.
+
+    INVALIDATE and SWATH are barriers: the packet behind either is quiet. With
+    variants on, a fill carries its key's tile with VARIANT_MASK applied when an
+    odd number of invalidates came before its miss, so a tile kept across an
+    invalidate shows in the pixels.
     """
 
-    def __init__(self):
+    def __init__(self, variants=False):
         self.enable = 1
         self.miss_limit = 16
         self.closed_below = 0
+        self.swath_high = 0
+        self.swath_beats = 0
+        self.variants = variants
+        self.invalidates = 0
+        self.generation = {}
+        self.barrier = False
         self.rows = {}
         self.beats = []
         self.misses = []
@@ -143,7 +169,6 @@ class RenderCache:
         self.maybe_locked = set()
         self.allocated = set()
         self.pending = set()
-        self.invalidated = set()
         self.previous = None
 
     def tags(self, set_number):
@@ -151,16 +176,18 @@ class RenderCache:
         ways = {state[0] for state in self.states[set_number]}
         return list(next(iter(ways))) if len(ways) == 1 else None
 
-    def push(self, packet, quiet=False, settled=False):
-        if quiet:
+    def push(self, packet, quiet=False, settled=False, held=False):
+        if quiet or self.barrier:
             self.maybe_locked.clear()
             self.allocated.clear()
             self.pending.clear()
-            self.invalidated.clear()
             self.previous = None
+            self.barrier = False
         elif settled:
             self.maybe_locked = set(self.allocated)
             self.pending = set(self.allocated)
+            self.previous = None
+        elif held:
             self.previous = None
         fields = decode(packet)
         kind = fields["kind"]
@@ -176,24 +203,40 @@ class RenderCache:
         if address == REG_CTRL:
             self.enable = data & 1
         elif address == REG_INVALIDATE:
-            self.states = [{(EMPTY_SET, bits, stale) for _, bits, stale in states} for states in self.states]
-            self.invalidated |= self.maybe_locked
-            self.previous = None
+            # every way and PLRU bit cleared once the work ahead is done
+            self.states = [{(EMPTY_SET, 0, 0)} for _ in range(SETS)]
+            self.invalidates += 1
+            self.barrier = True
         elif address == REG_MISS_LIMIT:
             self.miss_limit = min(16, max(1, data & 0x1F))
+        elif address == REG_SWATH:
+            self._swath()
+
+    def _swath(self):
+        """Close every tile-row named or touched, then start again at tile-row 0 with the cache kept."""
+        limit = max(self.closed_below, self.swath_high)
+        if limit == 0:
+            return
+        self._close(limit - 1)
+        assert not self.rows
+        self.closed_below = 0
+        self.swath_high = 0
+        self.swath_beats = len(self.beats)
+        self.barrier = True
 
     def _instance(self, fields):
         x, y = fields["x"], fields["y"]
         if x < -15 or not self.enable:
             return
-        first, _ = tile_rows(y)
-        # a late instance may be probed before it is dropped
-        late = first < self.closed_below
-        self._probe(fields["key"], late)
-        if not late:
-            self._composite(fields["key"], fields["polarity"], x, y)
+        first, last = tile_rows(y)
+        # late, or beyond the band ring: dropped with no effect at all
+        if first < self.closed_below or last > self.closed_below + RING_AHEAD:
+            return
+        self.swath_high = max(self.swath_high, last + 1)
+        self._probe(fields["key"])
+        self._composite(fields["key"], fields["polarity"], x, y)
 
-    def _probe(self, key, late):
+    def _probe(self, key):
         set_number = set_index(key)
         lag = self.previous is not None and self.previous[0] == set_number
         leader_way = self.previous[1] if lag else None
@@ -213,16 +256,16 @@ class RenderCache:
                 if key not in tags:
                     self.allocated.add((set_number, way))
                 states |= {(placed, touched(option, way), bits) for option in options}
-        if late:
-            states |= self.states[set_number]
-        if len(outcomes) > 1 or (late and "miss" in outcomes) or len(states) > MOST_STATES:
+        if len(outcomes) > 1 or len(states) > MOST_STATES:
             self.misses_exact = False
         if len(states) > MOST_STATES:
             states = {min(states, key=repr)}
         self.states[set_number] = states
-        if "miss" in outcomes and not late:
-            self.misses.append(Miss(key, set_number, min(ways), len(ways) == 1))
-        self.previous = (set_number, next(iter(ways)) if len(ways) == 1 and outcomes == {"miss"} and not late else None)
+        if "miss" in outcomes:
+            variant = self.invalidates % 2 if self.variants else 0
+            self.generation[key] = variant
+            self.misses.append(Miss(key, set_number, min(ways), len(ways) == 1, variant, self.swath_beats))
+        self.previous = (set_number, next(iter(ways)) if len(ways) == 1 and outcomes == {"miss"} else None)
 
     def _victims(self, set_number, tags, bits, stale, leader_way):
         """Every way that the victim choice can take, over the locks that may be held.
@@ -239,15 +282,15 @@ class RenderCache:
                 if way == certain or (set_number, way) in self.pending:
                     continue
                 found.add(way)
-                # an invalid way is locked only by a read still in flight when the cache was invalidated
-                if (set_number, way) not in (self.invalidated if tags[way] is None else self.maybe_locked):
+                # an invalid way is never locked, since the invalidate waits for every read
+                if tags[way] is None or (set_number, way) not in self.maybe_locked:
                     break
             else:
                 found |= {way for way in range(WAYS) if way != certain}
         return found
 
     def _composite(self, key, polarity, x, y):
-        coverage = tile(key)
+        coverage = variant_tile(key, self.generation.get(key, 0))
         for tile_row in range(16):
             row = y + tile_row
             if row > LAST_ROW:

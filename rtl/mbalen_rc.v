@@ -36,9 +36,7 @@ module mbalen_rc (
 
   // resets
   wire core_reset_sync;
-  wire fifo_read_reset;
-  wire fifo_write_reset;
-  wire fifo_rst_n = core_rst_n & dec_rst_n;
+  wire dec_reset_sync;
 
   rc_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -56,20 +54,18 @@ module mbalen_rc (
     .rst       (out_reset_sync)
   );
 
-  rc_reset_sync u_fifo_read_reset_sync (
-    .clk       (core_clk),
-    .raw_rst_n (fifo_rst_n),
-    .rst       (fifo_read_reset)
-  );
-
-  rc_reset_sync u_fifo_write_reset_sync (
+  // the dec reset resets the FIFO's write side alone, and the FIFO passes
+  // either reset to its other side through synchronizers
+  rc_reset_sync u_dec_reset_sync (
     .clk       (dec_clk),
-    .raw_rst_n (fifo_rst_n),
-    .rst       (fifo_write_reset)
+    .raw_rst_n (dec_rst_n),
+    .rst       (dec_reset_sync)
   );
 
   reg core_reset;
   reg partition_rst_n;
+  reg port_open;
+  reg out_open;
   reg fill_open;
 
   // reset registers, plain flip-flops
@@ -78,25 +74,21 @@ module mbalen_rc (
     partition_rst_n <= !core_reset;
   end
 
-  // fills open once the lookup has left its own reset register
+  // handshake outputs close just after the first core edge of a reset,
+  // ahead of the reset registers, and change only at core edges. Fills open
+  // once the lookup has left its reset register.
   always @(posedge core_clk) begin
-    if (core_reset)
-      fill_open <= 1'b0;
-    else
-      fill_open <= partition_rst_n;
+    port_open <= !core_reset_sync;
+    out_open <= !out_reset_sync;
+    fill_open <= !core_reset_sync && !core_reset && partition_rst_n;
   end
 
-  // handshake outputs fall with the pin, not two cycles later, so that no
-  // transfer is offered or taken while the logic behind the port is in reset
-  assign fill_ready = fill_open & !core_reset_sync;
-
-  wire fifo_inst_ready;
   wire lookup_miss_valid;
   wire buffer_out_valid;
 
-  assign inst_ready = fifo_inst_ready & !fifo_write_reset;
-  assign miss_valid = lookup_miss_valid & !core_reset_sync;
-  assign out_valid = buffer_out_valid & !out_reset_sync;
+  assign fill_ready = fill_open;
+  assign miss_valid = lookup_miss_valid & port_open;
+  assign out_valid = buffer_out_valid & out_open;
 
   // input FIFO and configuration
   wire         head_valid;
@@ -108,18 +100,19 @@ module mbalen_rc (
   wire   [4:0] cfg_miss_limit;
 
   rc_input_fifo u_input_fifo (
-    .dec_clk      (dec_clk),
-    .write_reset  (fifo_write_reset),
-    .test_enable  (scan_en),
-    .inst_valid   (inst_valid),
-    .inst_data    (inst_data),
-    .inst_ready   (fifo_inst_ready),
-    .core_clk     (core_clk),
-    .read_reset   (fifo_read_reset),
-    .lookup_ready (pkt_init_done && partition_rst_n),
-    .head_valid   (head_valid),
-    .head_data    (head_data),
-    .pop          (head_pop)
+    .dec_clk         (dec_clk),
+    .dec_reset_sync  (dec_reset_sync),
+    .test_enable     (scan_en),
+    .inst_valid      (inst_valid),
+    .inst_data       (inst_data),
+    .inst_ready      (inst_ready),
+    .core_clk        (core_clk),
+    .core_reset_sync (core_reset_sync),
+    .core_reset      (core_reset),
+    .lookup_ready    (pkt_init_done && partition_rst_n),
+    .head_valid      (head_valid),
+    .head_data       (head_data),
+    .pop             (head_pop)
   );
 
   rc_config u_config (
@@ -145,6 +138,7 @@ module mbalen_rc (
   wire         iss_polarity;
   wire  [11:0] drn_base;
   wire         drn_claim;
+  wire         drn_swath;
   wire   [3:0] lookup_scan_out;
 
   rc_lookup u_lookup (
@@ -173,7 +167,8 @@ module mbalen_rc (
     .iss_y          (iss_y),
     .iss_polarity   (iss_polarity),
     .drn_base       (drn_base),
-    .drn_claim      (drn_claim)
+    .drn_claim      (drn_claim),
+    .drn_swath      (drn_swath)
   );
 
   // fill data to the band
@@ -223,8 +218,10 @@ module mbalen_rc (
     .iss_valid     (iss_valid),
     .iss_marker    (iss_marker),
     .iss_row       (iss_y[15:4]),
+    .iss_polarity  (iss_polarity),
     .drn_base      (drn_base),
     .drn_claim     (drn_claim),
+    .drn_swath     (drn_swath),
     .drn_row_valid (drn_row_valid),
     .drn_row       (drn_row),
     .drn_credit    (drn_credit),

@@ -20,6 +20,7 @@ module rc_config (
   localparam [7:0] ADDRESS_CTRL = 8'h00;
   localparam [7:0] ADDRESS_INVALIDATE = 8'h01;
   localparam [7:0] ADDRESS_MISS_LIMIT = 8'h02;
+  localparam [7:0] ADDRESS_SWATH = 8'h03;
 
   reg       enable;
   reg [4:0] miss_limit;
@@ -33,11 +34,13 @@ module rc_config (
   wire is_config = (kind == KIND_CONFIG);
   wire is_marker = (kind == KIND_MARKER);
   wire is_invalidate = is_config && (address == ADDRESS_INVALIDATE);
+  wire is_swath = is_config && (address == ADDRESS_SWATH);
 
   // x below -15 covers no column of the pipe
   wire left_of_pipe = x[8] && (x[7:0] < 8'hf1);
 
-  wire forward = (is_instance && enable && !left_of_pipe) || is_marker || is_invalidate;
+  // INVALIDATE and SWATH go on to the lookup in stream order
+  wire forward = (is_instance && enable && !left_of_pipe) || is_marker || is_invalidate || is_swath;
 
   // everything else leaves the head in one cycle
   assign pkt_valid = head_valid && forward;

@@ -9,9 +9,11 @@ module rc_drain #(
   input         iss_valid,
   input         iss_marker,
   input  [11:0] iss_row,
+  input         iss_polarity,
 
   output [11:0] drn_base,
   output        drn_claim,
+  output        drn_swath,
 
   output  [3:0] drn_row_valid,
   output  [3:0] drn_row,
@@ -33,6 +35,7 @@ module rc_drain #(
   // marker in cycle 5 + t
   reg     [CLOSE_STAGES-1:0] close_valid;
   reg  [12*CLOSE_STAGES-1:0] close_row;
+  reg     [CLOSE_STAGES-1:0] close_swath;
 
   always @(posedge clk) begin
     if (reset)
@@ -41,34 +44,27 @@ module rc_drain #(
       close_valid <= {close_valid[CLOSE_STAGES-2:0], iss_valid && iss_marker};
   end
 
+  // a marker with polarity 1 ends the swath
   always @(posedge clk) begin
     close_row <= {close_row[12*CLOSE_STAGES-13:0], iss_row};
+    close_swath <= {close_swath[CLOSE_STAGES-2:0], iss_polarity};
   end
 
   wire        close = close_valid[CLOSE_STAGES-1];
-  wire [11:0] close_limit = close_row[12*CLOSE_STAGES-1 -: 12] + 12'd1;
+  wire        close_end = close && close_swath[CLOSE_STAGES-1];
+  wire [12:0] close_limit = {1'b0, close_row[12*CLOSE_STAGES-1 -: 12]} + 13'd1;
 
   // tile-row bounds: base is the oldest not drained, closed is one past
-  // the highest closed
+  // the highest closed. Both have 13 bits, so that a marker for tile-row
+  // 4095 closes up to 4096.
   reg  [1:0] state;
-  reg [11:0] base;
-  reg [11:0] closed;
+  reg [12:0] base;
+  reg [12:0] closed;
   reg        claim;
+  reg        swath_pending;
+  reg        swath_level;
 
-  wire [11:0] closed_ahead = closed - base;
-
-  // markers issue in order with rising tile-rows, so a close only moves
-  // the bound up
-  always @(posedge clk) begin
-    if (reset) begin
-      closed <= 12'h000;
-      claim <= 1'b0;
-    end else begin
-      if (close)
-        closed <= close_limit;
-      claim <= (closed_ahead > 12'd1);
-    end
-  end
+  wire [12:0] closed_ahead = closed - base;
 
   // tile-row boundary: the last tile-row has entered the output buffer and
   // no row of the next one has been requested. A drain hold acts here.
@@ -78,6 +74,39 @@ module rc_drain #(
 
   wire at_boundary = (state == STATE_BOUNDARY);
   wire start = at_boundary && pending;
+
+  // swath end: once every tile-row up to the flagged marker has left, base
+  // and closed return to 0 and the level to the lookup toggles
+  wire swath_done = at_boundary && swath_pending && !pending;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      swath_pending <= 1'b0;
+      swath_level <= 1'b0;
+    end else begin
+      if (swath_done)
+        swath_pending <= 1'b0;
+      else if (close_end)
+        swath_pending <= 1'b1;
+      if (swath_done)
+        swath_level <= !swath_level;
+    end
+  end
+
+  // markers issue in order with rising tile-rows, so a close only moves
+  // the bound up
+  always @(posedge clk) begin
+    if (reset) begin
+      closed <= 13'd0;
+      claim <= 1'b0;
+    end else begin
+      if (swath_done)
+        closed <= 13'd0;
+      else if (close)
+        closed <= close_limit;
+      claim <= (closed_ahead > 13'd1);
+    end
+  end
 
   // turns: slice 0 to 3 for each of the four row steps
   reg  [1:0] step;
@@ -123,7 +152,7 @@ module rc_drain #(
   always @(posedge clk) begin
     if (reset) begin
       state <= STATE_BOUNDARY;
-      base <= 12'h000;
+      base <= 13'd0;
       step <= 2'd0;
       turn <= 2'd0;
       given <= 5'd0;
@@ -131,6 +160,8 @@ module rc_drain #(
     end else begin
       case (state)
         STATE_BOUNDARY: begin
+          if (swath_done)
+            base <= 13'd0;
           if (start) begin
             state <= STATE_RUN;
             step <= 2'd0;
@@ -160,7 +191,7 @@ module rc_drain #(
         default: begin
           if (last_seen) begin
             state <= STATE_BOUNDARY;
-            base <= base + 12'd1;
+            base <= base + 13'd1;
           end
         end
       endcase
@@ -168,8 +199,8 @@ module rc_drain #(
   end
 
   wire        base_step = (state == STATE_LAST) && last_seen;
-  wire [11:0] base_next = base + {11'd0, base_step};
-  wire [11:0] closed_next = close ? close_limit : closed;
+  wire [12:0] base_next = swath_done ? 13'd0 : base + {12'd0, base_step};
+  wire [12:0] closed_next = swath_done ? 13'd0 : (close ? close_limit : closed);
 
   always @(posedge clk) begin
     if (reset)
@@ -207,18 +238,24 @@ module rc_drain #(
   assign last_expected = running && final_turn && (sent == 4'd15);
 
   // a copy of base drives the lookup at the west end, so that base itself
-  // stays beside the drain's turn logic
+  // stays beside the drain's turn logic. The swath level is copied with it,
+  // so that the lookup sees the toggle and base 0 in the same cycle.
   reg [11:0] base_copy;
+  reg        swath_copy;
 
   always @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       base_copy <= 12'h000;
-    else
-      base_copy <= base;
+      swath_copy <= 1'b0;
+    end else begin
+      base_copy <= base[11:0];
+      swath_copy <= swath_level;
+    end
   end
 
   assign drn_base = base_copy;
   assign drn_claim = claim;
+  assign drn_swath = swath_copy;
   assign drn_row_valid = row_valid;
   assign drn_row = row;
   assign drn_credit = credit;

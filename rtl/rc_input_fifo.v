@@ -1,13 +1,14 @@
 module rc_input_fifo (
   input          dec_clk,
-  input          write_reset,
+  input          dec_reset_sync,
   input          test_enable,
   input          inst_valid,
   input  [127:0] inst_data,
   output         inst_ready,
 
   input          core_clk,
-  input          read_reset,
+  input          core_reset_sync,
+  input          core_reset,
   input          lookup_ready,
   output         head_valid,
   output [127:0] head_data,
@@ -15,11 +16,17 @@ module rc_input_fifo (
 );
 
   // write side
+  reg        dec_reset;
   reg  [3:0] write_count;
   reg  [3:0] write_gray;
   reg        ready;
+  reg        clean;
+  reg        request;
+  reg        acknowledge;
   wire [3:0] read_gray_sync;
   wire       core_ready_sync;
+  wire       flush_sync;
+  wire       core_reset_seen;
 
   wire       write = inst_valid && ready;
   wire [3:0] write_count_next = write_count + {3'b000, write};
@@ -27,15 +34,33 @@ module rc_input_fifo (
   wire [3:0] full_gray = {~read_gray_sync[3:2], read_gray_sync[1:0]};
 
   always @(posedge dec_clk) begin
-    if (write_reset) begin
+    dec_reset <= dec_reset_sync;
+  end
+
+  // flush handshake, write side. A dec reset asks for a flush unless
+  // nothing was written since the last one, and pushes wait until the
+  // request has been answered.
+  always @(posedge dec_clk) begin
+    clean <= flush_sync || (clean && !write);
+    request <= !flush_sync && (request || (dec_reset && !clean));
+    acknowledge <= flush_sync;
+  end
+
+  always @(posedge dec_clk) begin
+    if (flush_sync) begin
       write_count <= 4'h0;
       write_gray <= 4'h0;
-      ready <= 1'b0;
     end else begin
       write_count <= write_count_next;
       write_gray <= write_gray_next;
-      ready <= core_ready_sync && (write_gray_next != full_gray);
     end
+  end
+
+  // ready falls just after the first edge of a dec reset, and on the
+  // synchronized core reset without waiting for the flush, so that the port
+  // changes only at dec_clk edges
+  always @(posedge dec_clk) begin
+    ready <= !dec_reset_sync && !dec_reset && !core_reset_seen && !request && !flush_sync && core_ready_sync && (write_gray_next != full_gray);
   end
 
   assign inst_ready = ready;
@@ -66,27 +91,54 @@ module rc_input_fifo (
   endgenerate
 
   // read side
+  reg        blocked;
+  reg        flush;
   reg  [3:0] read_count;
   reg  [3:0] read_gray;
   reg        core_ready;
   wire [3:0] write_gray_sync;
+  wire       request_sync;
+  wire       acknowledge_sync;
 
   wire [3:0] read_count_next = read_count + {3'b000, pop};
   wire [3:0] read_gray_next = read_count_next ^ {1'b0, read_count_next[3:1]};
 
+  // flush handshake, read side. Pops stop and the write pointer copy is
+  // held at 0 while flush is raised. The read pointer is cleared once the
+  // write side acknowledges, which it does after clearing its own pointer
+  // and while it holds its copy of the read pointer at 0. Pops resume once
+  // the write side has seen flush fall.
   always @(posedge core_clk) begin
-    if (read_reset) begin
-      read_count <= 4'h0;
-      read_gray <= 4'h0;
-      core_ready <= 1'b0;
-    end else begin
-      read_count <= read_count_next;
-      read_gray <= read_gray_next;
-      core_ready <= lookup_ready;
+    if (core_reset) begin
+      blocked <= 1'b1;
+      flush <= 1'b1;
+    end else if (!blocked) begin
+      if (request_sync) begin
+        blocked <= 1'b1;
+        flush <= 1'b1;
+      end
+    end else if (flush) begin
+      if (acknowledge_sync && !request_sync)
+        flush <= 1'b0;
+    end else if (!acknowledge_sync) begin
+      blocked <= 1'b0;
     end
   end
 
-  assign head_valid = (read_gray != write_gray_sync);
+  wire clear = flush && acknowledge_sync;
+
+  always @(posedge core_clk) begin
+    if (clear) begin
+      read_count <= 4'h0;
+      read_gray <= 4'h0;
+    end else begin
+      read_count <= read_count_next;
+      read_gray <= read_gray_next;
+    end
+    core_ready <= lookup_ready && !blocked;
+  end
+
+  assign head_valid = !blocked && (read_gray != write_gray_sync);
   assign head_data = words[128*read_count[2:0] +: 128];
 
   // crossings
@@ -94,7 +146,7 @@ module rc_input_fifo (
     .WIDTH (4)
   ) u_write_gray_sync (
     .clk   (core_clk),
-    .rst_n (!read_reset),
+    .rst_n (!blocked),
     .d     (write_gray),
     .q     (write_gray_sync)
   );
@@ -103,16 +155,44 @@ module rc_input_fifo (
     .WIDTH (4)
   ) u_read_gray_sync (
     .clk   (dec_clk),
-    .rst_n (!write_reset),
+    .rst_n (!flush_sync),
     .d     (read_gray),
     .q     (read_gray_sync)
   );
 
   rc_sync u_core_ready_sync (
     .clk   (dec_clk),
-    .rst_n (!write_reset),
+    .rst_n (1'b1),
     .d     (core_ready),
     .q     (core_ready_sync)
+  );
+
+  rc_sync u_core_reset_seen_sync (
+    .clk   (dec_clk),
+    .rst_n (1'b1),
+    .d     (core_reset_sync),
+    .q     (core_reset_seen)
+  );
+
+  rc_sync u_flush_sync (
+    .clk   (dec_clk),
+    .rst_n (1'b1),
+    .d     (flush),
+    .q     (flush_sync)
+  );
+
+  rc_sync u_request_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (request),
+    .q     (request_sync)
+  );
+
+  rc_sync u_acknowledge_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (acknowledge),
+    .q     (acknowledge_sync)
   );
 
 endmodule

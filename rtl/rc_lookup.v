@@ -35,12 +35,18 @@ module rc_lookup (
   output         iss_polarity,
 
   input   [11:0] drn_base,
-  input          drn_claim
+  input          drn_claim,
+  input          drn_swath
 );
 
   localparam [1:0] KIND_INSTANCE = 2'd0;
+  localparam [1:0] KIND_CONFIG = 2'd1;
   localparam [1:0] KIND_INVALIDATE = 2'd1;
   localparam [1:0] KIND_MARKER = 2'd2;
+  localparam [1:0] KIND_RESERVED = 2'd3;
+
+  localparam [7:0] ADDRESS_INVALIDATE = 8'h01;
+  localparam [7:0] ADDRESS_SWATH = 8'h03;
 
   wire clk = core_clk;
 
@@ -60,6 +66,7 @@ module rc_lookup (
   reg  [3:0] fill_id_q;
   reg [11:0] drain_base_q;
   reg        drain_claim_q;
+  reg        drain_swath_q;
   reg [12:0] open_limit;
 
   always @(posedge clk) begin
@@ -68,12 +75,14 @@ module rc_lookup (
       fill_valid_q <= 1'b0;
       drain_base_q <= 12'h000;
       drain_claim_q <= 1'b0;
+      drain_swath_q <= 1'b0;
       open_limit <= 13'd3;
     end else begin
       miss_limit_q <= cfg_miss_limit;
       fill_valid_q <= fill_valid;
       drain_base_q <= drn_base;
       drain_claim_q <= drn_claim;
+      drain_swath_q <= drn_swath;
       open_limit <= {1'b0, drain_base_q} + 13'd3;
     end
   end
@@ -126,6 +135,7 @@ module rc_lookup (
   reg         s1_valid;
   reg   [1:0] s1_kind;
   reg         s1_drop;
+  reg         s1_swath;
   reg  [56:0] s1_key;
   reg         s1_polarity;
   reg   [8:0] s1_x;
@@ -134,6 +144,7 @@ module rc_lookup (
   reg   [5:0] s1_column_after;
   reg  [12:0] s1_row_before;
   reg  [12:0] s1_row_after;
+  reg  [12:0] s1_row_end;
   reg   [5:0] s1_set;
   reg   [3:0] s1_way_valid;
   reg   [3:0] s1_way_pending;
@@ -156,6 +167,9 @@ module rc_lookup (
   reg [255:0] s2_set_data;
 
   reg  [12:0] marker_limit;
+  reg  [12:0] ring_limit;
+  reg  [12:0] swath_limit;
+  reg         swath_parity;
   reg         pkt_ready_q;
 
   // cycle 0, input register
@@ -191,12 +205,45 @@ module rc_lookup (
   wire  [8:0] s0_x = s0_fields[66:58];
   wire [15:0] s0_y = s0_fields[82:67];
   wire [11:0] s0_tile_row = s0_fields[11:0];
+  wire  [7:0] s0_address = s0_fields[7:0];
+  wire        s0_instance = (s0_kind == KIND_INSTANCE);
   wire        s0_marker = (s0_kind == KIND_MARKER);
+  wire        s0_config = (s0_kind == KIND_CONFIG);
+  wire        s0_invalidate = s0_config && (s0_address == ADDRESS_INVALIDATE);
+  wire        s0_swath = s0_config && (s0_address == ADDRESS_SWATH);
+  wire        s0_closes = s0_marker || s0_swath;
+  wire        s0_spans = (s0_y[3:0] != 4'h0);
 
   wire [5:0] s0_set = s0_key[5:0] ^ s0_key[11:6] ^ s0_key[17:12] ^ s0_key[23:18] ^ s0_key[29:24] ^ s0_key[35:30] ^ s0_key[41:36] ^ s0_key[47:42] ^ s0_key[53:48] ^ {3'b000, s0_key[56:54]};
 
+  // a swath end closes every tile-row up to the last one named or touched.
+  // Tile-row 4096 holds no row of the swath, so it is clamped to 4095.
+  wire [12:0] swath_last = swath_limit - 13'd1;
+  wire [11:0] swath_row = swath_last[12] ? 12'hfff : swath_last[11:0];
+
+  // late instances and markers, and instances beyond the band ring
   wire [11:0] s0_first_row = s0_marker ? s0_tile_row : s0_y[15:4];
-  wire        s0_drop = (s0_kind != KIND_INVALIDATE) && ({1'b0, s0_first_row} < marker_limit);
+  wire        s0_late = ({1'b0, s0_first_row} < marker_limit);
+  wire        s0_ahead = s0_spans ? ({1'b0, s0_y[15:4]} >= ring_limit) : ({1'b0, s0_y[15:4]} > ring_limit);
+
+  reg s0_drop;
+
+  always @(*) begin
+    if (s0_swath) begin
+      s0_drop = (swath_limit == 13'd0);
+    end else if (s0_invalidate) begin
+      s0_drop = 1'b0;
+    end else if (s0_instance) begin
+      s0_drop = s0_late || s0_ahead;
+    end else begin
+      s0_drop = s0_late;
+    end
+  end
+
+  // a swath end goes on as a marker, any other write but INVALIDATE as a
+  // reserved packet
+  wire [1:0] s0_path_kind = s0_swath ? KIND_MARKER : ((s0_config && !s0_invalidate) ? KIND_RESERVED : s0_kind);
+  wire [1:0] s0_end_step = (s0_instance && s0_spans) ? 2'd2 : 2'd1;
 
   wire s1_clk;
 
@@ -208,17 +255,19 @@ module rc_lookup (
   );
 
   always @(posedge s1_clk) begin
-    s1_kind <= s0_kind;
+    s1_kind <= s0_path_kind;
     s1_drop <= s0_drop;
+    s1_swath <= s0_swath;
     s1_key <= s0_key;
-    s1_polarity <= s0_marker ? 1'b0 : s0_polarity;
-    s1_x <= s0_marker ? 9'h000 : s0_x;
-    s1_y <= s0_marker ? {s0_tile_row, 4'h0} : s0_y;
-    s1_set <= s0_marker ? 6'd0 : s0_set;
+    s1_polarity <= s0_closes ? s0_swath : s0_polarity;
+    s1_x <= s0_closes ? 9'h000 : s0_x;
+    s1_y <= s0_swath ? {swath_row, 4'h0} : (s0_marker ? {s0_tile_row, 4'h0} : s0_y);
+    s1_set <= s0_closes ? 6'd0 : s0_set;
     s1_column_before <= {s0_x[8], s0_x[8:4]} - 6'd1;
     s1_column_after <= {s0_x[8], s0_x[8:4]} + 6'd1;
     s1_row_before <= {1'b0, s0_y[15:4]} - 13'd1;
     s1_row_after <= {1'b0, s0_y[15:4]} + 13'd1;
+    s1_row_end <= {1'b0, s0_first_row} + {11'd0, s0_end_step};
   end
 
   // a held packet probes again, so its tags and flags are always fresh
@@ -369,11 +418,32 @@ module rc_lookup (
 
   assign flags_clear = write_cycle && s1_invalidate && invalidate_ready;
 
+  // tile-row state of the swath
+  wire swath_end = write_cycle && s1_marker && s1_swath;
+
   always @(posedge clk) begin
-    if (reset) begin
+    if (reset || swath_end) begin
       marker_limit <= 13'd0;
+      ring_limit <= 13'd3;
     end else if (write_cycle && s1_marker) begin
       marker_limit <= {1'b0, s1_y[15:4]} + 13'd1;
+      ring_limit <= {1'b0, s1_y[15:4]} + 13'd4;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset || swath_end) begin
+      swath_limit <= 13'd0;
+    end else if (write_cycle && (s1_instance || s1_marker) && (s1_row_end > swath_limit)) begin
+      swath_limit <= s1_row_end;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      swath_parity <= 1'b0;
+    end else if (swath_end) begin
+      swath_parity <= !swath_parity;
     end
   end
 
@@ -587,11 +657,14 @@ module rc_lookup (
   wire [5:0] pipeline_count = {5'd0, s0_valid} + {5'd0, s1_valid} + {5'd0, s2_valid} + 6'd1;
   wire       room = ({1'b0, waiting_count} + {1'b0, pipeline_count}) <= 7'd32;
 
+  // nothing follows a swath end until the drain has emptied the swath
+  wire       swath_wait = (s0_valid && s0_swath) || (drain_swath_q != swath_parity);
+
   always @(posedge clk) begin
     if (reset) begin
       pkt_ready_q <= 1'b0;
     end else begin
-      pkt_ready_q <= probe_cycle && init_done && (!s0_valid || !s1_valid) && room;
+      pkt_ready_q <= probe_cycle && init_done && (!s0_valid || !s1_valid) && room && !swath_wait;
     end
   end
 

@@ -60,13 +60,19 @@ reason = "FIFO words, selected on the read side only after the synchronized writ
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_input_fifo.*"]
-reason = "Gray write and read pointers of the input FIFO, and the core ready level into dec_clk, each through rc_sync"
+gated_by = ["u_input_fifo.blocked", "u_input_fifo.u_flush_sync.sync_stage2"]
+reason = "Gray write and read pointers of the input FIFO, the core ready level and the flush level into dec_clk, and the flush request and acknowledge into core_clk, each through rc_sync. Each pointer copy is held at 0 while the other side may clear its pointer (blocked on the read side, the synchronized flush on the write side)."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.u_stage2"]
+reason = "core reset level into dec_clk through rc_sync, which closes the input FIFO's write side without waiting for the flush handshake"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "dec_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each taken by rc_reset_sync on the clocks it resets"
+reason = "asynchronous reset pins, each taken by rc_reset_sync on its own clock only. The other clock sees a reset only through rc_sync"
 
 [[crossing]]
 scheme = "reset"

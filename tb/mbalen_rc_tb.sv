@@ -6,6 +6,13 @@ module mbalen_rc_tb;
   localparam int SLICE_PIXELS = `RC_SLICE_PIXELS;
   localparam int HIT_INTERVAL = 64 / SLICE_PIXELS;
   localparam int LATENCY_BOUND = 16;
+  // hit latency of the pipeline table (Mbalen-RC specification, Pipeline),
+  // held by the probes of every run but workload, which keeps the bound
+  localparam int PIPELINE_LATENCY = SLICE_PIXELS == 32 ? 12 : 14;
+  // a core reset ends when the release has passed two synchronizer stages and
+  // two reset registers, at least three full cycles, and the tag walk follows
+  localparam int RELEASE_CYCLES = 3;
+  localparam int WALK_CYCLES = 128;
   // cycles that the ports add to the pipeline's hit latency (Mbalen-RC
   // specification, Observing hit latency at the ports)
   localparam int LATENCY_PORT_OFFSET = 1 + HIT_INTERVAL + 12;
@@ -13,12 +20,21 @@ module mbalen_rc_tb;
   localparam real DEC_PERIOD = 1.333;
   localparam real EDGE_MARGIN = 0.1;
   localparam real RESET_MARGIN = 0.15;
+  // a phased reset pin keeps this far from every clock edge
+  localparam real PHASE_MARGIN = 0.02;
+  // every control output changes within this time after its own clock's edge
+  localparam real OUTPUT_WINDOW = 0.05;
+  localparam int CROSS_EDGES = 3;
+  // The drain releases the lookup for a new swath when the old swath's last
+  // beat enters the output buffer, so a few beats may still wait at out_*.
+  localparam int SWATH_SLACK = 16;
   localparam real RUN_LIMIT_NS = 400000.0;
-  localparam real STALL_LIMIT_NS = 40000.0;
+  localparam real STALL_LIMIT_NS = 20000.0;
+  localparam int ERRORS_MAX = 100;
 
   localparam int PLAN_MAX = 2048;
   localparam int PACKETS_MAX = 4096;
-  localparam int BEATS_MAX = 8192;
+  localparam int BEATS_MAX = 16384;
   localparam int MISSES_MAX = 1024;
   localparam int KEYS_MAX = 512;
   localparam int ROWS_MAX = 4096;
@@ -26,6 +42,9 @@ module mbalen_rc_tb;
   localparam int NEW_EPOCH = 1;
   localparam int MISSES_CHECKED = 2;
   localparam int STRAY_AT_START = 4;
+
+  localparam int RESET_PHASED = 4;
+  localparam logic [7:0] VARIANT_MASK = 8'h3C;
 
   localparam int ORDER_OLDEST = 0;
   localparam int ORDER_RANDOM = 1;
@@ -80,9 +99,9 @@ module mbalen_rc_tb;
   string test_name = "workload";
   int unsigned seed = 1;
   logic [31:0] plan [0:PLAN_MAX-1];
-  logic [159:0] packets [0:PACKETS_MAX-1];
+  logic [191:0] packets [0:PACKETS_MAX-1];
   logic [127:0] beats [0:BEATS_MAX-1];
-  logic [71:0] misses [0:MISSES_MAX-1];
+  logic [95:0] misses [0:MISSES_MAX-1];
   logic [56:0] keys [0:KEYS_MAX-1];
   logic [127:0] tiles [0:16*KEYS_MAX-1];
   int key_index [logic [56:0]];
@@ -108,10 +127,23 @@ module mbalen_rc_tb;
   event core_sample;
   event dec_drive;
   event dec_sample;
+  realtime core_edge_time = 0;
+  realtime dec_edge_time = 0;
+
+  // edges seen with the pins low or high, counted at the edge itself
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int dec_high_edges = 0;
+  int dec_pin_low_edges = 0;
+  int core_fall_dec_edges = 1 << 20;
+  bit dec_pin_reset = 0;
 
   initial begin
     #(core_offset);
     forever begin
+      core_edge_time = $realtime;
+      core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+      core_high_edges = core_rst_n ? core_high_edges + 1 : 0;
       core_clk = 1;
       #(EDGE_MARGIN);
       ->core_drive;
@@ -126,6 +158,15 @@ module mbalen_rc_tb;
   initial begin
     #(dec_offset);
     forever begin
+      dec_edge_time = $realtime;
+      dec_high_edges = (core_rst_n && dec_rst_n) ? dec_high_edges + 1 : 0;
+      dec_pin_low_edges = dec_rst_n ? 0 : dec_pin_low_edges + 1;
+      if (core_fall_dec_edges < 1 << 20)
+        core_fall_dec_edges++;
+      if (!dec_rst_n)
+        dec_pin_reset = 1;
+      else if (core_rst_n)
+        dec_pin_reset = 0;
       dec_clk = 1;
       #(EDGE_MARGIN);
       ->dec_drive;
@@ -148,6 +189,15 @@ module mbalen_rc_tb;
     dec_phase = moment - dec_offset - DEC_PERIOD * $floor((moment - dec_offset) / DEC_PERIOD);
     return core_phase > RESET_MARGIN && core_phase < core_period - RESET_MARGIN - EDGE_MARGIN
         && dec_phase > RESET_MARGIN && dec_phase < DEC_PERIOD - RESET_MARGIN - EDGE_MARGIN;
+  endfunction
+
+  function automatic bit off_edges(realtime moment);
+    real core_phase;
+    real dec_phase;
+    core_phase = moment - core_offset - core_period * $floor((moment - core_offset) / core_period);
+    dec_phase = moment - dec_offset - DEC_PERIOD * $floor((moment - dec_offset) / DEC_PERIOD);
+    return core_phase > PHASE_MARGIN && core_phase < core_period - PHASE_MARGIN
+        && dec_phase > PHASE_MARGIN && dec_phase < DEC_PERIOD - PHASE_MARGIN;
   endfunction
 
   // random streams
@@ -179,6 +229,13 @@ module mbalen_rc_tb;
       $display("ERROR further errors not printed");
   endfunction
 
+  // a broken design need not run to the end
+  initial begin
+    wait (errors >= ERRORS_MAX);
+    $display("BENCH FAIL %s: %0d errors, run stopped", test_name, errors);
+    $finish;
+  end
+
   function automatic logic [5:0] set_of(logic [56:0] key);
     logic [5:0] folded;
     folded = {3'b000, key[56:54]};
@@ -201,33 +258,34 @@ module mbalen_rc_tb;
     return $signed(packet[66:58]) >= -15;
   endfunction
 
-  // reset state, kept per clock domain at each drive point
+  always @(negedge core_rst_n) core_fall_dec_edges = 0;
+
+  // reset state
   bit reset_seen = 0;
   bit started = 0;
-  int core_low_edges = 0;
-  int core_high_edges = 0;
-  int dec_low_edges = 0;
-  int dec_high_edges = 0;
   realtime core_release_time = 0;
   int resets_busy = 0;
   bit core_abort = 0;
   bit dec_reset_hit = 0;
 
-  initial forever begin
-    @(core_drive);
-    core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
-    core_high_edges = core_rst_n ? core_high_edges + 1 : 0;
-  end
+  // Outputs may change only just after an edge of their own clock, whatever
+  // the phase of either reset pin. An asynchronous path from a pin to an
+  // output, or from the other domain's reset, shows as a change in between.
+  task automatic check_output_edge(string name, realtime clock_edge);
+    if (started && $realtime - clock_edge > OUTPUT_WINDOW)
+      fail($sformatf("%s changed %0.3f ns after its clock's edge", name, $realtime - clock_edge));
+  endtask
 
-  initial forever begin
-    @(dec_drive);
-    dec_low_edges = (core_rst_n && dec_rst_n) ? 0 : dec_low_edges + 1;
-    dec_high_edges = (core_rst_n && dec_rst_n) ? dec_high_edges + 1 : 0;
-  end
+  always @(inst_ready) check_output_edge("inst_ready", dec_edge_time);
+  always @(miss_valid) check_output_edge("miss_valid", core_edge_time);
+  always @(fill_ready) check_output_edge("fill_ready", core_edge_time);
+  always @(out_valid) check_output_edge("out_valid", core_edge_time);
 
-  // port rules around reset: the synchronizers assert at once, so ready must be
-  // low from the second edge after a pin falls and valid from the fourth, and
-  // both until the release has passed the synchronizer
+  // port rules around reset: a domain's own pin takes its ready low from the
+  // first edge and valid from the third, until the release has passed the
+  // synchronizer. The other domain's reset arrives through a two-stage
+  // synchronizer, so inst_ready may stay high for CROSS_EDGES dec_clk edges
+  // after core_rst_n falls.
   initial forever begin
     @(core_sample);
     if (reset_seen) begin
@@ -257,11 +315,12 @@ module mbalen_rc_tb;
   initial forever begin
     @(dec_sample);
     if (reset_seen) begin
-      if ((!core_rst_n || !dec_rst_n) && dec_low_edges >= 1 && inst_ready)
+      if (((!dec_rst_n && dec_pin_low_edges >= 1) || (!core_rst_n && core_fall_dec_edges >= CROSS_EDGES)) && inst_ready)
         fail("inst_ready high during reset");
-      if (core_rst_n && dec_rst_n && dec_high_edges == 0 && inst_ready)
+      if (core_rst_n && dec_rst_n && dec_high_edges == 0 && (dec_pin_reset || core_fall_dec_edges >= CROSS_EDGES) && inst_ready)
         fail("inst_ready high at the first dec_clk edge after reset");
-      if (core_rst_n && $realtime - core_release_time < 128 * core_period && inst_ready)
+      if (core_rst_n && $realtime - core_release_time < (RELEASE_CYCLES + WALK_CYCLES) * core_period
+          && core_fall_dec_edges >= CROSS_EDGES && inst_ready)
         fail("inst_ready high before the tag walk after core reset can be done");
       if (core_rst_n && dec_rst_n && dec_high_edges >= 2 && $isunknown(inst_ready))
         fail("inst_ready unknown after reset");
@@ -273,7 +332,8 @@ module mbalen_rc_tb;
   int beat_base = 0;
   int beat_end = 0;
   int beat_count = 0;
-  bit skip_row [0:ROWS_MAX-1];
+  // 0 compared, 1 not compared, 2 each pixel as expected or 0 (lost or composited once)
+  bit [1:0] skip_row [0:ROWS_MAX-1];
   bit out_waiting = 0;
   logic [128:0] out_held;
   bit probe_armed = 0;
@@ -300,7 +360,15 @@ module mbalen_rc_tb;
       expected = beats[index];
       if (out_last !== (beat_count % 256 == 255))
         fail($sformatf("out_last is %0b on beat %0d of tile-row %0d", out_last, beat_count % 256, row));
-      if (!skip_row[row] && out_data !== expected) begin
+      if (skip_row[row] == 2) begin
+        for (int pixel = 0; pixel < 16; pixel++) begin
+          if (out_data[8*pixel +: 8] !== expected[8*pixel +: 8] && out_data[8*pixel +: 8] !== 8'd0) begin
+            fail($sformatf("tile-row %0d swath row %0d column %0d: expected %0d or 0 (lost), seen %0d (beat %0d of the epoch)",
+                           row, 16 * row + band_row, column + pixel, expected[8*pixel +: 8], out_data[8*pixel +: 8], beat_count));
+            break;
+          end
+        end
+      end else if (skip_row[row] == 0 && out_data !== expected) begin
         for (int pixel = 0; pixel < 16; pixel++) begin
           if (out_data[8*pixel +: 8] !== expected[8*pixel +: 8]) begin
             fail($sformatf("tile-row %0d swath row %0d column %0d: expected %0d, seen %0d (beat %0d of the epoch)",
@@ -347,9 +415,11 @@ module mbalen_rc_tb;
   logic [7:0] pending_slot [0:15];
   int pending_ready [0:15];
   int pending_age [0:15];
+  bit pending_variant [0:15];
   int miss_sequence = 0;
   bit fill_active = 0;
   bit fill_stray = 0;
+  bit fill_variant = 0;
   bit fill_offered = 0;
   int fill_number = 0;
   int fill_beats = 0;
@@ -407,6 +477,13 @@ module mbalen_rc_tb;
         fail($sformatf("miss %0d of the epoch for key %h: expected slot %0d, seen %0d", miss_count, key,
                        misses[miss_base + miss_count][64:57], slot));
       end
+    end
+    pending_variant[id] = 0;
+    if (misses_checked && miss_base + miss_count < miss_end && misses[miss_base + miss_count][56:0] == key) begin
+      pending_variant[id] = misses[miss_base + miss_count][66];
+      if (beat_count + SWATH_SLACK < int'(misses[miss_base + miss_count][95:72]))
+        fail($sformatf("miss %0d of the epoch for key %h before the swath ahead has left (beat %0d of %0d)", miss_count, key,
+                       beat_count, misses[miss_base + miss_count][95:72]));
     end
     miss_count++;
     if (!key_index.exists(key)) begin
@@ -478,13 +555,14 @@ module mbalen_rc_tb;
           fill_stray = stray_request;
           fill_beats = 0;
           fill_key = fill_stray ? 0 : key_index[pending_key[fill_number]];
+          fill_variant = !fill_stray && pending_variant[fill_number];
         end
       end
       if (fill_active && !fill_offered) begin
         if (chance(raster_random, 100 - fill_gap)) begin
           fill_valid = 1;
           fill_id = fill_number[3:0];
-          fill_data = fill_stray ? {16{8'hA5 ^ 8'(fill_beats)}} : tiles[16 * fill_key + fill_beats];
+          fill_data = fill_stray ? {16{8'hA5 ^ 8'(fill_beats)}} : tiles[16 * fill_key + fill_beats] ^ {16{fill_variant ? VARIANT_MASK : 8'h00}};
           fill_offered = 1;
         end else begin
           fill_valid = 0;
@@ -532,6 +610,7 @@ module mbalen_rc_tb;
   int history_kind [0:7];
   int history_first [0:7];
   int history_last [0:7];
+  bit history_once [0:7];
   int history_count = 0;
   bit resume_pending = 0;
   bit skipping = 0;
@@ -582,6 +661,9 @@ module mbalen_rc_tb;
     int fill_beat;
     real delay;
     real length;
+    real phase;
+    real other_offset;
+    real other_period;
     realtime start;
     kind = event_word(number, 0);
     fill_beat = event_word(number, 2);
@@ -590,10 +672,25 @@ module mbalen_rc_tb;
     resets_busy++;
     if (fill_beat > 0)
       wait (fill_active && !fill_stray && fill_beats == fill_beat);
-    #(delay);
-    start = $realtime;
-    while (!clear_of_edges(start) || !clear_of_edges(start + length))
-      start += 0.01;
+    if ((kind & RESET_PHASED) != 0) begin
+      // a given phase after an edge of the other domain's clock, at any
+      // distance from the own clock's edges but a race
+      phase = (event_word(number, 3) & 'hFFFF) / 1000.0;
+      delay = (event_word(number, 3) >> 16) / 1000.0;
+      other_offset = kind[0] ? dec_offset : core_offset;
+      other_period = kind[0] ? DEC_PERIOD : core_period;
+      #(delay);
+      start = other_offset + other_period * $ceil(($realtime - other_offset) / other_period) + phase;
+      while (!off_edges(start))
+        start += other_period;
+      while (!off_edges(start + length))
+        length += 0.01;
+    end else begin
+      #(delay);
+      start = $realtime;
+      while (!clear_of_edges(start) || !clear_of_edges(start + length))
+        start += 0.01;
+    end
     #(start - $realtime);
     $display("reset %0d: %s%s asserted at %0.3f ns for %0.3f ns", number, kind[0] ? "core_rst_n " : "",
              kind[1] ? "dec_rst_n" : "", $realtime, length);
@@ -623,6 +720,7 @@ module mbalen_rc_tb;
     history_kind[history_count % 8] = kind == 0 && covers_pipe(packet) ? 0 : kind == 0 ? 3 : kind;
     history_first[history_count % 8] = kind == 2 ? int'(packet[11:0]) : first_row(packet);
     history_last[history_count % 8] = kind == 2 ? int'(packet[11:0]) : last_row(packet);
+    history_once[history_count % 8] = control[20];
     history_count++;
     if (kind == 2 && int'(packet[11:0]) + 1 > rows_sent)
       rows_sent = int'(packet[11:0]) + 1;
@@ -671,11 +769,15 @@ module mbalen_rc_tb;
     inst_valid = 0;
   endtask
 
-  task automatic wait_quiet(int cycles);
+  // rows_due counts the tile-rows of the epoch that the packets sent so far
+  // close, which a swath end can raise above the markers seen
+  task automatic wait_quiet(int cycles, int rows_due);
+    int rows;
+    rows = rows_due > rows_sent ? rows_due : rows_sent;
     // count from now, since a miss of the packet just accepted is still on its way
     idle_cycle();
     raster_idle = 0;
-    while (!core_abort && !dec_reset_hit && !(raster_idle >= cycles && beat_count >= 256 * rows_sent))
+    while (!core_abort && !dec_reset_hit && !(raster_idle >= cycles && beat_count >= 256 * rows))
       idle_cycle();
     peak_seen = outstanding();
     if (limit_pending >= 0) begin
@@ -692,6 +794,13 @@ module mbalen_rc_tb;
       idle_cycle();
   endtask
 
+  task automatic mark_row(int row, bit once);
+    if (!once)
+      skip_row[row] = 1;
+    else if (skip_row[row] == 0)
+      skip_row[row] = 2;
+  endtask
+
   // after a dec reset the packets that may have been in the FIFO are the last
   // eight accepted; the stream resumes with the marker of the newest tile-row
   // they touch, and the tile-rows that they or the skipped packets touch are not compared
@@ -705,7 +814,7 @@ module mbalen_rc_tb;
         newest = history_first[slot] > newest ? history_first[slot] : newest;
       if (history_kind[slot] == 0)
         for (int row = history_first[slot]; row <= history_last[slot]; row++)
-          skip_row[row] = 1;
+          mark_row(row, history_once[slot]);
     end
     resume_row = newest < 0 ? (rows_sent > 0 ? rows_sent - 1 : 0) : newest;
     resume_pending = 1;
@@ -717,6 +826,7 @@ module mbalen_rc_tb;
   task automatic drive_phase(int first, int count);
     int index;
     int control;
+    int rows_due;
     logic [127:0] packet;
     bit accepted;
     index = first;
@@ -736,20 +846,21 @@ module mbalen_rc_tb;
       end
       packet = packets[index][127:0];
       control = int'(packets[index][159:128]);
+      rows_due = int'(packets[index][191:160]);
       if (skipping) begin
         if ((packet[127:126] == 2'd2 && int'(packet[11:0]) <= resume_row)
             || (packet[127:126] == 2'd0 && first_row(packet) <= resume_row)
             || packet[127:126] == 2'd1 || packet[127:126] == 2'd3) begin
           if (packet[127:126] == 2'd0 && covers_pipe(packet))
             for (int row = first_row(packet); row <= last_row(packet); row++)
-              skip_row[row] = 1;
+              mark_row(row, control[20]);
           index++;
           continue;
         end
         skipping = 0;
       end
       if (control[16])
-        wait_quiet(control[15:0]);
+        wait_quiet(control[15:0], rows_due);
       else
         repeat (control[15:0]) idle_cycle();
       if (control[17])
@@ -865,7 +976,15 @@ module mbalen_rc_tb;
     int latency;
     $display("summary %s: %0d packets accepted, %0d beats, %0d misses, %0d errors", test_name, accepted_total,
              beat_count, misses_seen, errors);
-    if (measured > 0 || probes_done > 0) begin
+    if (measured == 0 && probes_done > 0) begin
+      latency = probe_best - LATENCY_PORT_OFFSET;
+      $display("hit latency %0d cycles from %0d probes", latency, probes_done);
+      if (probes_done < 4)
+        fail($sformatf("only %0d latency probes completed", probes_done));
+      if (latency > PIPELINE_LATENCY)
+        fail($sformatf("hit latency %0d cycles, the pipeline gives %0d", latency, PIPELINE_LATENCY));
+    end
+    if (measured > 0) begin
       close_fit();
       slope = fit_xx > 0 ? fit_xy / fit_xx : 0.0;
       latency = probe_best - LATENCY_PORT_OFFSET;
