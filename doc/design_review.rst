@@ -6,6 +6,10 @@ concrete cases through it. Each row gives the failing case that was shown, its
 severity, the fix now in the specification, and the test or run that covers
 it. Test names are runs of the top-level testbench (``+test=NAME``).
 
+DR-12 to DR-16 came from a second reading of the plan, after the RTL was
+written. Each was run as a directed test on the design as it stood. DR-12 and
+DR-14 passed unchanged, and the others led to the fixes given.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 10 38 28 18
@@ -122,3 +126,53 @@ it. Test names are runs of the top-level testbench (``+test=NAME``).
        free bank can be read ahead and a slice prefetches its next row while
        the other three send theirs.
      - ``workload``, ``drain``
+   * - DR-12
+     - serious
+     - Set S holds K0 to K3. Miss A evicts K0 and miss B, one issue interval
+       behind, probes S before A's tag write. If B's write data were the set
+       as B read it plus B's key, it would restore K0 in A's way, and A's fill
+       would then make K0 hit on A's tile.
+     - The probe's captured set word takes the allocation ahead from the
+       bypass, and it is the base of the compare, the victim choice and the
+       tag write. A held probe reads the set again after that write. This was
+       already the design, and a test now exercises it.
+     - ``miss``
+   * - DR-13
+     - serious
+     - A dec reset alone asserts the FIFO read side's synchronizer between
+       two core_clk edges. Its output drives synchronous resets and the
+       gating of ``pkt_valid`` in the running core domain, so at the next edge
+       some read-side flops clear and others do not, and the lookup can take a
+       stale packet. A core reset alone moves ``inst_ready`` between dec_clk
+       edges in the same way. Simulation and static timing show neither.
+     - Each pin resets only its own clock's flip-flops. The FIFO passes a
+       reset to its other side through two-stage synchronizers and clears
+       both pointers by a flush handshake, and every port changes only at
+       its clock's edges.
+     - ``core_reset``, ``dec_reset``, ``resets`` (each pin swept over the
+       other clock's period, with a check that ports change only at edges)
+   * - DR-14
+     - moderate
+     - Instance A misses and waits, then INVALIDATE, then instance B of the
+       same key. Clearing pending state would drop A's fill and hang A;
+       clearing only valid bits would let B join A's old miss.
+     - INVALIDATE is a barrier: it waits until no miss is pending, the
+       scoreboard is empty and no issued instance has still to read its tile.
+       This was already the rule, and a test now exercises it.
+     - ``config``
+   * - DR-15
+     - serious
+     - 33 instances for tile-row 4 arrive before the marker of tile-row 0.
+       They fill the scoreboard while waiting for a ring slot, and the marker
+       that would free it cannot enter, so the block hangs. Five instances in
+       one set do the same through way locks.
+     - The lookup drops an instance whose last tile-row is above ``M + 3``.
+       Every accepted instance then waits only on markers already accepted.
+     - ``swath``
+   * - DR-16
+     - serious
+     - A second swath starts with ``y`` at 0, but ``M`` only grows, so every
+       instance of the second swath is dropped as late.
+     - A SWATH write closes every touched tile-row, waits until they have
+       drained, and restarts ``M``, ``H`` and the drain's base at 0.
+     - ``swath``

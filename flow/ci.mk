@@ -1,5 +1,5 @@
 CI_LEVELS = slice lookup mbalen_rc
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,mutants,coverage
 CI_LOGS = build/ci
 SIGNOFF = signoff
 # mutant runs take most of the cores

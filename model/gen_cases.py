@@ -243,7 +243,10 @@ def miss():
             case.inst(case.key(target), 3)
             case.inst(case.rng.choice(spacers), 3)
         members = case.model.tags(target)
-        for key in case.rng.sample(members, 4) + [case.rng.choice(members) for _ in range(case.rng.randrange(3))]:
+        # the last two touches in either half with different low way bits, so
+        # the victim shows the tree bit of the other half in every set
+        last = [members[0], members[3]] if target % 2 else [members[2], members[1]]
+        for key in case.rng.sample(members, 4) + [case.rng.choice(members) for _ in range(case.rng.randrange(3))] + last:
             case.inst(key, 3)
             case.inst(case.rng.choice(spacers), 3)
         before = case.model.tags(target)
@@ -256,6 +259,13 @@ def miss():
         case.inst(evicted, 3)
         case.inst(intruder, 3)
         case.inst(evicted, 3)
+        # the same for the tree bit of the other half
+        members = case.model.tags(target)
+        if members is not None and None not in members:
+            for key in [members[2], members[1]] if target % 2 else [members[0], members[3]]:
+                case.inst(key, 3, wait=key == members[0] or key == members[2], gap=64)
+                case.inst(case.rng.choice(spacers), 3)
+            case.inst(case.key(target), 3, wait=True, gap=64)
     case.close(3)
 
     # both ways of the tree's half pending, so the victim falls back to the other

@@ -82,3 +82,8 @@ reason = "the reset synchronizers stay out of the chains and have no bypass, so 
 
 [power]
 workload = "test=workload"
+
+[[coverage.exclude]]
+module = "rc_drain"
+text = ["if (last_seen) begin"]
+reason = "the drain chain has no backpressure and the output buffer always has room for a credited beat, so the last beat of a tile-row enters the buffer a fixed number of cycles after the slice sends it, and last_seen is already high in the first cycle of the last state. The wait exists so that a longer chain cannot skip the base step."

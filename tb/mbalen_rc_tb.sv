@@ -25,6 +25,7 @@ module mbalen_rc_tb;
   // every control output changes within this time after its own clock's edge
   localparam real OUTPUT_WINDOW = 0.05;
   localparam int CROSS_EDGES = 3;
+  localparam int DEC_RELEASE_EDGES = 4;
   // The drain releases the lookup for a new swath when the old swath's last
   // beat enters the output buffer, so a few beats may still wait at out_*.
   localparam int SWATH_SLACK = 16;
@@ -165,7 +166,7 @@ module mbalen_rc_tb;
         core_fall_dec_edges++;
       if (!dec_rst_n)
         dec_pin_reset = 1;
-      else if (core_rst_n)
+      else if (core_rst_n && dec_high_edges > DEC_RELEASE_EDGES)
         dec_pin_reset = 0;
       dec_clk = 1;
       #(EDGE_MARGIN);
@@ -281,9 +282,9 @@ module mbalen_rc_tb;
   always @(fill_ready) check_output_edge("fill_ready", core_edge_time);
   always @(out_valid) check_output_edge("out_valid", core_edge_time);
 
-  // port rules around reset: a domain's own pin takes its ready low from the
-  // first edge and valid from the third, until the release has passed the
-  // synchronizer. The other domain's reset arrives through a two-stage
+  // port rules around reset: a domain's own pin takes its ready and valid low
+  // from the first edge, until the release has passed the synchronizer, and
+  // inst_ready rises no earlier than the fourth dec_clk edge after dec_rst_n. The other domain's reset arrives through a two-stage
   // synchronizer, so inst_ready may stay high for CROSS_EDGES dec_clk edges
   // after core_rst_n falls.
   initial forever begin
@@ -295,7 +296,7 @@ module mbalen_rc_tb;
         fail("fill_ready high at the first core edge after core reset");
       if (core_rst_n && core_high_edges >= 7 && fill_ready !== 1'b1)
         fail("fill_ready low with the core domain out of reset");
-      if ((!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges <= 3)) begin
+      if ((!core_rst_n && core_low_edges >= 1) || (core_rst_n && core_high_edges <= 3)) begin
         if (miss_valid)
           fail("miss_valid high during core reset");
         if (out_valid)
@@ -319,6 +320,8 @@ module mbalen_rc_tb;
         fail("inst_ready high during reset");
       if (core_rst_n && dec_rst_n && dec_high_edges == 0 && (dec_pin_reset || core_fall_dec_edges >= CROSS_EDGES) && inst_ready)
         fail("inst_ready high at the first dec_clk edge after reset");
+      if (core_rst_n && dec_rst_n && dec_pin_reset && dec_high_edges < DEC_RELEASE_EDGES && inst_ready)
+        fail($sformatf("inst_ready high %0d dec_clk edges after dec reset", dec_high_edges));
       if (core_rst_n && $realtime - core_release_time < (RELEASE_CYCLES + WALK_CYCLES) * core_period
           && core_fall_dec_edges >= CROSS_EDGES && inst_ready)
         fail("inst_ready high before the tag walk after core reset can be done");
