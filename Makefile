@@ -8,13 +8,22 @@ PYTHON_KLAYOUT = klayout -b -r
 include $(foreach level,$(LEVELS),flow/levels/$(level).mk)
 include flow/ci.mk
 include flow/model.mk
+-include flow/signoff.mk
 
 RTL = $(sort $(wildcard rtl/*.v rtl/*.vh))
-CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth place cts route gds
+.PHONY: synth place cts route final gds views handoff
 synth: $(foreach level,$(LEVELS),synth-$(level))
 place: place-slice place-lookup place-mbalen_rc
+cts: cts-slice cts-lookup cts-mbalen_rc
+route: route-slice route-lookup route-mbalen_rc
+final: final-slice final-lookup final-mbalen_rc
+views: views-slice views-lookup views-mbalen_rc
+
+# the partitions side by side, then the top on their views
+gds:
+	$(MAKE) --no-print-directory -j 2 gds-slice gds-lookup
+	$(MAKE) --no-print-directory gds-mbalen_rc
 
 define level_targets
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gpl-$(1) place-$(1) clean-$(1)
@@ -23,18 +32,16 @@ floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
 gpl-$(1): build/$(1)/4_gpl.odb
 place-$(1): build/$(1)/5_place.odb build/$(1)/reports/place.txt
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
+cts-$(1): build/$(1)/6_cts.odb
+grt-$(1): build/$(1)/7_grt.odb
+route-$(1): build/$(1)/8_route.odb
+final-$(1): build/$(1)/final.odb build/$(1)/reports/final_func.txt build/$(1)/reports/final_shift.txt build/$(1)/routed.png
+gds-$(1): build/$(1)/final.gds
 clean-$(1):
 	rm -rf build/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
-
-cts route gds:
-	@echo "$@: the clock tree, routing and GDS stages are not in the flow yet" >&2
-	@exit 1
-
-cts-% route-% gds-%:
-	@echo "$@: the clock tree, routing and GDS stages are not in the flow yet" >&2
-	@exit 1
 
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -69,8 +76,8 @@ build/%/1_synth.v: build/%/synth.key
 	$(call run,$*,1_synth,yosys -c flow/synth.tcl)
 
 # floorplan, scan swap, macros, pins and taps
-build/%/floorplan.key: build/%/1_synth.v $$(addsuffix .lef,$$($$*_BLOCKS)) $$(addsuffix .lib,$$($$*_BLOCKS)) FORCE
-	$(call update_key,$< $(addsuffix .lef,$($*_BLOCKS)) $(addsuffix .lib,$($*_BLOCKS)) $($*_SDC) $(CONSTRAINTS) flow/common.tcl $($*_FLOORPLAN) flow/scan_swap.tcl,$(THREADS) $($*_TOP_LAYER))
+build/%/floorplan.key: build/%/1_synth.v $$(addsuffix .lef,$$($$*_BLOCKS)) $$(addsuffix _SS.lib,$$($$*_BLOCKS)) FORCE
+	$(call update_key,$< $(addsuffix .lef,$($*_BLOCKS)) $(addsuffix _SS.lib,$($*_BLOCKS)) $($*_CONSTRAINTS) flow/common.tcl $($*_FLOORPLAN) flow/scan_swap.tcl,$(THREADS) $($*_TOP_LAYER))
 
 build/%/2_floorplan.odb: build/%/floorplan.key
 	$(call run,$*,2_floorplan,$(OPENROAD) $($*_FLOORPLAN))
@@ -84,21 +91,21 @@ build/%/3_pdn.odb: build/%/pdn.key
 
 # global placement, scan chains and spare cells
 build/%/gpl.key: build/%/3_pdn.odb FORCE
-	$(call update_key,$< $(addsuffix .lib,$($*_BLOCKS)) $($*_SDC) $(CONSTRAINTS) flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(THREADS) $($*_DENSITY) $($*_SCAN_CHAINS) $($*_SPARES))
+	$(call update_key,$< $(addsuffix _SS.lib,$($*_BLOCKS)) $($*_CONSTRAINTS) flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(THREADS) $($*_DENSITY) $($*_SCAN_CHAINS) $($*_SPARES))
 
 build/%/4_gpl.odb: build/%/gpl.key
 	$(call run,$*,4_gpl,$(OPENROAD) flow/global_place.tcl)
 
 # port buffers, repair and detailed placement
 build/%/place.key: build/%/4_gpl.odb FORCE
-	$(call update_key,$< $(addsuffix .lib,$($*_BLOCKS)) $($*_SDC) $(CONSTRAINTS) flow/common.tcl flow/detail_place.tcl,$(THREADS))
+	$(call update_key,$< $(addsuffix _SS.lib,$($*_BLOCKS)) $($*_CONSTRAINTS) flow/common.tcl flow/detail_place.tcl,$(THREADS))
 
 build/%/5_place.odb: build/%/place.key
 	$(call run,$*,5_place,$(OPENROAD) flow/detail_place.tcl)
 
 # timing at ss, counts and a picture
 build/%/report.key: build/%/5_place.odb FORCE
-	$(call update_key,$< $(addsuffix .lib,$($*_BLOCKS)) $($*_SDC) $(CONSTRAINTS) flow/common.tcl flow/report.tcl flow/image.py,)
+	$(call update_key,$< $(addsuffix _SS.lib,$($*_BLOCKS)) $($*_CONSTRAINTS) flow/common.tcl flow/report.tcl flow/image.py,)
 
 build/%/reports/place.txt: build/%/report.key
 	@mkdir -p $(@D)
@@ -106,15 +113,78 @@ build/%/reports/place.txt: build/%/report.key
 	$(call run,$*,image,$(PYTHON_KLAYOUT) flow/image.py)
 	@cat $@
 
-# abstract and timing view of a partition
-build/%/abstract.key: build/%/5_place.odb FORCE
-	$(call update_key,$< $($*_VIEW_SDC) $(CONSTRAINTS) flow/common.tcl flow/abstract.tcl,)
+# the partitions' views at both corners that the stages from the tree on read
+block_views = $(foreach block,$($(1)_BLOCKS),$(block).lef $(block)_SS.lib $(block)_FF.lib)
 
-define abstract_rule
-.PHONY: abstract-$(1)
-abstract-$(1): build/$(1)/$($(1)_MODULE).lef
+# clock tree, and setup and hold repair at ss and ff
+build/%/cts.key: build/%/5_place.odb $$(call block_views,$$*) FORCE
+	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/cts.tcl,$(THREADS))
 
-build/$(1)/$($(1)_MODULE).lef build/$(1)/$($(1)_MODULE).lib &: build/$(1)/abstract.key
-	$$(call run,$(1),abstract,$(OPENROAD) flow/abstract.tcl,SDC=$($(1)_VIEW_SDC))
+build/%/6_cts.odb: build/%/cts.key
+	$(call run,$*,6_cts,$(OPENROAD) flow/cts.tcl)
+
+# global route, antenna and timing repair
+build/%/grt.key: build/%/6_cts.odb FORCE
+	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/global_route.tcl,$(THREADS) $($*_LAYER_ADJUST))
+
+build/%/7_grt.odb: build/%/grt.key
+	$(call run,$*,7_grt,$(OPENROAD) flow/global_route.tcl,LAYER_ADJUST='$($*_LAYER_ADJUST)')
+
+# detailed route
+build/%/route.key: build/%/7_grt.odb FORCE
+	$(call update_key,$< flow/common.tcl flow/detail_route.tcl,$(THREADS))
+
+build/%/8_route.odb: build/%/route.key
+	$(call run,$*,8_route,$(OPENROAD) flow/detail_route.tcl)
+
+# fill, extraction, netlists and DEF
+build/%/final.key: build/%/8_route.odb FORCE
+	$(call update_key,$< flow/common.tcl flow/final.tcl,$(THREADS))
+
+build/%/final.odb build/%/final.v build/%/final.def build/%/final_ss.spef build/%/final_ff.spef: build/%/final.key
+	$(call run,$*,final,$(OPENROAD) flow/final.tcl)
+
+# timing with the extracted parasitics, one mode a session
+build/%/reports/final_func.txt: build/%/final.odb $$(call block_views,$$*) $$($$*_CONSTRAINTS) flow/summary.tcl flow/final_report.tcl
+	$(call run,$*,final_func,$(OPENROAD) flow/final_report.tcl,SDC=$($*_SIGNOFF_SDC) MODE=func)
+
+build/%/reports/final_shift.txt: build/%/final.odb $$(call block_views,$$*) $$($$*_CONSTRAINTS) flow/summary.tcl flow/final_report.tcl
+	$(call run,$*,final_shift,$(OPENROAD) flow/final_report.tcl,SDC=$($*_SIGNOFF_SDC) MODE=shift)
+
+build/%/routed.png: build/%/final.def flow/image.py
+	$(call run,$*,routed_image,$(PYTHON_KLAYOUT) flow/image.py,STAGE=final IMAGE=$@)
+
+# stream out, the partitions' GDS as instances in the top
+build/%/final.gds: build/%/final.def $$(addsuffix .lef,$$($$*_BLOCKS)) $$(foreach block,$$($$*_BLOCKS),$$(dir $$(block))final.gds) flow/gds.py
+	$(call run,$*,gds,$(PYTHON_KLAYOUT) flow/gds.py)
+
+# views of a routed partition for the top, one corner a session
+define view_rules
+.PHONY: views-$(1)
+views-$(1): build/$(1)/$($(1)_MODULE).lef $(foreach corner,SS TT FF,build/$(1)/$($(1)_MODULE)_$(corner).lib)
+
+build/$(1)/$($(1)_MODULE).lef: build/$(1)/final.odb flow/common.tcl flow/abstract.tcl
+	$$(call run,$(1),abstract,$(OPENROAD) flow/abstract.tcl)
+
+build/$(1)/$($(1)_MODULE)_%.lib: build/$(1)/final.odb build/$(1)/final_ss.spef $($(1)_CONSTRAINTS) flow/common.tcl flow/timing_view.tcl
+	$$(call run,$(1),view_$$*,$(OPENROAD) flow/timing_view.tcl,SDC=$($(1)_VIEW_SDC) CORNER=$$*)
 endef
-$(foreach level,slice lookup,$(eval $(call abstract_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# layout, views, netlist, parasitics and constraints of every level, as handed on
+handoff_files = final.gds $($(1)_MODULE).lef $(foreach corner,SS TT FF,$($(1)_MODULE)_$(corner).lib) final.v final_ss.spef final_ff.spef
+
+define handoff_rule
+.PHONY: handoff-$(1)
+handoff-$(1): $(addprefix build/$(1)/,$(call handoff_files,$(1)))
+	@mkdir -p build/handoff/$(1)
+	cp $$^ $($(1)_VIEW_SDC) build/handoff/$(1)/
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
+# bump points on the top's m9 straps, for power.sources in its sign-off configuration
+.PHONY: power-sources
+power-sources: build/mbalen_rc/final.odb
+	@$(call level_env,mbalen_rc) $(OPENROAD) flow/power_sources.tcl | grep '^sources\.'

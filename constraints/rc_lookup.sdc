@@ -51,7 +51,9 @@ source /opt/signoff/sdc.tcl
 set edge [at_mean_arrival core_clk]
 
 # links to the top, registered on both sides
-set inputs [get_ports {rst_n pkt_valid pkt_data* cfg_miss_limit* miss_ready fill_valid fill_id* drn_base* drn_claim}]
+# drn_swath, added with the drain's swath, is registered on entry like the
+# other drain inputs and had no input delay
+set inputs [get_ports {rst_n pkt_valid pkt_data* cfg_miss_limit* miss_ready fill_valid fill_id* drn_base* drn_claim drn_swath}]
 set outputs [get_ports {pkt_ready pkt_init_done miss_valid miss_data* fwr_* iss_*}]
 set input_budget [expr {$mode eq "shift" ? 0.4 * $period : 700}]
 set output_budget [expr {$mode eq "shift" ? 0.4 * $period : 800}]

@@ -6,15 +6,23 @@ set vts {L R SL}
 set primary_vt L
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
-set cell_libs {}
 foreach vt $vts {
   lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  foreach group {AO OA SIMPLE} {
-    lappend cell_libs $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_211120.lib.gz
-  }
-  lappend cell_libs $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
-  lappend cell_libs $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
+
+# corner is SS, TT or FF
+proc cell_libraries {corner} {
+  set libs {}
+  foreach vt $::vts {
+    foreach group {AO OA SIMPLE} {
+      lappend libs $::lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
+    }
+    lappend libs $::lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+    lappend libs $::lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  return $libs
+}
+set cell_libs [cell_libraries SS]
 set seq_lib $lib_dir/asap7sc7p5t_SEQ_${primary_vt}VT_SS_nldm_220123.lib
 
 # macros, with a typical view only
@@ -26,12 +34,12 @@ foreach macro $macros {
   lappend macro_libs $lib_dir/$macro.lib
 }
 
-# hardened partitions of the top, from their own runs
+# hardened partitions of the top, from their own routed runs
 set block_lefs {}
 set block_libs {}
 foreach block $::env(BLOCKS) {
   lappend block_lefs $block.lef
-  lappend block_libs $block.lib
+  lappend block_libs ${block}_SS.lib
 }
 
 # the smallest drives crowd the pins, every flop needs a scan twin, and
@@ -52,18 +60,42 @@ proc read_libraries {} {
   }
 }
 
-proc open_design {odb} {
-  read_libraries
+# the stages from the clock tree on repair setup at ss and hold at ss and
+# ff, with the macros' typical views in both corners
+proc read_corner_libraries {} {
+  set_thread_count $::env(THREADS)
+  source $::platform/liberty_suppressions.tcl
+  define_corners ss ff
+  foreach corner {ss ff} {
+    set name [string toupper $corner]
+    foreach lib [concat [cell_libraries $name] $::macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+    foreach block $::env(BLOCKS) {
+      read_liberty -corner $corner ${block}_$name.lib
+    }
+  }
+}
+
+proc open_design {odb {corners 0} {tree 0}} {
+  if {$corners} {
+    read_corner_libraries
+  } else {
+    read_libraries
+  }
   read_db $odb
-  read_constraints
+  read_constraints $tree
   set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 }
 
-proc read_constraints {} {
+proc read_constraints {{tree 0}} {
   set_dont_use $::dont_use
   source $::platform/setRC.tcl
 
-  set ::clock_tree_built 0
+  # the tree's wires run on m5, not on the platform's average clock layer
+  set_wire_rc -clock -layer M5
+
+  set ::clock_tree_built $tree
   read_sdc $::env(SDC)
 
   # 5% ocv, and 10% on the macros that have only a typical view

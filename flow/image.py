@@ -3,6 +3,9 @@ import pya
 
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
 build = os.environ["BUILD"]
+stage = os.environ.get("STAGE", "5_place")
+image = os.environ.get("IMAGE", build + "/placed.png")
+routed = stage != "5_place"
 lefs = [platform + "asap7_tech_1x_201209.lef"]
 lefs += [platform + "asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("L", "R", "SL")]
 lefs += [platform + name + ".lef" for name in ("fakeram_256x128", "fakeram7_64x256", "fakeregfile_64x64")]
@@ -18,15 +21,19 @@ options.lefdef_config.obstructions_suffix = ".OBS"
 options.lefdef_config.obstructions_datatype = 3
 
 view = pya.LayoutView()
-view.load_layout(build + "/5_place.def", options, True)
+view.load_layout(build + "/" + stage + ".def", options, True)
 view.max_hier()
 
-# cells as outlines and macros as their obstructions; the grid would hide them
+# cells as outlines and macros as their obstructions; the grid would hide
+# them. a routed level shows its upper signal layers too
+shown = ["OUTLINE", "M4.OBS", "M4.PIN", "M5.PIN"]
+if routed:
+    shown += ["M5", "M6", "M7"]
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     name = properties.source_name
-    properties.visible = name in ("OUTLINE", "M4.OBS", "M4.PIN", "M5.PIN")
+    properties.visible = name in shown
     if name == "OUTLINE":
         properties.frame_color = 0x6080c0
         properties.dither_pattern = 1
@@ -39,5 +46,5 @@ while not layer.at_end():
 
 box = view.active_cellview().cell.dbbox()
 view.zoom_box(box.enlarged(1.0, 1.0))
-width = 2400
-view.save_image(build + "/placed.png", width, int(width * (box.height() + 2) / (box.width() + 2)))
+width = 1600 if routed else 2400
+view.save_image(image, width, int(width * (box.height() + 2) / (box.width() + 2)))

@@ -2,10 +2,12 @@ Runs
 ====
 
 One row per run that reached a stage of the flow. Slack is setup at SS
-(0.63 V, 100 C) with 5% on-chip variation and 10% on the SRAM views, after
-placement, with ideal clocks. Hold, overflow and DRC are not measured before
-the clock tree and routing. Area is the core area. Cells exclude taps and
-end caps.
+(0.63 V, 100 C) with 5% on-chip variation and 10% on the SRAM views, with
+ideal clocks up to placement and the built tree after it, from global
+route's wire estimates where the stage reached is routing. Hold is the worst
+of SS and FF. Hold, overflow and DRC are not measured before the clock tree
+and routing. Area is the core area. Cells exclude taps and end caps, and
+from the clock tree on include clock and hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +108,27 @@ end caps.
      - not run
      - 110,387
      - placement_timing
+   * - R1-slice
+     - slice
+     - 16
+     - detailed route, stopped
+     - 18,668 / 25,933
+     - -13.7
+     - -46
+     - -42.5 (FF)
+     - 0
+     - 20,832 after pass 0
+     - 14,247
+     - clock_tree_and_routing
+   * - R1-lookup
+     - lookup
+     - 16
+     - detailed route, stopped
+     - 23,515 / 28,400
+     - -13.8
+     - -78
+     - +2.4 (FF)
+     - 0
+     - 38,684 after pass 0
+     - 9,197
+     - clock_tree_and_routing

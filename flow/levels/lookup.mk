@@ -1,6 +1,7 @@
 lookup_MODULE = rc_lookup
 lookup_SDC ?= constraints/rc_lookup_flow.sdc
 lookup_VIEW_SDC ?= constraints/rc_lookup.sdc
+lookup_CONSTRAINTS = $(lookup_SDC) $(lookup_VIEW_SDC)
 
 # synthesis
 lookup_BLACKBOXES =
@@ -16,3 +17,7 @@ lookup_TOP_LAYER = M6
 lookup_DENSITY = 0.60
 lookup_SCAN_CHAINS = core_clk {0 1 2 3}
 lookup_SPARES = u_scoreboard 40
+
+# routing, with the slice's layer adjustments (run R1)
+lookup_SIGNOFF_SDC = constraints/rc_lookup.sdc
+lookup_LAYER_ADJUST = M2 0.2 M3 0 M4 0.1 M5 0 M6 0.1

@@ -1,5 +1,7 @@
 mbalen_rc_MODULE = mbalen_rc
 mbalen_rc_SDC ?= constraints/mbalen_rc_flow.sdc
+mbalen_rc_VIEW_SDC ?= constraints/mbalen_rc.sdc
+mbalen_rc_CONSTRAINTS = $(mbalen_rc_SDC) $(mbalen_rc_VIEW_SDC)
 
 # synthesis
 mbalen_rc_BLACKBOXES = rc_lookup rc_slice
@@ -15,3 +17,7 @@ mbalen_rc_TOP_LAYER = M7
 mbalen_rc_DENSITY = 0.60
 mbalen_rc_SCAN_CHAINS = core_clk {4 5} dec_clk {6}
 mbalen_rc_SPARES = u_config 20 u_drain 20
+
+# routing
+mbalen_rc_SIGNOFF_SDC = constraints/mbalen_rc.sdc
+mbalen_rc_LAYER_ADJUST = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2

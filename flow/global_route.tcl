@@ -1,0 +1,37 @@
+source flow/common.tcl
+source flow/summary.tcl
+open_design $::env(BUILD)/6_cts.odb 1 1
+
+# capacity kept free per layer, set by level
+foreach {layer adjustment} $::env(LAYER_ADJUST) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set reports $::env(BUILD)/reports
+file mkdir $reports
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+write_summary grt_routed
+
+# Setup repair with the routed wires, then route what moved. Hold stays as
+# the tree stage left it: more hold buffers on the slice's issue inputs could
+# not be legalized in its north west corner, and taken further away they cost
+# 300 ps of setup.
+repair_design
+repair_timing -setup -skip_pin_swap -max_passes 10 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+# asap7 has no antenna rules, so this reports nothing unless the kit changes
+repair_antennas
+check_antennas -report_file $reports/grt_antennas.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+write_summary grt
+report_checks -path_delay max -scenes ss -group_path_count 10 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1 > $reports/grt_setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1 > $reports/grt_hold.rpt
+
+write_db $::env(BUILD)/7_grt.odb
