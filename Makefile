@@ -118,7 +118,7 @@ block_views = $(foreach block,$($(1)_BLOCKS),$(block).lef $(block)_SS.lib $(bloc
 
 # clock tree, and setup and hold repair at ss and ff
 build/%/cts.key: build/%/5_place.odb $$(call block_views,$$*) FORCE
-	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/cts.tcl,$(THREADS))
+	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/cts.tcl flow/cts_top.tcl,$(THREADS))
 
 build/%/6_cts.odb: build/%/cts.key
 	$(call run,$*,6_cts,$(OPENROAD) flow/cts.tcl)
@@ -150,6 +150,13 @@ build/%/reports/final_func.txt: build/%/final.odb $$(call block_views,$$*) $$($$
 
 build/%/reports/final_shift.txt: build/%/final.odb $$(call block_views,$$*) $$($$*_CONSTRAINTS) flow/summary.tcl flow/final_report.tcl
 	$(call run,$*,final_shift,$(OPENROAD) flow/final_report.tcl,SDC=$($*_SIGNOFF_SDC) MODE=shift)
+
+# static drop of the top at typical, fed at bumps on M9
+.PHONY: ir-mbalen_rc
+ir-mbalen_rc: build/mbalen_rc/reports/ir_VDD.csv
+
+build/mbalen_rc/reports/ir_VDD.csv: build/mbalen_rc/final.odb build/mbalen_rc/final_ss.spef $$(call block_views,mbalen_rc) $(mbalen_rc_CONSTRAINTS) flow/common.tcl flow/ir_top.tcl
+	$(call run,mbalen_rc,ir,$(OPENROAD) flow/ir_top.tcl,SDC=$(mbalen_rc_SIGNOFF_SDC))
 
 build/%/routed.png: build/%/final.def flow/image.py
 	$(call run,$*,routed_image,$(PYTHON_KLAYOUT) flow/image.py,STAGE=final IMAGE=$@)

@@ -111,7 +111,7 @@ proc read_constraints {{tree 0}} {
 
   # a partition's view carries its own derates already
   foreach block $::env(BLOCKS) {
-    set cells [get_lib_cells [file tail $block]/*]
+    set cells [get_lib_cells */[file tail $block]]
     set_timing_derate -cell_delay -early 1.0 $cells
     set_timing_derate -cell_delay -late 1.0 $cells
   }

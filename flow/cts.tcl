@@ -188,6 +188,11 @@ foreach inst $memory_insts {
   incr index
 }
 
+# partitions' clock pins against the top's registers
+if {$::env(LEVEL) eq "mbalen_rc"} {
+  source flow/cts_top.tcl
+}
+
 # port budgets follow the tree, so the constraints are read again with it
 read_constraints 1
 estimate_parasitics -placement

@@ -60,13 +60,26 @@ def place_block(path, name):
         target.insert(array)
 
 
+# A partition without a routed GDS stops the stream out. A trial of the top
+# ahead of its partitions sets GDS_ALLOW_EMPTY_BLOCKS=1 and gets them empty.
+errors = 0
+allow_empty = os.environ.get("GDS_ALLOW_EMPTY_BLOCKS") == "1"
 for block in blocks:
-    place_block(os.path.dirname(block) + "/final.gds", os.path.basename(block))
+    path = os.path.dirname(block) + "/final.gds"
+    name = os.path.basename(block)
+    if os.path.exists(path):
+        place_block(path, name)
+    elif allow_empty:
+        print("gds: %s left empty, %s is missing" % (name, path))
+    else:
+        print("gds: %s has no layout, %s is missing" % (name, path))
+        errors += 1
 
 # the kit's memories have no layout
-errors = 0
 for cell in layout.each_cell():
     if cell.is_empty() and not cell.name.startswith(macros):
+        if cell.name in [os.path.basename(block) for block in blocks]:
+            continue
         print("gds: %s has no layout" % cell.name)
         errors += 1
 if errors:

@@ -9,7 +9,14 @@ foreach {layer adjustment} $::env(LAYER_ADJUST) {
 
 set reports $::env(BUILD)/reports
 file mkdir $reports
-global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+# The top's buses run 100 to 600 um along the band, and routed on M2 and M4
+# they missed setup by 270 ps before repair. The router weighs resistance
+# there, so that long nets climb to M6 and M7, in the incremental route too.
+set route_args {}
+if {$::env(LEVEL) eq "mbalen_rc"} {
+  lappend route_args -resistance_aware
+}
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose {*}$route_args
 
 estimate_parasitics -global_routing
 write_summary grt_routed
@@ -22,7 +29,7 @@ repair_design
 repair_timing -setup -skip_pin_swap -max_passes 10 -repair_tns 100
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt {*}$route_args
 
 # asap7 has no antenna rules, so this reports nothing unless the kit changes
 repair_antennas

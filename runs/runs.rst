@@ -132,3 +132,15 @@ from the clock tree on include clock and hold buffers.
      - 38,684 after pass 0
      - 9,197
      - clock_tree_and_routing
+   * - R1-top
+     - mbalen_rc
+     - 16
+     - detailed route, stopped
+     - 12,259 / 17,383
+     - -25.2
+     - -89
+     - -38.5 (FF)
+     - 0
+     - 7,695 after pass 0
+     - not recorded
+     - top_clock_tree

@@ -83,6 +83,11 @@ reason = "the reset synchronizers stay out of the chains and have no bypass, so 
 [power]
 workload = "test=workload"
 
+# bump points on every other M9 strap of each net, 40 um apart both ways, as
+# printed by flow/power_sources.tcl (make power-sources)
+sources.VDD = [["M9", 8.496, 20.000], ["M9", 8.496, 60.000], ["M9", 8.496, 100.000], ["M9", 8.496, 140.000], ["M9", 48.496, 20.000], ["M9", 48.496, 60.000], ["M9", 48.496, 100.000], ["M9", 48.496, 140.000], ["M9", 88.496, 20.000], ["M9", 88.496, 60.000], ["M9", 88.496, 100.000], ["M9", 88.496, 140.000], ["M9", 128.496, 20.000], ["M9", 128.496, 60.000], ["M9", 128.496, 100.000], ["M9", 128.496, 140.000], ["M9", 168.496, 20.000], ["M9", 168.496, 60.000], ["M9", 168.496, 100.000], ["M9", 168.496, 140.000], ["M9", 208.496, 20.000], ["M9", 208.496, 60.000], ["M9", 208.496, 100.000], ["M9", 208.496, 140.000], ["M9", 248.496, 20.000], ["M9", 248.496, 60.000], ["M9", 248.496, 100.000], ["M9", 248.496, 140.000], ["M9", 288.496, 20.000], ["M9", 288.496, 60.000], ["M9", 288.496, 100.000], ["M9", 288.496, 140.000], ["M9", 328.496, 20.000], ["M9", 328.496, 60.000], ["M9", 328.496, 100.000], ["M9", 328.496, 140.000], ["M9", 368.496, 20.000], ["M9", 368.496, 60.000], ["M9", 368.496, 100.000], ["M9", 368.496, 140.000], ["M9", 408.496, 20.000], ["M9", 408.496, 60.000], ["M9", 408.496, 100.000], ["M9", 408.496, 140.000], ["M9", 448.496, 20.000], ["M9", 448.496, 60.000], ["M9", 448.496, 100.000], ["M9", 448.496, 140.000], ["M9", 488.496, 20.000], ["M9", 488.496, 60.000], ["M9", 488.496, 100.000], ["M9", 488.496, 140.000], ["M9", 528.496, 20.000], ["M9", 528.496, 60.000], ["M9", 528.496, 100.000], ["M9", 528.496, 140.000], ["M9", 568.496, 20.000], ["M9", 568.496, 60.000], ["M9", 568.496, 100.000], ["M9", 568.496, 140.000], ["M9", 608.496, 20.000], ["M9", 608.496, 60.000], ["M9", 608.496, 100.000], ["M9", 608.496, 140.000], ["M9", 648.496, 20.000], ["M9", 648.496, 60.000], ["M9", 648.496, 100.000], ["M9", 648.496, 140.000], ["M9", 688.496, 20.000], ["M9", 688.496, 60.000], ["M9", 688.496, 100.000], ["M9", 688.496, 140.000]]
+sources.VSS = [["M9", 5.296, 20.000], ["M9", 5.296, 60.000], ["M9", 5.296, 100.000], ["M9", 5.296, 140.000], ["M9", 45.296, 20.000], ["M9", 45.296, 60.000], ["M9", 45.296, 100.000], ["M9", 45.296, 140.000], ["M9", 85.296, 20.000], ["M9", 85.296, 60.000], ["M9", 85.296, 100.000], ["M9", 85.296, 140.000], ["M9", 125.296, 20.000], ["M9", 125.296, 60.000], ["M9", 125.296, 100.000], ["M9", 125.296, 140.000], ["M9", 165.296, 20.000], ["M9", 165.296, 60.000], ["M9", 165.296, 100.000], ["M9", 165.296, 140.000], ["M9", 205.296, 20.000], ["M9", 205.296, 60.000], ["M9", 205.296, 100.000], ["M9", 205.296, 140.000], ["M9", 245.296, 20.000], ["M9", 245.296, 60.000], ["M9", 245.296, 100.000], ["M9", 245.296, 140.000], ["M9", 285.296, 20.000], ["M9", 285.296, 60.000], ["M9", 285.296, 100.000], ["M9", 285.296, 140.000], ["M9", 325.296, 20.000], ["M9", 325.296, 60.000], ["M9", 325.296, 100.000], ["M9", 325.296, 140.000], ["M9", 365.296, 20.000], ["M9", 365.296, 60.000], ["M9", 365.296, 100.000], ["M9", 365.296, 140.000], ["M9", 405.296, 20.000], ["M9", 405.296, 60.000], ["M9", 405.296, 100.000], ["M9", 405.296, 140.000], ["M9", 445.296, 20.000], ["M9", 445.296, 60.000], ["M9", 445.296, 100.000], ["M9", 445.296, 140.000], ["M9", 485.296, 20.000], ["M9", 485.296, 60.000], ["M9", 485.296, 100.000], ["M9", 485.296, 140.000], ["M9", 525.296, 20.000], ["M9", 525.296, 60.000], ["M9", 525.296, 100.000], ["M9", 525.296, 140.000], ["M9", 565.296, 20.000], ["M9", 565.296, 60.000], ["M9", 565.296, 100.000], ["M9", 565.296, 140.000], ["M9", 605.296, 20.000], ["M9", 605.296, 60.000], ["M9", 605.296, 100.000], ["M9", 605.296, 140.000], ["M9", 645.296, 20.000], ["M9", 645.296, 60.000], ["M9", 645.296, 100.000], ["M9", 645.296, 140.000], ["M9", 685.296, 20.000], ["M9", 685.296, 60.000], ["M9", 685.296, 100.000], ["M9", 685.296, 140.000], ["M9", 725.296, 20.000], ["M9", 725.296, 60.000], ["M9", 725.296, 100.000], ["M9", 725.296, 140.000]]
+
 [[coverage.exclude]]
 module = "rc_drain"
 text = ["if (last_seen) begin"]

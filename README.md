@@ -10,66 +10,84 @@ hardened partition: the lookup and four copies of the slice.
 
 ![Placed top level](runs/mbalen_rc_placed.png)
 
-Status: trial netlist, placed at every level within 50 ps of the 1.0 GHz
-period at SS. The design is not signed off: there is no clock tree, routing
-or GDS yet.
+Status: not signed off. Every level is placed, and both partitions have a
+clock tree and a global route with no overflow (run R1), but detailed
+routing of the partitions did not converge, so there is no routed database,
+GDS or whole sign-off run at any level yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup WNS at SS after placement | within 50 ps of 1.0 GHz | slice -19.7 ps, lookup -10.3 ps, top +5.2 ps | P3 |
+| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | global route: slice -13.7 ps, lookup -13.8 ps (no extraction) | R1 |
+| hold WNS at SS and FF | 0 ps | global route: slice -42.5 ps (FF), lookup +2.4 ps | R1 |
+| global route overflow | 0 | 0 at both partitions | R1 |
+| detailed route violations | 0 | slice 20,832, lookup 38,684 after the first pass | R1 |
 | hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles | bench `workload`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
 | SLVT share | at most 28% of cells | at most 1.7% placed | P3 |
-| starting utilization | 46% slice, 48% lookup | 45.8%, 47.9% | P3 |
+| starting utilization | 46% slice, 48% lookup | 46.2%, 47.8% | R1 floorplans |
 | channels between partitions | at most 10 um | 4.32 um | P3 |
+| clock slew | at most 60 ps at typical | not measured at typical (84 ps slice, 51 ps lookup at SS) | R1 |
+| coverage | 90% of lines and branches | 100% at every level (one drain wait left out with its reason) | CI |
 | static IR drop | 3% per rail, shared | not run (no routing) | |
-| hold at SS and FF | met | not run (no clock tree) | |
-| gate-level simulation | bench on netlists | not run | |
+| DRC, LVS | clean | not run (no GDS) | |
 
-The bench figures come from `signoff run signoff/mbalen_rc.toml --only
-design,bench`. Run P3 is described in runs/runs.rst. The figures in this
-table come from the commit that adds them.
+The bench and coverage figures come from `signoff run signoff/<level>.toml
+--only bench,coverage`. Runs P3 and R1 are described in runs/runs.rst and
+the run records beside it.
 
 ## What is closed and what is open
 
-Closed: specification, interface and design review documents; Murphi models
-of the miss/fill protocol and the lookup pipeline (`make model`); the RTL of
-every level at full size; the reference model and the self-checking
-testbench (11 runs, all passing on RTL at every level); constraints by level
-and mode; sign-off configurations; the flow through detailed placement with
-scan chains stitched by location; CI.
+Closed: specification, interface and design review documents (DR-1 to
+DR-16); Murphi models of the miss/fill protocol and the lookup pipeline
+(`make model`); the RTL of every level at full size; the reference model and
+the self-checking testbench (12 runs, all passing on RTL at every level);
+mutants and coverage in CI; constraints by level and mode; sign-off
+configurations; the flow through detailed placement with scan chains
+stitched by location, and the scripts of every later stage; the project's own
+sign-off scripts with a fault each.
 
 Open:
 
-- Placed setup at the slice still misses by 19.7 ps on its drain output
-  ports, and at the lookup by 10.3 ps (run P3), with ideal clocks.
-- Mutant survivors at the top level have no better test yet: the tag walk's
-  zero key (bit 8), an overlap compare in scoreboard entry 19, the
-  configuration write's head valid, stage 2 of the FIFO read reset
-  synchronizer, the PLRU update forwarded to a probe right behind, the
-  lookup's issue slot term for a new packet, and the in-flight lock of the
-  first issue slot. The mutant check passes its bars at the top and the
-  slice. At the lookup level it catches 24 of 30 (80% against 85%), which
-  stands in tb/pending with the tests that its survivors need.
-- Clock tree, routing, GDS, hand-off views, hold, IR drop, DRC, LVS,
-  gate-level simulation, equivalence, crossings and the rest of sign-off
-  have not been run.
-- The sign-off scripts that the project owes (flat timing, scan shift
-  simulation, four-state simulation, SLVT share, IR shares) are not written.
+- Detailed routing of the partitions does not converge (run R1). A global
+  route that keeps capacity free on the lower layers does not clear its
+  overflow either, so the partitions need more area before the next routing
+  run. The floorplan, and with it the die outline, will change.
+- The slice misses hold at FF by 42.5 ps on its issue inputs after global
+  route (R1).
+- The top has not been placed on the partitions' routed views, and the
+  balance of its tree against the partitions' clock latency is untried.
+- GDS, hand-off views, extracted timing in both modes, IR drop, DRC, LVS,
+  gate-level simulation, equivalence, crossings on final netlists and the
+  project's own scripts on final data have not been run. Each own script
+  stands in signoff/pending for that reason.
+- Mutant survivors that no test kills, with the reason in the run logs of
+  the mutant check: at the lookup, bit 12 of the cycle-1 tile-row (no legal
+  stream puts a waiting entry at tile-row 4095 while a probe is at tile-row
+  0) and the drain's claim of issue slots (at 16 pixels compositing leaves
+  the drain enough free banks, so the claim changes no output); at the top,
+  bit 8 of the tag walk's zero key (an invalid way's key never reaches an
+  output) and the in-flight lock of the first issue slot (a fill cannot
+  reach the locked way before the instance's last read).
+- RTL freeze is not declared, because routing may still call for RTL
+  changes.
 
 ## Building
 
-    make ci        # the test command (CI runs it through .ci/run)
-    make place     # every level through detailed placement
-    make model     # Murphi models (outside CI)
+    make ci          # the test command (CI runs it through .ci/run)
+    make place       # every level through detailed placement
+    make gds         # both partitions, then the top, to GDS and views
+    make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC per level
+    make signoff     # every level to GDS, the signoff command and own scripts
+    make own-checks  # the project's own scripts on existing results
+    make model       # Murphi models (outside CI)
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` at every level,
-the slice through global placement, the floorplan and scan check (and its
-check on a damaged slice), synthesis of the lookup and the top, and
-`signoff run --early` at every level.
+`make ci` runs `signoff run --only lock,design,bench,mutants,coverage` at
+every level, the slice through global placement, the floorplan and scan
+check (and its check on a damaged slice), synthesis of the lookup and the
+top, and `signoff run --early` at every level.
 
 Tools: Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout, the ASAP7 kit
 and platform files of OpenROAD-flow-scripts, rumur (Debian package), and the
@@ -82,10 +100,11 @@ and platform files of OpenROAD-flow-scripts, rumur (Debian package), and the
 | rtl/ | Verilog, one module per file; `rc_params.vh` sets SLICE_PIXELS |
 | model/ | reference model, case generator, SRAM models, Murphi models |
 | tb/ | the top-level testbench |
+| tests/faults/ | damaged inputs on which each own check must fail |
 | tests/cases/ | generated test cases (with their generator in model/) |
 | constraints/ | SDC by level, with modes func, shift, flow and views |
 | flow/ | Yosys and OpenROAD scripts, per-level settings |
 | signoff/ | sign-off configurations and the specification's limits |
-| scripts/ | the floorplan and scan target check |
+| scripts/ | the floorplan and scan target check, and the own sign-off scripts |
 | doc/ | specification, interface, design review |
 | runs/ | run table, run records and layout pictures |
