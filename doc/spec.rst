@@ -160,6 +160,13 @@ Chain Path                                                   Clock
 6     the top's ``dec_clk`` flip-flops (FIFO write side)     dec_clk
 ===== ====================================================== =========
 
+Each partition has four chains of nearly equal length: 1,087 to 1,088
+flip-flops in a slice (4,351 in all) and 1,205 in the lookup (4,820), traced
+by the scan shift simulation on the placed netlists of run R1. Chains 0 to 3
+of the top are therefore 5,557 flip-flops long (5,553 for chain 0). The top's
+own chains held 1,541, 1,542 and 1,042 flip-flops on the placed netlist of
+run P3, before the reset handshake added 30 flip-flops.
+
 Each partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``,
 which the top's RTL connects in series. The clock gates take ``scan_en`` as
 their test enable, so every register is clocked during shift.
