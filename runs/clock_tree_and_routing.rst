@@ -106,12 +106,29 @@ by the first detailed routing pass as well as by overflow.
 A further global route of the lookup's tree database (run R1-trial) kept
 capacity free on every layer (M2 0.5, M3 0.4, M4 0.3, M5 0.2, M6 0.2). It
 had not cleared its overflow after 67 of 100 extra iterations (24 minutes)
-and was stopped. So the lookup at 47.9% starting utilization, with signals on
-M2 to M6 only, has no setting of the adjustments that both routes globally
-and leaves the detailed router room. The next floorplan round should give the
-partitions more area (a lower starting utilization) before any further
-routing run, and judge it at global route with adjustments of at least 0.3
-on M2 and M3.
+and was stopped. A second trial (run R2-trial, outside make, in a copy with the
+partitions widened to 38% starting utilization: lookup 120.096 x 97.2 um,
+slice 166.752 x 97.2 um, same adjustments) ended the lookup's global route
+after 86 extra iterations with GRT-0116 and 208 overflowing edges, never
+more than 2 on one edge::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2        166820    92676     55.55%        1 /  0 / 15
+    M3        266064   150559     56.59%        0 /  2 / 47
+    M4        238055   134782     56.62%        2 /  1 / 33
+    M5        275296   100050     36.34%        0 /  2 / 68
+    M6        214531    67771     31.59%        2 /  1 / 45
+
+All 372 overflow markers of the congestion report lie within x = 20 to
+60 um and y = 0 to 40 um, in front of the tag SRAM's pin edge, and their
+nets are the tag read and write data (for example ``tag_read_data[83]`` and
+``tag_write_data[133]``), 512 bits that leave one 46.8 um edge on M4. The
+slice's trial was stopped before its route ended. More area alone therefore
+does not cure it: the overflow is pin access at the memory edges (the tag
+SRAM here, and the band register files' rows in the slice). The next
+floorplan round should keep a cell-free channel in front of each memory's
+pin edge and spread the logic that reads and writes the tag word, then judge
+at global route with adjustments of at least 0.3 on M2 and M3.
 
 Not run
 -------

@@ -144,3 +144,15 @@ from the clock tree on include clock and hold buffers.
      - 7,695 after pass 0
      - not recorded
      - top_clock_tree
+   * - R2-trial-lookup
+     - lookup
+     - 16
+     - global route, overflow
+     - 23,515 / not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 208 edges
+     - not run
+     - at 38% starting utilization
+     - clock_tree_and_routing

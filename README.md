@@ -53,8 +53,10 @@ Open:
 
 - Detailed routing of the partitions does not converge (run R1). A global
   route that keeps capacity free on the lower layers does not clear its
-  overflow either, so the partitions need more area before the next routing
-  run. The floorplan, and with it the die outline, will change.
+  overflow either, even at 38% starting utilization (run R2-trial), because
+  the overflow sits in front of the memories' pin edges (the tag SRAM's 512
+  data pins in the lookup). The next floorplan round opens channels there,
+  and the die outline may change with it.
 - The slice misses hold at FF by 42.5 ps on its issue inputs after global
   route (R1).
 - The top has not been placed on the partitions' routed views, and the
