@@ -130,12 +130,13 @@ build/%/grt.key: build/%/6_cts.odb FORCE
 build/%/7_grt.odb: build/%/grt.key
 	$(call run,$*,7_grt,$(OPENROAD) flow/global_route.tcl,LAYER_ADJUST='$($*_LAYER_ADJUST)')
 
-# detailed route
+# detailed route, the longest stage, with the two partitions side by side
+ROUTE_THREADS ?= 7
 build/%/route.key: build/%/7_grt.odb FORCE
-	$(call update_key,$< flow/common.tcl flow/detail_route.tcl,$(THREADS))
+	$(call update_key,$< flow/common.tcl flow/detail_route.tcl,$(ROUTE_THREADS))
 
 build/%/8_route.odb: build/%/route.key
-	$(call run,$*,8_route,$(OPENROAD) flow/detail_route.tcl)
+	$(call run,$*,8_route,$(OPENROAD) flow/detail_route.tcl,THREADS=$(ROUTE_THREADS))
 
 # fill, extraction, netlists and DEF
 build/%/final.key: build/%/8_route.odb FORCE

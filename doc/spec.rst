@@ -720,10 +720,12 @@ In a slice the four tile SRAMs (16.72 x 84 um, all pins on the west edge on
 M4) stand along the south in two mirrored pairs, SRAM 0 and 2 mirrored so
 that each pair's pin edges face an 8.64 um logic column for their output
 select and hold buffers. The eight band register files (8.36 x 28 um) stand
-in two rows at the north east, row group 0 above row group 1, each pair of
-banks facing a 6.48 um column, near the north edge where rotated rows
-arrive. The tag SRAM of the lookup (33.25 x 46.8 um) stands in its south
-west corner with its pin edge facing east into the lookup logic.
+in two rows 4.32 um apart at the north east, row group 0 above row group 1,
+each pair of banks facing a 9.72 um column, near the north edge where
+rotated rows arrive. The tag SRAM of the lookup (33.25 x 46.8 um) stands at
+the middle of its west edge with its pin edge facing east into the lookup
+logic, behind a 5.4 um halo on that side, so that its 512 data nets fan out
+to the north, east and south.
 
 Partition signal pins are on the north edge on M5, in the order in which
 their buses run along the band. Partitions route signals up to M6 and have

@@ -99,8 +99,10 @@ foreach inst $memory_insts {
     set clock [get_name [get_clocks [$old_net getName]]]
   }
 
-  # the registers that write the memory, which are behind clock gates and
-  # arrive about 40 ps before the mean
+  # The memory is clocked with the earliest register that writes it. Timed
+  # to their mean, the band register files missed hold by 41 ps at ff on
+  # their 50 ps hold time (run R3), while their write paths have setup to
+  # spare.
   set arrivals {ss {} ff {}}
   set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
   foreach path_end [find_timing_paths -path_delay min -to $inputs -group_path_count 1000 -endpoint_path_count 1] {
@@ -122,7 +124,7 @@ foreach inst $memory_insts {
   foreach corner {ss ff} {
     set times [dict get $arrivals $corner]
     if {[llength $times] > 0} {
-      set target($corner) [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [dict get $buffer_delay $corner]}]
+      set target($corner) [expr {[tcl::mathfunc::min {*}$times] - [dict get $buffer_delay $corner]}]
     } else {
       set target($corner) [expr {[mean_clock_arrival $clock $corner] - [dict get $buffer_delay $corner]}]
     }

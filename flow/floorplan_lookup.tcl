@@ -24,15 +24,23 @@ source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
   $width $height $cell_area $macro_area [expr {100 * $cell_area / (($width - 2 * $margin) * $core_height - $macro_area)}]]
 
-# tag sram in the south west corner, its pin edge facing east into the logic
-place_macro -macro_name [lindex [find_macros fakeram7_64x256] 0] -location "$margin $margin" -orientation MY
+# The tag SRAM's 512 data pins stand 90 nm apart on one edge. In the south
+# west corner their nets could leave only to the east and north, and global
+# route overflowed in the 20 um in front of them (run R2-trial). Centred on
+# the west edge, they also leave to the south, and a halo of 5.4 um keeps
+# cells off M2 and M3 where the nets fan out.
+set sram_height 46.8
+set grid 2.16
+set sram_y [expr {$margin + round(($core_height - $sram_height) / 2 / $grid) * $grid}]
+place_macro -macro_name [lindex [find_macros fakeram7_64x256] 0] -location "$margin $sram_y" -orientation MY
 
-add_macro_halos 1.08 1.08
+set halo_x 5.4
+add_macro_halos $halo_x 1.08
 
 repair_tie_fanout -separation 0 $tie_low/L
 repair_tie_fanout -separation 0 $tie_high/H
 
-tapcell -distance 25 -tapcell_master $tap -endcap_master $tap -halo_width_x 1.08 -halo_width_y 1.08
+tapcell -distance 25 -tapcell_master $tap -endcap_master $tap -halo_width_x $halo_x -halo_width_y 1.08
 
 # packets from the fifo at the west, issue, fill writes and drain to the east
 place_pin_row north M5 $margin [expr {$width - $margin}] \

@@ -40,20 +40,25 @@ foreach {name orientation step} [list \
 }
 set sram_east [expr {$x + $sram_width}]
 
-# band register files in two rows at the north east, group 0 above group 1,
-# each pair of banks facing its own column
+# Band register files in two rows at the north east, group 0 above group 1,
+# each pair of banks facing its own column, which takes the 832 data pins of
+# four files. With 6.48 um columns global route overflowed at their south
+# mouths (run R1), and with no way in from the north the nets from the tile
+# SRAMs crossed bank 0 on M6 alone (run R3). So the columns are 9.72 um, and
+# a 4.32 um corridor runs above the rows and another between them.
 set files [find_macros fakeregfile_64x64]
 set file_width 8.36
 set file_height 28.0
-set file_column 6.48
-set pair_gap 4.32
+set file_column 9.72
+set pair_gap 2.16
+set corridor 4.32
 set row_width [expr {4 * $file_width + 2 * $file_column + $pair_gap}]
-set west [expr {$width - $margin - 2.16 - $row_width}]
+set west [expr {$width - $margin - 1.08 - $row_width}]
 if {$west < $sram_east + 4.32} {
   error "floorplan: [format %.2f $width] um is too narrow for the macros"
 }
 foreach group {0 1} {
-  set y [expr {$height - $margin - 1.08 - ($group + 1) * $file_height - $group * 2.16}]
+  set y [expr {$height - $margin - 1.08 - $corridor - ($group + 1) * $file_height - $group * $corridor}]
   set x $west
   foreach bank {0 1 2 3} orientation {MY R0 MY R0} step [list [expr {$file_width + $file_column}] [expr {$file_width + $pair_gap}] [expr {$file_width + $file_column}] 0] {
     place_macro -macro_name [lindex $files [expr {4 * $group + $bank}]] -location "$x $y" -orientation $orientation

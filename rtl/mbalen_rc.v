@@ -140,6 +140,9 @@ module mbalen_rc (
   wire         drn_claim;
   wire         drn_swath;
   wire   [3:0] lookup_scan_out;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire  [71:0] lookup_miss_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   rc_lookup u_lookup (
     .core_clk       (core_clk),
@@ -153,7 +156,7 @@ module mbalen_rc (
     .pkt_init_done  (pkt_init_done),
     .cfg_miss_limit (cfg_miss_limit),
     .miss_valid     (lookup_miss_valid),
-    .miss_data      (miss_data),
+    .miss_data      (lookup_miss_data),
     .miss_ready     (miss_ready),
     .fill_valid     (fill_valid),
     .fill_id        (fill_id),
@@ -170,6 +173,11 @@ module mbalen_rc (
     .drn_claim      (drn_claim),
     .drn_swath      (drn_swath)
   );
+
+  // The lookup's top three miss bits are constants, so its timing view has
+  // no arcs to them. They are tied here, where the top's timing sees the
+  // constants.
+  assign miss_data = {3'b000, lookup_miss_data[68:0]};
 
   // fill data to the band
   wire [127:0] fwr_data;

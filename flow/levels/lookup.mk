@@ -18,6 +18,8 @@ lookup_DENSITY = 0.60
 lookup_SCAN_CHAINS = core_clk {0 1 2 3}
 lookup_SPARES = u_scoreboard 40
 
-# routing, with the slice's layer adjustments (run R1)
+# Routing. Capacity is kept free on M2 and M3, where detailed routing
+# failed at 55% and 51% usage (run R1). With the tag SRAM at the middle of
+# the west edge, these settings route without overflow (run R3).
 lookup_SIGNOFF_SDC = constraints/rc_lookup.sdc
-lookup_LAYER_ADJUST = M2 0.2 M3 0 M4 0.1 M5 0 M6 0.1
+lookup_LAYER_ADJUST = M2 0.35 M3 0.3 M4 0.25 M5 0.2 M6 0.2

@@ -18,9 +18,9 @@ slice_DENSITY = 0.60
 slice_SCAN_CHAINS = core_clk {0 1 2 3}
 slice_SPARES =
 
-# Routing. The slice's first global route (0.5 on M2 down to 0.2 on M6)
-# overflowed only vertically, on M3 and M5 under the band register files at
-# 40% mean usage, so those two keep their full capacity. Detailed routing
-# then found M2 and M3 too full (run R1).
+# Routing. Capacity is kept free on M2 and M3, where detailed routing
+# failed at 43% and 52% usage (run R1). M5 and M6 are the only layers over
+# the memories, and nets between the tile SRAMs and the band register files
+# cross them, so those two keep nearly all of theirs (run R3).
 slice_SIGNOFF_SDC = constraints/rc_slice.sdc
-slice_LAYER_ADJUST = M2 0.2 M3 0 M4 0.1 M5 0 M6 0.1
+slice_LAYER_ADJUST = M2 0.35 M3 0.3 M4 0.2 M5 0.05 M6 0.05
