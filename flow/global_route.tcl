@@ -28,7 +28,14 @@ write_summary grt_routed
 repair_design
 repair_timing -setup -skip_pin_swap -max_passes 10 -repair_tns 100
 global_route -start_incremental
-detailed_placement
+
+# After setup repair the slice's band over the tile SRAMs had no free site
+# within the default search for eight registers (DPL-0036, run R3), so
+# those are placed again with a wider one.
+if {[catch {detailed_placement} message]} {
+  puts "grt: $message, legalized again within 100 x 60 um"
+  detailed_placement -max_displacement {100 60}
+}
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt {*}$route_args
 
 # asap7 has no antenna rules, so this reports nothing unless the kit changes

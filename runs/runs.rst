@@ -156,3 +156,27 @@ from the clock tree on include clock and hold buffers.
      - not run
      - at 38% starting utilization
      - clock_tree_and_routing
+   * - R3-lookup
+     - lookup
+     - 16
+     - GDS, views, whole sign-off run
+     - 23,515 / 27,875
+     - -100.9 (extracted)
+     - -1,889
+     - -34.1 (FF)
+     - 0
+     - 0 after pass 8
+     - 9,197
+     - floorplan_round_r3
+   * - R3-slice
+     - slice
+     - 16
+     - global route, stopped
+     - 18,668 / 26,993
+     - -23.1 (repair, before legalization)
+     - not recorded
+     - -50.1 (FF, before repair)
+     - 0, then not cleared after repair
+     - not run
+     - 14,247
+     - floorplan_round_r3

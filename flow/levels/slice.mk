@@ -19,8 +19,10 @@ slice_SCAN_CHAINS = core_clk {0 1 2 3}
 slice_SPARES =
 
 # Routing. Capacity is kept free on M2 and M3, where detailed routing
-# failed at 43% and 52% usage (run R1). M5 and M6 are the only layers over
-# the memories, and nets between the tile SRAMs and the band register files
-# cross them, so those two keep nearly all of theirs (run R3).
+# failed at 34% and 52% of their tracks (run R1). M5 and M6 are the only
+# layers over the memories, and the nets between the tile SRAMs and the band
+# register files cross them, so those two keep all of theirs. With 0.05 on
+# M5 and M6 and 0.3 on M3, global route had not cleared its overflow after
+# 220 extra iterations (run R3).
 slice_SIGNOFF_SDC = constraints/rc_slice.sdc
-slice_LAYER_ADJUST = M2 0.35 M3 0.3 M4 0.2 M5 0.05 M6 0.05
+slice_LAYER_ADJUST = M2 0.3 M3 0.25 M4 0.15 M5 0 M6 0

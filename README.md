@@ -10,33 +10,38 @@ hardened partition: the lookup and four copies of the slice.
 
 ![Placed top level](runs/mbalen_rc_placed.png)
 
-Status: not signed off. Every level is placed, and both partitions have a
-clock tree and a global route with no overflow (run R1), but detailed
-routing of the partitions did not converge, so there is no routed database,
-GDS or whole sign-off run at any level yet.
+Status: not signed off. The lookup partition is routed with no detailed
+routing violations, streamed to GDS and has its views and a whole sign-off
+run (run R3, SIGNOFF FAIL on setup, hold, slew, spare-cell supplies, IR and
+two structure lists; DRC and LVS pass). The slice's global route after
+setup repair did not converge in run R3, so the slice and the top have no
+routed database yet.
+
+![Routed lookup](runs/lookup_routed.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | global route: slice -13.7 ps, lookup -13.8 ps (no extraction) | R1 |
-| hold WNS at SS and FF | 0 ps | global route: slice -42.5 ps (FF), lookup +2.4 ps | R1 |
-| global route overflow | 0 | 0 at both partitions | R1 |
-| detailed route violations | 0 | slice 20,832, lookup 38,684 after the first pass | R1 |
+| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup -100.9 ps extracted; slice -23.1 ps after global route repair | R3 |
+| hold WNS at SS and FF | 0 ps | lookup -34.1 ps (FF, func), -9.2 ps (FF, shift) | R3 |
+| global route overflow | 0 | lookup 0; slice 0 before repair, not cleared after it | R3 |
+| detailed route violations | 0 | lookup 0 after nine passes; slice not run | R3 |
+| DRC, LVS | clean | lookup clean (sign-off run); slice and top not run | R3 |
+| static IR drop | 3% per rail, shared | not measured (lookup's check stops on unconnected spare cells) | R3 |
 | hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles | bench `workload`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
 | SLVT share | at most 28% of cells | at most 1.7% placed | P3 |
-| starting utilization | 46% slice, 48% lookup | 46.2%, 47.8% | R1 floorplans |
+| starting utilization | 46% slice, 48% lookup | 45.8%, 47.8% | R3 floorplans |
 | channels between partitions | at most 10 um | 4.32 um | P3 |
-| clock slew | at most 60 ps at typical | not measured at typical (84 ps slice, 51 ps lookup at SS) | R1 |
+| clock slew | at most 60 ps at typical | lookup passes the sign-off clocks check; slice 164 ps at SS after its tree | R3 |
 | coverage | 90% of lines and branches | 100% at every level (one drain wait left out with its reason) | CI |
-| static IR drop | 3% per rail, shared | not run (no routing) | |
-| DRC, LVS | clean | not run (no GDS) | |
 
 The bench and coverage figures come from `signoff run signoff/<level>.toml
---only bench,coverage`. Runs P3 and R1 are described in runs/runs.rst and
-the run records beside it.
+--only bench,coverage`. Runs P3, R1 and R3 are described in runs/runs.rst
+and the run records beside it; the lookup's sign-off figures are in
+runs/signoff.csv.
 
 ## What is closed and what is open
 
@@ -51,14 +56,18 @@ sign-off scripts with a fault each.
 
 Open:
 
-- Detailed routing of the partitions does not converge (run R1). A global
-  route that keeps capacity free on the lower layers does not clear its
-  overflow either, even at 38% starting utilization (run R2-trial), because
-  the overflow sits in front of the memories' pin edges (the tag SRAM's 512
-  data pins in the lookup). The next floorplan round opens channels there,
-  and the die outline may change with it.
-- The slice misses hold at FF by 42.5 ps on its issue inputs after global
-  route (R1).
+- The slice has no routed database. Its global route ends with no overflow
+  on the R3 floorplan, but eight registers of the issue inputs and the drain
+  found no site near their pins after setup repair, and once legalized up
+  to 100 um away the incremental route did not converge (run R3). The slice
+  also has 164 ps of clock slew at the drain's gated leaves and misses hold
+  at FF after the tree.
+- The lookup misses setup by 100.9 ps at SS on the tag SRAM's read path and
+  hold by 34.1 ps at FF. The memory clock script's search for the registers
+  that write each memory finds none (the memory's clock pin is disconnected
+  while it runs), so every memory is timed to the mean of all registers.
+  Its spare cells have no supply connection, which fails the grid check and
+  stops the IR check. These stand in signoff/pending.
 - The top has not been placed on the partitions' routed views, and the
   balance of its tree against the partitions' clock latency is untried.
 - GDS, hand-off views, extracted timing in both modes, IR drop, DRC, LVS,
