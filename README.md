@@ -33,7 +33,7 @@ routed database yet.
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
 | SLVT share | at most 28% of cells | at most 1.7% placed | P3 |
-| starting utilization | 46% slice, 48% lookup | 45.8%, 47.8% | R3 floorplans |
+| starting utilization | 46% slice, 48% lookup | 46.2%, 47.8% (floorplan check) | R3 floorplans |
 | channels between partitions | at most 10 um | 4.32 um | P3 |
 | clock slew | at most 60 ps at typical | lookup passes the sign-off clocks check; slice 164 ps at SS after its tree | R3 |
 | coverage | 90% of lines and branches | 100% at every level (one drain wait left out with its reason) | CI |
