@@ -6,6 +6,7 @@ set units [$block getDbUnitsPerMicron]
 # expected in, each input tied low by a tie cell of its own and both
 # dont_touch. no spare flops, because a dont_touch flop stops the tree builder
 set kinds {NAND2x1 NOR2x1 INVx1 NAND2x1 NOR2x1 BUFx2 AOI21x1 XOR2x1}
+set spare_insts {}
 foreach {prefix count} $::env(SPARES) {
   set x 0
   set y 0
@@ -42,9 +43,16 @@ foreach {prefix count} $::env(SPARES) {
     $tie setLocation [expr {$x + round((2.16 * $column - 6.48) * $units)}] [expr {$y + round((0.54 * $row - 1.08) * $units)}]
     foreach inst [list $spare $tie] {
       $inst setPlacementStatus PLACED
-      $inst setDoNotTouch 1
+      lappend spare_insts $inst
     }
     $net setDoNotTouch 1
   }
   puts "spares: $count near $prefix at ([expr {double($x) / $units}], [expr {double($y) / $units}])"
+}
+
+# Supplies are joined before the spares are marked do-not-touch, since
+# global_connect skips such cells (ODB-0383) and left them on no net (run R3).
+global_connect
+foreach inst $spare_insts {
+  $inst setDoNotTouch 1
 }
