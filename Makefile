@@ -60,7 +60,7 @@ endef
 level_env = LEVEL=$(1) BUILD=build/$(1) MODULE=$($(1)_MODULE) SDC=$($(1)_SDC) \
   BLACKBOXES='$($(1)_BLACKBOXES)' ABC_DELAY=$($(1)_ABC_DELAY) BLOCKS='$($(1)_BLOCKS)' \
   TOP_LAYER=$($(1)_TOP_LAYER) DENSITY=$($(1)_DENSITY) SCAN_CHAINS='$($(1)_SCAN_CHAINS)' \
-  SPARES='$($(1)_SPARES)' THREADS=$(THREADS)
+  SPARES='$($(1)_SPARES)' CLOCK_TUNE=$($(1)_CLOCK_TUNE) THREADS=$(THREADS)
 
 # level, step, command and extra settings
 define run
@@ -118,7 +118,7 @@ block_views = $(foreach block,$($(1)_BLOCKS),$(block).lef $(block)_SS.lib $(bloc
 
 # clock tree, and setup and hold repair at ss and ff
 build/%/cts.key: build/%/5_place.odb $$(call block_views,$$*) FORCE
-	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/cts.tcl flow/cts_top.tcl,$(THREADS))
+	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/cts.tcl flow/clock_tune.tcl flow/cts_top.tcl,$(THREADS) $($*_CLOCK_TUNE))
 
 build/%/6_cts.odb: build/%/cts.key
 	$(call run,$*,6_cts,$(OPENROAD) flow/cts.tcl)

@@ -88,10 +88,95 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 
-set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_$primary_vt]
 set buffer_delay {ss 20.0 ff 12.0}
+
+# In the slice the builder left the free registers behind three delay
+# buffers, 70 ps after the gated ones at ff, and leaf nets of 110 to 134 um,
+# with 145 to 170 ps of clock slew at ss (run R4 at the tree stage); the
+# top's tree had both too. The lookup's tree passed its clock checks as
+# built (run R3) and is left as the builder makes it.
+if {$::env(CLOCK_TUNE)} {
+  source flow/clock_tune.tcl
+  tune_clock_tree core_clk [$block findNet core_clk]
+}
+
+set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_$primary_vt]
 set reach [expr {60 * $units}]
-set index 0
+
+# The registers that write a memory, found through its input cones: with
+# its clock pins off, a memory has no timing check that a path search could
+# end on, and the search of run R3 found none, which left every memory timed
+# to the mean.
+proc memory_writers {inst} {
+  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set clock_pins {}
+  foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet "[get_full_name [$pin instance]]/CLK"]
+    if {$clock_pin ne "" && [lsearch -exact $clock_pins $clock_pin] < 0} {
+      lappend clock_pins $clock_pin
+    }
+  }
+  return $clock_pins
+}
+
+# Arrivals are read from the search, which is brought up to date first,
+# since the chains below change the tree between readings.
+proc arrival_at {pin clock corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+# A chain of buffers from a tree net to the memory's clock pins: the first
+# beside the net's driver, so that the leaf keeps a short stub, the last
+# beside the pins, so that the 25 fF pins hang on a short wire.
+proc build_chain {inst source stages from_x from_y to_x to_y} {
+  global block memory_buffer memory_index memory_iterms
+  set buffers {}
+  set nets {}
+  set count [expr {$stages + 1}]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set fraction [expr {$count == 1 ? 1.0 : double($stage) / ($count - 1)}]
+    set name clkbuf_memory_${memory_index}_$stage
+    set buffer [odb::dbInst_create $block $memory_buffer $name]
+    $buffer setLocation [expr {round($from_x + $fraction * ($to_x - $from_x))}] \
+      [expr {round($from_y + $fraction * ($to_y - $from_y))}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_memory_${memory_index}_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    set source $net
+    lappend buffers $buffer
+    lappend nets $net
+  }
+  foreach iterm $memory_iterms($inst) {
+    $iterm connect $source
+  }
+  return [list $buffers $nets]
+}
+
+proc remove_chain {inst chain} {
+  global memory_iterms
+  foreach iterm $memory_iterms($inst) {
+    $iterm disconnect
+  }
+  lassign $chain buffers nets
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+set memory_index 0
 foreach inst $memory_insts {
   set old_net [lindex $memory_nets($inst) 0]
   if {![info exists candidates($old_net)]} {
@@ -101,33 +186,23 @@ foreach inst $memory_insts {
 
   # The memory is clocked with the earliest register that writes it. Timed
   # to their mean, the band register files missed hold by 41 ps at ff on
-  # their 50 ps hold time (run R3), while their write paths have setup to
-  # spare.
-  set arrivals {ss {} ff {}}
-  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
-  foreach path_end [find_timing_paths -path_delay min -to $inputs -group_path_count 1000 -endpoint_path_count 1] {
-    set start [[[$path_end path] start_path] pin]
-    if {[$start is_top_level_port]} {
-      continue
-    }
-    set clock_pin [get_pins -quiet "[get_full_name [$start instance]]/CLK"]
-    if {$clock_pin eq ""} {
-      continue
-    }
-    set times [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
-    foreach corner {ss ff} {
-      if {[dict exists $times $clock $corner]} {
-        dict lappend arrivals $corner [sta::time_sta_ui [dict get $times $clock $corner]]
-      }
+  # their 50 ps hold time, and the lookup's tag SRAM, clocked 46 ps after
+  # the registers that capture its read data, missed setup by 101 ps (run
+  # R3); the write paths had setup to spare.
+  set writers [memory_writers $inst]
+  set times {}
+  foreach clock_pin $writers {
+    set time [arrival_at $clock_pin $clock ss]
+    if {$time ne ""} {
+      lappend times $time
     }
   }
-  foreach corner {ss ff} {
-    set times [dict get $arrivals $corner]
-    if {[llength $times] > 0} {
-      set target($corner) [expr {[tcl::mathfunc::min {*}$times] - [dict get $buffer_delay $corner]}]
-    } else {
-      set target($corner) [expr {[mean_clock_arrival $clock $corner] - [dict get $buffer_delay $corner]}]
-    }
+  if {[llength $times] > 0} {
+    set goal [tcl::mathfunc::min {*}$times]
+    set basis "earliest of [llength $times] writers"
+  } else {
+    set goal [mean_clock_arrival $clock ss]
+    set basis "mean of the registers, no writer found"
   }
 
   set x 0
@@ -137,57 +212,81 @@ foreach inst $memory_insts {
     incr x [expr {round($pin_x / [llength $memory_iterms($inst)])}]
     incr y [expr {round($pin_y / [llength $memory_iterms($inst)])}]
   }
+  set memory_pin [get_pins "[$inst getName]/[[[lindex $memory_iterms($inst) 0] getMTerm] getName]"]
 
-  # the latest net that arrives no later than the target, made up to it by a
-  # chain of buffers; where every net near is late, the earliest of them
-  set best ""
-  set best_arrival -1e30
-  set earliest ""
-  set earliest_arrival 1e30
+  # tree nets within reach, latest first
+  set nearby {}
   foreach {net driver} $candidates($old_net) {
     set box [$driver getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    if {$distance > $reach} {
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} {
       continue
     }
-    set times [::clock_arrival::at_vertex [lindex [[get_pins "[$driver getName]/Y"] vertices] 0] rise]
-    set arrival [sta::time_sta_ui [dict get $times $clock ss]]
-    if {$arrival <= $target(ss) && $arrival > $best_arrival} {
-      set best $net
-      set best_arrival $arrival
+    set arrival [arrival_at [get_pins "[$driver getName]/Y"] $clock ss]
+    if {$arrival eq ""} {
+      continue
     }
-    if {$arrival < $earliest_arrival} {
-      set earliest $net
-      set earliest_arrival $arrival
-    }
+    lappend nearby [list $arrival $net $driver_x $driver_y]
   }
-  if {$best eq ""} {
-    set best $earliest
-    set best_arrival $earliest_arrival
-  }
-  if {$best eq ""} {
+  if {[llength $nearby] == 0} {
     error "cts: no clock net within reach of [$inst getName]"
   }
-  set stages [expr {max(0, round(($target(ss) - $best_arrival) / [dict get $buffer_delay ss]))}]
+  set nearby [lsort -real -decreasing -index 0 $nearby]
 
-  set source $best
-  for {set stage 0} {$stage <= $stages} {incr stage} {
-    set name clkbuf_memory_${index}_$stage
-    set buffer [odb::dbInst_create $block $memory_buffer $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clknet_memory_${index}_$stage]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    set source $net
+  # The chain is measured with placement parasitics and made shorter, or
+  # fed from an earlier net, until the pins arrive within 8 ps of the goal:
+  # estimated from buffer delays alone, the tag SRAM's chain came 65 ps late
+  # (run R3).
+  set start 0
+  while {$start < [llength $nearby] - 1 && [lindex $nearby $start 0] > $goal - [dict get $buffer_delay ss]} {
+    incr start
   }
-  foreach iterm $memory_iterms($inst) {
-    $iterm connect $source
+  lassign [lindex $nearby $start] arrival net from_x from_y
+  set stages [expr {max(0, round(($goal - [dict get $buffer_delay ss] - $arrival) / [dict get $buffer_delay ss]))}]
+  set best ""
+  for {set try 0} {$try < 8} {incr try} {
+    set chain [build_chain $inst $net $stages $from_x $from_y $x $y]
+    estimate_parasitics -placement
+    set reached [arrival_at $memory_pin $clock ss]
+    if {$reached eq ""} {
+      error "cts: no clock arrival at [get_full_name $memory_pin]"
+    }
+    set error [expr {$reached - $goal}]
+    if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+      set best [list $error $start $stages]
+    }
+    if {abs($error) <= 8} {
+      break
+    }
+    remove_chain $inst $chain
+    set chain ""
+    if {$error < 0} {
+      incr stages [expr {max(1, round(-$error / [dict get $buffer_delay ss]))}]
+    } elseif {$stages > 0} {
+      set stages [expr {max(0, $stages - max(1, round($error / [dict get $buffer_delay ss])))}]
+    } elseif {$start < [llength $nearby] - 1} {
+      # an earlier net, by the lateness measured
+      set wanted [expr {$arrival - $error}]
+      incr start
+      while {$start < [llength $nearby] - 1 && [lindex $nearby $start 0] > $wanted} {
+        incr start
+      }
+      lassign [lindex $nearby $start] arrival net from_x from_y
+    } else {
+      break
+    }
   }
-  puts [format "cts: %s from %s at %.1f ps, target %.1f ps at ss, %d buffers" [$inst getName] [$best getName] \
-    $best_arrival [expr {$target(ss) + [dict get $buffer_delay ss]}] [expr {$stages + 1}]]
-  incr index
+  if {$chain eq ""} {
+    lassign $best error start stages
+    lassign [lindex $nearby $start] arrival net from_x from_y
+    set chain [build_chain $inst $net $stages $from_x $from_y $x $y]
+    estimate_parasitics -placement
+    set reached [arrival_at $memory_pin $clock ss]
+  }
+  puts [format "cts: %s from %s at %.1f ps, %d buffers, pins at %.1f ps against %.1f ps (%s) at ss" \
+    [$inst getName] [$net getName] $arrival [expr {$stages + 1}] $reached $goal $basis]
+  incr memory_index
 }
 
 # partitions' clock pins against the top's registers
@@ -202,8 +301,12 @@ write_summary cts_tree
 
 # setup at ss, hold at ss and ff. hold inside a block reads 4 to 6 ps worse
 # in flat timing than here, which the margin covers
+# Hold repair runs to the end: capped at ten passes with setup, it left the
+# slice 29 ps short at ff on 382 endpoints, and alone it met hold with the
+# margin in 1,350 more buffers (run R4).
 repair_design
-repair_timing -setup -hold -hold_margin 10 -skip_pin_swap -max_passes 10 -repair_tns 100
+repair_timing -setup -skip_pin_swap -max_passes 10 -repair_tns 100
+repair_timing -hold -hold_margin 10 -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -78,4 +78,18 @@ place_pin_row north M5 $margin [expr {$width - $margin}] \
   {iss_* fwr_* rot_out_data* core_clk rst_n scan_* slice_id* rot_in_data* drn_*}
 check_pins
 
+# The band between the tile SRAMs and the north pins is about 10 um tall and
+# takes the issue and fill-write logic of the pins above it. Placed at the
+# level's density it filled to 100% once the tree stage's hold buffers came
+# in, and eight registers found no site (DPL-0036, run R3). Global placement
+# sees a partial blockage there, which holds it to half the band; the
+# global placement script removes it afterwards, as the detailed placer would take
+# it for a hard one.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set sram_top [[[$block findInst [lindex $srams 0]] getBBox] yMax]
+set band [odb::dbBlockage_create $block [expr {round($margin * $units)}] [expr {$sram_top + round(1.08 * $units)}] \
+  [expr {round(($sram_east + 1.08) * $units)}] [expr {round(($height - $margin) * $units)}]]
+$band setMaxDensity 50
+
 write_db $::env(BUILD)/2_floorplan.odb

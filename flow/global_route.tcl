@@ -21,12 +21,16 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 estimate_parasitics -global_routing
 write_summary grt_routed
 
-# Setup repair with the routed wires, then route what moved. Hold stays as
-# the tree stage left it: more hold buffers on the slice's issue inputs could
-# not be legalized in its north west corner, and taken further away they cost
-# 300 ps of setup.
-repair_design
+# Setup and hold repair with the routed wires, then route what moved. With
+# hold left as the tree stage had it, the routed lookup missed hold at ff by
+# 34 ps on 108 endpoints, mostly scan inputs, and 34 to 40 pins broke the
+# 320 ps slew limit on nets that legalization had stretched (run R3): slew
+# is repaired here with a margin, and hold again with the routed wires. The
+# slice's band over its tile SRAMs now has the room for hold buffers that it
+# lacked in run R3.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -skip_pin_swap -max_passes 10 -repair_tns 100
+repair_timing -hold -hold_margin 15 -skip_pin_swap
 global_route -start_incremental
 
 # After setup repair the slice's band over the tile SRAMs had no free site

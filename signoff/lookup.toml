@@ -54,3 +54,17 @@ reason = "the four scan chains are stitched after global placement"
 
 [power]
 workload = "test=workload"
+
+# The miss request's bits 71:69 are zero by the interface definition (Miss
+# request), and the lookup drives them from its miss queue's constant fill.
+[[allow]]
+what = "constant_output"
+names = ["miss_data[69]", "miss_data[70]", "miss_data[71]"]
+reason = "bits 71:69 of a miss request are zero by the interface definition"
+
+# Of a packet the lookup reads the kind (127:126) and the widest field set,
+# an instance's 82:0; bits 125:83 are reserved and zero in every kind.
+[[allow]]
+what = "unread_input"
+names = ["pkt_data[83]", "pkt_data[84]", "pkt_data[85]", "pkt_data[86]", "pkt_data[87]", "pkt_data[88]", "pkt_data[89]", "pkt_data[90]", "pkt_data[91]", "pkt_data[92]", "pkt_data[93]", "pkt_data[94]", "pkt_data[95]", "pkt_data[96]", "pkt_data[97]", "pkt_data[98]", "pkt_data[99]", "pkt_data[100]", "pkt_data[101]", "pkt_data[102]", "pkt_data[103]", "pkt_data[104]", "pkt_data[105]", "pkt_data[106]", "pkt_data[107]", "pkt_data[108]", "pkt_data[109]", "pkt_data[110]", "pkt_data[111]", "pkt_data[112]", "pkt_data[113]", "pkt_data[114]", "pkt_data[115]", "pkt_data[116]", "pkt_data[117]", "pkt_data[118]", "pkt_data[119]", "pkt_data[120]", "pkt_data[121]", "pkt_data[122]", "pkt_data[123]", "pkt_data[124]", "pkt_data[125]"]
+reason = "bits 125:83 of a packet are reserved and zero in every kind (interface definition, Packets)"

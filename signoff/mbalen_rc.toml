@@ -92,3 +92,10 @@ sources.VSS = [["M9", 5.296, 20.000], ["M9", 5.296, 60.000], ["M9", 5.296, 100.0
 module = "rc_drain"
 text = ["if (last_seen) begin"]
 reason = "the drain chain has no backpressure and the output buffer always has room for a credited beat, so the last beat of a tile-row enters the buffer a fixed number of cycles after the slice sends it, and last_seen is already high in the first cycle of the last state. The wait exists so that a longer chain cannot skip the base step."
+
+# The miss request's bits 71:69 are zero by the interface definition (Miss
+# request), and the top ties them.
+[[allow]]
+what = "constant_output"
+names = ["miss_data[69]", "miss_data[70]", "miss_data[71]"]
+reason = "bits 71:69 of a miss request are zero by the interface definition"

@@ -13,6 +13,9 @@ lookup_PDN = flow/pdn_partition.tcl
 lookup_BLOCKS =
 lookup_TOP_LAYER = M6
 
+# clock tree as the builder makes it, which passed the clock checks (run R3)
+lookup_CLOCK_TUNE = 0
+
 # placement
 lookup_DENSITY = 0.60
 lookup_SCAN_CHAINS = core_clk {0 1 2 3}

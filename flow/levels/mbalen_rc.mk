@@ -13,6 +13,10 @@ mbalen_rc_PDN = flow/pdn_top.tcl
 mbalen_rc_BLOCKS = build/lookup/rc_lookup build/slice/rc_slice
 mbalen_rc_TOP_LAYER = M7
 
+# clock tree: far leaf sinks split off, the free registers' delay chain
+# trimmed and late free registers moved to earlier nets
+mbalen_rc_CLOCK_TUNE = 1
+
 # placement
 mbalen_rc_DENSITY = 0.60
 mbalen_rc_SCAN_CHAINS = core_clk {4 5} dec_clk {6}

@@ -13,6 +13,10 @@ slice_PDN = flow/pdn_partition.tcl
 slice_BLOCKS =
 slice_TOP_LAYER = M6
 
+# clock tree: far leaf sinks split off, the free registers' delay chain
+# trimmed and late free registers moved to earlier nets
+slice_CLOCK_TUNE = 1
+
 # placement
 slice_DENSITY = 0.60
 slice_SCAN_CHAINS = core_clk {0 1 2 3}
