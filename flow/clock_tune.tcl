@@ -110,7 +110,10 @@ proc balance_gated_branches {clock root_net tolerance reach} {
 
   set moved 0
   set delayed 0
-  set index 0
+  # buffer names count on across rounds
+  if {![info exists ::gate_buffer_index]} {
+    set ::gate_buffer_index 0
+  }
   foreach gate [$block getInsts] {
     if {![regexp {^ICG} [[$gate getMaster] getName]]} {
       continue
@@ -180,10 +183,10 @@ proc balance_gated_branches {clock root_net tolerance reach} {
       set source [$clock_iterm getNet]
       $clock_iterm disconnect
       for {set stage 0} {$stage < $stages} {incr stage} {
-        set buffer [odb::dbInst_create $block $master clkbuf_gate_${index}_$stage]
+        set buffer [odb::dbInst_create $block $master clkbuf_gate_${::gate_buffer_index}_$stage]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block clknet_gate_${index}_$stage]
+        set net [odb::dbNet_create $block clknet_gate_${::gate_buffer_index}_$stage]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $source
         [$buffer findITerm Y] connect $net
@@ -191,7 +194,7 @@ proc balance_gated_branches {clock root_net tolerance reach} {
       }
       $clock_iterm connect $source
       incr delayed
-      incr index
+      incr ::gate_buffer_index
     }
   }
   puts "cts: $moved clock gates of $clock moved to other tree nets, $delayed delayed by buffers"

@@ -1,0 +1,98 @@
+source flow/common.tcl
+source flow/summary.tcl
+
+# Timing ECO on the routed database. The routed wires are extracted, setup,
+# hold and slew are repaired against those parasitics, only new and resized
+# cells are legalized, and the nets whose pins changed or moved are routed
+# again. At global route the lookup read -65.7 ps of setup at ss, mostly
+# on paths launched 67 ps late by the tree (run R4); extracted timing
+# differs from the global route's estimate by tens of ps either way, so the
+# last repair is made here.
+set build $::env(BUILD)
+set reports $build/reports
+file mkdir $reports
+read_corner_libraries
+read_db $build/8_route.odb
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_in.spef
+read_spef -corner ss $build/eco_in.spef
+read_spef -corner ff $build/eco_in.spef
+read_constraints 1
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+write_summary eco_before
+
+set block [ord::get_db_block]
+
+# each net's pins and their places, to find what the repair touched
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]@[[$inst getMaster] getName]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set before [net_signatures]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_pin_swap -max_passes 10 -repair_tns 100
+repair_timing -hold -hold_margin 10 -skip_pin_swap
+
+# Cells that kept their master hold their place; new and resized cells are
+# legalized around them.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set after [net_signatures]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+puts "eco: $touched nets changed or moved, their wires removed"
+
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log -verbose 1
+
+write_db $build/9_eco.odb
+
+# the repaired design with its routed wires, extracted again
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_out.spef
+read_spef -corner ss $build/eco_out.spef
+read_spef -corner ff $build/eco_out.spef
+write_summary eco_after
+report_checks -path_delay max -scenes ss -group_path_count 10 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1 > $reports/eco_setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1 > $reports/eco_hold.rpt
