@@ -32,10 +32,11 @@ floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
 gpl-$(1): build/$(1)/4_gpl.odb
 place-$(1): build/$(1)/5_place.odb build/$(1)/reports/place.txt
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
 cts-$(1): build/$(1)/6_cts.odb
 grt-$(1): build/$(1)/7_grt.odb
 route-$(1): build/$(1)/8_route.odb
+eco-$(1): build/$(1)/9_eco.odb
 final-$(1): build/$(1)/final.odb build/$(1)/reports/final_func.txt build/$(1)/reports/final_shift.txt build/$(1)/routed.png
 gds-$(1): build/$(1)/final.gds
 clean-$(1):
@@ -60,7 +61,8 @@ endef
 level_env = LEVEL=$(1) BUILD=build/$(1) MODULE=$($(1)_MODULE) SDC=$($(1)_SDC) \
   BLACKBOXES='$($(1)_BLACKBOXES)' ABC_DELAY=$($(1)_ABC_DELAY) BLOCKS='$($(1)_BLOCKS)' \
   TOP_LAYER=$($(1)_TOP_LAYER) DENSITY=$($(1)_DENSITY) SCAN_CHAINS='$($(1)_SCAN_CHAINS)' \
-  SPARES='$($(1)_SPARES)' CLOCK_TUNE=$($(1)_CLOCK_TUNE) THREADS=$(THREADS)
+  SPARES='$($(1)_SPARES)' CLOCK_TUNE=$($(1)_CLOCK_TUNE) \
+  GRT_REPAIR=$($(1)_GRT_REPAIR) THREADS=$(THREADS)
 
 # level, step, command and extra settings
 define run
@@ -125,7 +127,7 @@ build/%/6_cts.odb: build/%/cts.key
 
 # global route, antenna and timing repair
 build/%/grt.key: build/%/6_cts.odb FORCE
-	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/global_route.tcl,$(THREADS) $($*_LAYER_ADJUST))
+	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/global_route.tcl,$(THREADS) $($*_LAYER_ADJUST) $($*_GRT_REPAIR))
 
 build/%/7_grt.odb: build/%/grt.key
 	$(call run,$*,7_grt,$(OPENROAD) flow/global_route.tcl,LAYER_ADJUST='$($*_LAYER_ADJUST)')
@@ -138,8 +140,16 @@ build/%/route.key: build/%/7_grt.odb FORCE
 build/%/8_route.odb: build/%/route.key
 	$(call run,$*,8_route,$(OPENROAD) flow/detail_route.tcl,THREADS=$(ROUTE_THREADS))
 
+# timing ECO on the routed database: extraction, repair, legalization of
+# new and resized cells, and routing of the nets they touched
+build/%/eco.key: build/%/8_route.odb $$(call block_views,$$*) FORCE
+	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl,$(ROUTE_THREADS))
+
+build/%/9_eco.odb: build/%/eco.key
+	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(ROUTE_THREADS))
+
 # fill, extraction, netlists and DEF
-build/%/final.key: build/%/8_route.odb FORCE
+build/%/final.key: build/%/9_eco.odb FORCE
 	$(call update_key,$< flow/common.tcl flow/final.tcl,$(THREADS))
 
 build/%/final.odb build/%/final.v build/%/final.def build/%/final_ss.spef build/%/final_ff.spef: build/%/final.key

@@ -21,26 +21,32 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 estimate_parasitics -global_routing
 write_summary grt_routed
 
-# Setup and hold repair with the routed wires, then route what moved. With
-# hold left as the tree stage had it, the routed lookup missed hold at ff by
-# 34 ps on 108 endpoints, mostly scan inputs, and 34 to 40 pins broke the
-# 320 ps slew limit on nets that legalization had stretched (run R3): slew
-# is repaired here with a margin, and hold again with the routed wires. The
-# slice's band over its tile SRAMs now has the room for hold buffers that it
-# lacked in run R3.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -skip_pin_swap -max_passes 10 -repair_tns 100
-repair_timing -hold -hold_margin 15 -skip_pin_swap
-global_route -start_incremental
+# Setup and hold repair with the routed wires, then route what moved, for
+# the levels with GRT_REPAIR set. The slice's incremental route after this
+# repair ran 40 minutes without converging in runs R3 and R4, after
+# legalization had moved cells by up to 36 um; its repair waits for the
+# ECO stage on the routed database instead.
+if {$::env(GRT_REPAIR)} {
+  # With hold left as the tree stage had it, the routed lookup missed hold at ff by
+  # 34 ps on 108 endpoints, mostly scan inputs, and 34 to 40 pins broke the
+  # 320 ps slew limit on nets that legalization had stretched (run R3): slew
+  # is repaired here with a margin, and hold again with the routed wires. The
+  # slice's band over its tile SRAMs now has the room for hold buffers that it
+  # lacked in run R3.
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -skip_pin_swap -max_passes 10 -repair_tns 100
+  repair_timing -hold -hold_margin 15 -skip_pin_swap
+  global_route -start_incremental
 
-# After setup repair the slice's band over the tile SRAMs had no free site
-# within the default search for eight registers (DPL-0036, run R3), so
-# those are placed again with a wider one.
-if {[catch {detailed_placement} message]} {
-  puts "grt: $message, legalized again within 100 x 60 um"
-  detailed_placement -max_displacement {100 60}
+  # After setup repair the slice's band over the tile SRAMs had no free site
+  # within the default search for eight registers (DPL-0036, run R3), so
+  # those are placed again with a wider one.
+  if {[catch {detailed_placement} message]} {
+    puts "grt: $message, legalized again within 100 x 60 um"
+    detailed_placement -max_displacement {100 60}
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt {*}$route_args
 }
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt {*}$route_args
 
 # asap7 has no antenna rules, so this reports nothing unless the kit changes
 repair_antennas

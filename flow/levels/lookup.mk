@@ -26,3 +26,5 @@ lookup_SPARES = u_scoreboard 40
 # the west edge, these settings route without overflow (run R3).
 lookup_SIGNOFF_SDC = constraints/rc_lookup.sdc
 lookup_LAYER_ADJUST = M2 0.35 M3 0.3 M4 0.25 M5 0.2 M6 0.2
+# setup and hold repaired after global route as well as in the ECO stage
+lookup_GRT_REPAIR = 1

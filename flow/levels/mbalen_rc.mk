@@ -25,3 +25,5 @@ mbalen_rc_SPARES = u_config 20 u_drain 20
 # routing
 mbalen_rc_SIGNOFF_SDC = constraints/mbalen_rc.sdc
 mbalen_rc_LAYER_ADJUST = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+# setup and hold repaired after global route as well as in the ECO stage
+mbalen_rc_GRT_REPAIR = 1

@@ -30,3 +30,6 @@ slice_SPARES =
 # 220 extra iterations (run R3).
 slice_SIGNOFF_SDC = constraints/rc_slice.sdc
 slice_LAYER_ADJUST = M2 0.3 M3 0.25 M4 0.15 M5 0 M6 0
+# setup and hold are repaired in the ECO stage after detailed routing, not
+# after global route (see flow/global_route.tcl)
+slice_GRT_REPAIR = 0
