@@ -148,12 +148,14 @@ build/%/eco.key: build/%/8_route.odb $$(call block_views,$$*) FORCE
 build/%/9_eco.odb: build/%/eco.key
 	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(ROUTE_THREADS))
 
-# fill, extraction, netlists and DEF
-build/%/final.key: build/%/9_eco.odb FORCE
+# fill, extraction, netlists and DEF, from the ECO's database where the
+# level sets ECO
+routed_db = $(if $(filter 1,$($(1)_ECO)),9_eco,8_route)
+build/%/final.key: build/%/$$(call routed_db,$$*).odb FORCE
 	$(call update_key,$< flow/common.tcl flow/final.tcl,$(THREADS))
 
 build/%/final.odb build/%/final.v build/%/final.def build/%/final_ss.spef build/%/final_ff.spef: build/%/final.key
-	$(call run,$*,final,$(OPENROAD) flow/final.tcl)
+	$(call run,$*,final,$(OPENROAD) flow/final.tcl,ROUTED=$(call routed_db,$*))
 
 # timing with the extracted parasitics, one mode a session
 build/%/reports/final_func.txt: build/%/final.odb $$(call block_views,$$*) $$($$*_CONSTRAINTS) flow/summary.tcl flow/final_report.tcl

@@ -736,6 +736,24 @@ the north edge above the lookup, ``core_clk`` and ``core_rst_n`` on the north
 edge at the centre. The south edge, which faces the next pipe, has no signal
 pins.
 
+Clock trees
+-----------
+
+The partitions' trees are built first and the top's last, on the
+partitions' timing views, which carry each partition's insertion delay as
+its clock-tree path arcs; the top hangs each partition's clock pin on a
+chain of buffers that brings the partition's registers to the mean of its
+own at both corners. Every memory's clock pin is taken off before the tree
+is built and then hung on the register tree by a chain of buffers that
+arrives with the earliest register writing the memory, measured with
+placement parasitics; the SRAMs are on the register tree, not on a macro
+tree of their own. In the slice and the top, leaf nets longer than 25 um
+are split into groups of 25 um, the branches behind clock gates are moved
+or delayed to the mean of all registers, and late ungated registers are
+moved to earlier nets. The limits are 60 ps of clock slew at typical and
+50 ps between a port register and the mean of its clock (5% of the
+period).
+
 Port budgets of the partitions
 ------------------------------
 

@@ -74,16 +74,21 @@ set after [net_signatures]
 set touched 0
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
     incr touched
   }
 }
-puts "eco: $touched nets changed or moved, their wires removed"
+puts "eco: $touched nets changed or moved"
 
+# With the old wires kept, detailed routing took every net from the new
+# guides over them and stood at 663,627 violations after 23 minutes (the
+# R3 lookup). Every signal wire is removed and the design routed again on
+# the incremental global route's guides.
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log -verbose 1
 
 write_db $build/9_eco.odb

@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_design $::env(BUILD)/9_eco.odb
+open_design $::env(BUILD)/$::env(ROUTED).odb
 
 # every row filled, decaps first, in each vt so that a gap takes the fill of
 # its neighbours' implant

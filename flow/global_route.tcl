@@ -22,10 +22,10 @@ estimate_parasitics -global_routing
 write_summary grt_routed
 
 # Setup and hold repair with the routed wires, then route what moved, for
-# the levels with GRT_REPAIR set. The slice's incremental route after this
-# repair ran 40 minutes without converging in runs R3 and R4, after
-# legalization had moved cells by up to 36 um; its repair waits for the
-# ECO stage on the routed database instead.
+# the levels with GRT_REPAIR of 1 (incremental route) or 2 (the whole
+# design routed again). The slice's incremental route after this repair ran
+# 40 minutes without converging in runs R3 and R4, after legalization had
+# moved cells by up to 36 um, while its first route converged in 10.
 if {$::env(GRT_REPAIR)} {
   # With hold left as the tree stage had it, the routed lookup missed hold at ff by
   # 34 ps on 108 endpoints, mostly scan inputs, and 34 to 40 pins broke the
@@ -36,7 +36,9 @@ if {$::env(GRT_REPAIR)} {
   repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -skip_pin_swap -max_passes 10 -repair_tns 100
   repair_timing -hold -hold_margin 15 -skip_pin_swap
-  global_route -start_incremental
+  if {$::env(GRT_REPAIR) == 1} {
+    global_route -start_incremental
+  }
 
   # After setup repair the slice's band over the tile SRAMs had no free site
   # within the default search for eight registers (DPL-0036, run R3), so
@@ -45,7 +47,11 @@ if {$::env(GRT_REPAIR)} {
     puts "grt: $message, legalized again within 100 x 60 um"
     detailed_placement -max_displacement {100 60}
   }
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt {*}$route_args
+  if {$::env(GRT_REPAIR) == 1} {
+    global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt {*}$route_args
+  } else {
+    global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_repair.rpt -verbose {*}$route_args
+  }
 }
 
 # asap7 has no antenna rules, so this reports nothing unless the kit changes

@@ -28,3 +28,7 @@ lookup_SIGNOFF_SDC = constraints/rc_lookup.sdc
 lookup_LAYER_ADJUST = M2 0.35 M3 0.3 M4 0.25 M5 0.2 M6 0.2
 # setup and hold repaired after global route as well as in the ECO stage
 lookup_GRT_REPAIR = 1
+
+# The ECO stage routes the whole level again, as long as a detailed route,
+# and is not run for this level yet.
+lookup_ECO = 0

@@ -27,3 +27,7 @@ mbalen_rc_SIGNOFF_SDC = constraints/mbalen_rc.sdc
 mbalen_rc_LAYER_ADJUST = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 # setup and hold repaired after global route as well as in the ECO stage
 mbalen_rc_GRT_REPAIR = 1
+
+# The ECO stage routes the whole level again, as long as a detailed route,
+# and is not run for this level yet.
+mbalen_rc_ECO = 0

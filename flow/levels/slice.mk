@@ -30,6 +30,10 @@ slice_SPARES =
 # 220 extra iterations (run R3).
 slice_SIGNOFF_SDC = constraints/rc_slice.sdc
 slice_LAYER_ADJUST = M2 0.3 M3 0.25 M4 0.15 M5 0 M6 0
-# setup and hold are repaired in the ECO stage after detailed routing, not
-# after global route (see flow/global_route.tcl)
-slice_GRT_REPAIR = 0
+# setup and hold repaired after global route, then the whole slice routed
+# again (see flow/global_route.tcl)
+slice_GRT_REPAIR = 2
+
+# The ECO stage routes the whole level again, as long as a detailed route,
+# and is not run for this level yet.
+slice_ECO = 0
