@@ -114,3 +114,15 @@ foreach round {1 2} {
   estimate_parasitics -placement
 }
 report_block_skews core_clk $report
+
+# Timing repair after the tree buffered the top's drain control leaf as a
+# data net (max_length and wire buffers, 172 ps of clock slew at ss, run
+# R4 on scratch views): every net of the clock network is held from repair.
+set held 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+puts "cts: $held clock nets held from repair"
