@@ -667,6 +667,22 @@ Configuration packets are decoded at the FIFO head in stream order. Writes to
 INVALIDATE and SWATH are passed to the lookup unchanged, since both act on its
 state in stream order.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 4636ebd, the last change to the RTL (the top
+ties bits 71:69 of the miss request itself). Later changes to the RTL need
+a reason from a report, a review finding or a failing test. The die
+outlines that the floorplan gives on the frozen RTL:
+
+=========== ===================== ============
+Level       Die (um)              Area (um2)
+=========== ===================== ============
+slice       152.064 x 97.200      14,780.6
+lookup      98.928 x 97.200       9,615.8
+top         727.056 x 154.440     112,286.5
+=========== ===================== ============
+
 Size
 ----
 
@@ -695,7 +711,7 @@ The run records give the runs behind each count.
 Floorplan
 ---------
 
-The block is a strip of 727.5 x 154.4 um (4.7:1). The partitions stand in
+The block is a strip of 727.056 x 154.440 um (4.7:1, 112,286.5 um2). The partitions stand in
 one row along the south edge, west to east the lookup, slice0, slice1,
 slice2 and slice3, with channels of 4.32 um between them (the limit is
 10 um). A top-level band of 55.08 um runs the full width along the north.
@@ -713,7 +729,8 @@ Every partition is 97.2 um tall. Its width gives a starting utilization
 the macros) of 46% in a slice and 48% in the lookup:
 ``width = (cell_area / utilization + macro_area) / core_height``, rounded up
 to the 0.432 um grid. This gave 152.1 um for a slice and 99.4 um for the
-lookup from the first synthesis at 16 pixels. Placement, repair and the scan
+lookup from the first synthesis at 16 pixels, and 152.064 um and 98.928 um
+from the synthesis of the frozen RTL. Placement, repair and the scan
 swap then raise the utilization to about 55% (run records).
 
 In a slice the four tile SRAMs (16.72 x 84 um, all pins on the west edge on

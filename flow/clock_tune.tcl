@@ -10,25 +10,35 @@
 # from its driver, all its registers are grouped in squares of span, each
 # group behind a buffer of its own, so that every register of the net passes
 # the same number of stages.
-proc split_clock_leaves {reach span} {
+# With all_nets, nets that the builder's own wire repair added without the
+# clock type are taken too, by their registers' clock pins: at the top one
+# such leaf ran 194 um with 172 ps of clock slew at ss (run R4, scratch
+# views).
+proc split_clock_leaves {reach span {all_nets 0}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::primary_vt]
   set nets {}
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    if {($all_nets || [$net getSigType] eq "CLOCK") && $driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
       lappend nets $net
     }
   }
 
-  set index 0
+  if {![info exists ::split_index]} {
+    set ::split_index 0
+  }
+  set first $::split_index
   foreach net $nets {
     lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
     set sinks {}
     set far 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      if {$all_nets && [[$iterm getMTerm] getName] ne "CLK"} {
         continue
       }
       lassign [$iterm getAvgXY] found x y
@@ -55,10 +65,10 @@ proc split_clock_leaves {reach span} {
         incr x [expr {[lindex $item 0] / [llength $group]}]
         incr y [expr {[lindex $item 1] / [llength $group]}]
       }
-      set buffer [odb::dbInst_create $block $master clkbuf_split_$index]
+      set buffer [odb::dbInst_create $block $master clkbuf_split_$::split_index]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set leaf [odb::dbNet_create $block clknet_split_$index]
+      set leaf [odb::dbNet_create $block clknet_split_$::split_index]
       $leaf setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $leaf
@@ -67,10 +77,10 @@ proc split_clock_leaves {reach span} {
         $iterm disconnect
         $iterm connect $leaf
       }
-      incr index
+      incr ::split_index
     }
   }
-  puts "cts: $index groups of registers split off long leaf nets"
+  puts "cts: [expr {$::split_index - $first}] groups of registers split off long leaf nets"
 }
 
 # The builder balances the branches behind clock gates coarsely: in the

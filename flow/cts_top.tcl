@@ -115,6 +115,10 @@ foreach round {1 2} {
 }
 report_block_skews core_clk $report
 
+# leaves that the builder's wire repair made, split like the others
+split_clock_leaves 25 25 1
+estimate_parasitics -placement
+
 # Timing repair after the tree buffered the top's drain control leaf as a
 # data net (max_length and wire buffers, 172 ps of clock slew at ss, run
 # R4 on scratch views): every net of the clock network is held from repair.
