@@ -30,9 +30,11 @@ slice_SPARES =
 # 220 extra iterations (run R3).
 slice_SIGNOFF_SDC = constraints/rc_slice.sdc
 slice_LAYER_ADJUST = M2 0.3 M3 0.25 M4 0.15 M5 0 M6 0
-# setup and hold repaired after global route, then the whole slice routed
-# again (see flow/global_route.tcl)
-slice_GRT_REPAIR = 2
+# No repair after global route: the incremental route after it did not
+# converge in 40 minutes (runs R3, R4), and a second whole route after it
+# stood at extra iteration 64 of 100 after 40 minutes (run R4), while the
+# first route converged in 10. Setup, hold and slew wait for the ECO stage.
+slice_GRT_REPAIR = 0
 
 # The ECO stage routes the whole level again, as long as a detailed route,
 # and is not run for this level yet.
