@@ -180,3 +180,15 @@ from the clock tree on include clock and hold buffers.
      - not run
      - 14,247
      - floorplan_round_r3
+   * - R4-lookup
+     - lookup
+     - 16
+     - GDS, views, whole sign-off run
+     - 23,515 / 28,543
+     - -111.1 (extracted)
+     - -1,383
+     - +6.2 (FF)
+     - 0
+     - 0 (counts 15,236, 3,514, 3,101, 144, 13, 0; 2 h 05 at 7 threads)
+     - 9,197
+     - run_r4
