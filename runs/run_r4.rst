@@ -69,3 +69,45 @@ Lost time
    The lookup's first R4 detailed route was stopped by mistake after 66
    minutes, together with a slice run, and was started again from its
    global route.
+
+Results
+-------
+
+Lookup (GDS, views, whole sign-off run)
+   Global route: 0 overflow (M2 60.2%, M3 64.3% of the adjusted capacity);
+   after repair setup -65.7 ps at SS and hold met at both corners
+   (estimates). Detailed route: 15,236, 3,514, 3,101, 144, 13 and 0
+   violations, 2 h 05 at 7 threads, 12.7 GB peak. 28,543 cells (23,515
+   synthesized), 387 SLVT (1.4%), 61.9% routed utilization.
+
+   ``signoff run signoff/lookup.toml --record``: SIGNOFF FAIL, 22 checks
+   passed (lock, placement, size, design, lvs, parasitics, corners,
+   crossings, macros, routing, exceptions, clocks, constrained, equiv, sdc,
+   power, rtl, bench, coverage, gatesim, drc and others); grid and
+   structure failed only on their stale pending rows, which are removed;
+   open: setup -111.1 ps at SS (58 endpoints, TNS -1.383 ns) from the
+   scoreboard's eligibility to the iss_* output registers, whose clock
+   arrives 62 ps before the launching registers', through a 32-load select
+   with 160 ps of wire; 29 to 30 pins over the 320 ps slew limit; static IR
+   drop 0.521% (VDD) and 0.532% (VSS) against the 0.5% share. Hold passes
+   at every corner in both modes (+6.2 ps at FF in func, +11.6 ps in
+   shift); the tag SRAM's read path, -100.9 ps in R3, is off the list of
+   misses. Power 14.0 mW on the workload at TT.
+
+Slice (detailed routing, not finished in the session)
+   Tree stage: setup -18.2 ps at SS, hold met at SS and -0.1 ps at FF
+   (estimates), worst clock slew 67.1 ps at SS. Global route: 0 overflow
+   (M2 47.0%, M3 61.1%); setup -279.8 ps at SS on the drain's beat select,
+   hold -23.1 ps at FF (estimates), no repair. Detailed route: 21,113,
+   8,785, 8,015 and 3,005 violations after its first four passes, about
+   35 minutes each at 7 threads; it had not finished when the session
+   ended, so the slice has no routed database from R4.
+
+Top (scratch views, not in the Makefile's build)
+   On the slice's tree-stage views and the lookup's R3 views: floorplan
+   727.056 x 154.440 um; tree stage setup -29.5 ps at SS, hold met, worst
+   clock slew 61.0 ps at SS after the second leaf split (171.6 ps before);
+   global route 0 overflow (M2 23.1%, M4 25.8%, M6 24.4%), setup -29.2 ps
+   and hold -14.7 ps at SS after repair (estimates). Its detailed route at
+   4 threads had 9,543 violations after the first pass when the session
+   ended.
