@@ -99,9 +99,11 @@ Slice (detailed routing, not finished in the session)
    (estimates), worst clock slew 67.1 ps at SS. Global route: 0 overflow
    (M2 47.0%, M3 61.1%); setup -279.8 ps at SS on the drain's beat select,
    hold -23.1 ps at FF (estimates), no repair. Detailed route: 21,113,
-   8,785, 8,015 and 3,005 violations after its first four passes, about
-   35 minutes each at 7 threads; it had not finished when the session
-   ended, so the slice has no routed database from R4.
+   8,785, 8,015, 3,005, 1,764 and 1,095 violations after its first six
+   passes, 25 to 37 minutes each at 7 threads, converging more slowly than
+   the lookup's (144 after its fourth pass). It was stopped unfinished
+   after 3 h at the end of the session, so the slice has no routed
+   database from R4.
 
 Top (scratch views, not in the Makefile's build)
    On the slice's tree-stage views and the lookup's R3 views: floorplan
@@ -109,5 +111,5 @@ Top (scratch views, not in the Makefile's build)
    clock slew 61.0 ps at SS after the second leaf split (171.6 ps before);
    global route 0 overflow (M2 23.1%, M4 25.8%, M6 24.4%), setup -29.2 ps
    and hold -14.7 ps at SS after repair (estimates). Its detailed route at
-   4 threads had 9,543 violations after the first pass when the session
-   ended.
+   4 threads had 9,543 and 840 violations after its first two passes and
+   was stopped unfinished at the end of the session.
