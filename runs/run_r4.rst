@@ -99,8 +99,8 @@ Slice (detailed routing, not finished in the session)
    (estimates), worst clock slew 67.1 ps at SS. Global route: 0 overflow
    (M2 47.0%, M3 61.1%); setup -279.8 ps at SS on the drain's beat select,
    hold -23.1 ps at FF (estimates), no repair. Detailed route: 21,113,
-   8,785, 8,015, 3,005, 1,764 and 1,095 violations after its first six
-   passes, 25 to 37 minutes each at 7 threads, converging more slowly than
+   8,785, 8,015, 3,005, 1,764, 1,095 and 894 violations after its first seven
+   passes, 20 to 37 minutes each at 7 threads, converging more slowly than
    the lookup's (144 after its fourth pass). It was stopped unfinished
    after 3 h at the end of the session, so the slice has no routed
    database from R4.

@@ -15,7 +15,7 @@ detailed routing violations, streamed to GDS, has its views, and has a whole
 sign-off run (SIGNOFF FAIL: setup, slew and IR open, two stale pending rows;
 hold, DRC, LVS, clocks, equivalence and gate-level simulation pass). The
 slice's detailed route in run R4, started without repair after global
-route, stood at 1,095 violations after six passes (3 h) and was stopped
+route, stood at 894 violations after seven passes (3 h) and was stopped
 unfinished, so the slice has no routed database. The top was taken through its tree and
 global route, and into detailed routing, on scratch views of the partitions
 (the slice's from its tree stage, the lookup's from run R3); it has no GDS
@@ -30,7 +30,7 @@ and no sign-off run yet.
 | core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup -111.1 ps (58 endpoints, sign-off); slice -279.8 ps at global route, unrepaired; top -29.2 ps at global route on scratch views | R4 |
 | hold WNS at SS and FF | 0 ps | lookup +6.2 ps (FF, func), +11.6 ps (FF, shift), sign-off passes; slice -23.1 ps (FF) at global route | R4 |
 | global route overflow | 0 | lookup 0, slice 0, top 0 | R4 |
-| detailed route violations | 0 | lookup 0 after six passes (2 h 05 at 7 threads); slice 1,095 after six passes, stopped; top (scratch views) 840 after two passes, stopped | R4 |
+| detailed route violations | 0 | lookup 0 after six passes (2 h 05 at 7 threads); slice 894 after seven passes, stopped; top (scratch views) 840 after two passes, stopped | R4 |
 | DRC, LVS | clean | lookup clean (sign-off run) | R4 |
 | static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.521% (VDD), 0.532% (VSS) | R4 |
 | clock slew | at most 60 ps at typical | lookup passes the sign-off clocks check (port skew and slew); slice 69.4 ps at SS at global route (estimate) | R4 |
