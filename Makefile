@@ -58,11 +58,17 @@ define update_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The partitions' views that a level is built on: the routed ones, or for a
+# level with EARLY_VIEWS those from the partitions' global route, so that the
+# top is placed, clocked and routed while its partitions route. Timing
+# reports, the ECO, the GDS and sign-off always take the routed views.
+flow_blocks = $(if $(filter 1,$($(1)_EARLY_VIEWS)),$(foreach block,$($(1)_BLOCKS),$(dir $(block))early/$(notdir $(block))),$($(1)_BLOCKS))
+
 level_env = LEVEL=$(1) BUILD=build/$(1) MODULE=$($(1)_MODULE) SDC=$($(1)_SDC) \
-  BLACKBOXES='$($(1)_BLACKBOXES)' ABC_DELAY=$($(1)_ABC_DELAY) BLOCKS='$($(1)_BLOCKS)' \
+  BLACKBOXES='$($(1)_BLACKBOXES)' ABC_DELAY=$($(1)_ABC_DELAY) BLOCKS='$(call flow_blocks,$(1))' \
   TOP_LAYER=$($(1)_TOP_LAYER) DENSITY=$($(1)_DENSITY) SCAN_CHAINS='$($(1)_SCAN_CHAINS)' \
   SPARES='$($(1)_SPARES)' CLOCK_TUNE=$($(1)_CLOCK_TUNE) \
-  GRT_REPAIR=$($(1)_GRT_REPAIR) THREADS=$(THREADS)
+  GRT_REPAIR=$($(1)_GRT_REPAIR) GRT_RES_AWARE=$($(1)_GRT_RES_AWARE) THREADS=$(THREADS)
 
 # level, step, command and extra settings
 define run
@@ -78,8 +84,8 @@ build/%/1_synth.v: build/%/synth.key
 	$(call run,$*,1_synth,yosys -c flow/synth.tcl)
 
 # floorplan, scan swap, macros, pins and taps
-build/%/floorplan.key: build/%/1_synth.v $$(addsuffix .lef,$$($$*_BLOCKS)) $$(addsuffix _SS.lib,$$($$*_BLOCKS)) FORCE
-	$(call update_key,$< $(addsuffix .lef,$($*_BLOCKS)) $(addsuffix _SS.lib,$($*_BLOCKS)) $($*_CONSTRAINTS) flow/common.tcl $($*_FLOORPLAN) flow/scan_swap.tcl,$(THREADS) $($*_TOP_LAYER))
+build/%/floorplan.key: build/%/1_synth.v $$(addsuffix .lef,$$(call flow_blocks,$$*)) $$(addsuffix _SS.lib,$$(call flow_blocks,$$*)) FORCE
+	$(call update_key,$< $(addsuffix .lef,$(call flow_blocks,$*)) $(addsuffix _SS.lib,$(call flow_blocks,$*)) $($*_CONSTRAINTS) flow/common.tcl $($*_FLOORPLAN) flow/scan_swap.tcl,$(THREADS) $($*_TOP_LAYER))
 
 build/%/2_floorplan.odb: build/%/floorplan.key
 	$(call run,$*,2_floorplan,$(OPENROAD) $($*_FLOORPLAN))
@@ -93,21 +99,21 @@ build/%/3_pdn.odb: build/%/pdn.key
 
 # global placement, scan chains and spare cells
 build/%/gpl.key: build/%/3_pdn.odb FORCE
-	$(call update_key,$< $(addsuffix _SS.lib,$($*_BLOCKS)) $($*_CONSTRAINTS) flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(THREADS) $($*_DENSITY) $($*_SCAN_CHAINS) $($*_SPARES))
+	$(call update_key,$< $(addsuffix _SS.lib,$(call flow_blocks,$*)) $($*_CONSTRAINTS) flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(THREADS) $($*_DENSITY) $($*_SCAN_CHAINS) $($*_SPARES))
 
 build/%/4_gpl.odb: build/%/gpl.key
 	$(call run,$*,4_gpl,$(OPENROAD) flow/global_place.tcl)
 
 # port buffers, repair and detailed placement
 build/%/place.key: build/%/4_gpl.odb FORCE
-	$(call update_key,$< $(addsuffix _SS.lib,$($*_BLOCKS)) $($*_CONSTRAINTS) flow/common.tcl flow/detail_place.tcl,$(THREADS))
+	$(call update_key,$< $(addsuffix _SS.lib,$(call flow_blocks,$*)) $($*_CONSTRAINTS) flow/common.tcl flow/detail_place.tcl,$(THREADS))
 
 build/%/5_place.odb: build/%/place.key
 	$(call run,$*,5_place,$(OPENROAD) flow/detail_place.tcl)
 
 # timing at ss, counts and a picture
 build/%/report.key: build/%/5_place.odb FORCE
-	$(call update_key,$< $(addsuffix _SS.lib,$($*_BLOCKS)) $($*_CONSTRAINTS) flow/common.tcl flow/report.tcl flow/image.py,)
+	$(call update_key,$< $(addsuffix _SS.lib,$(call flow_blocks,$*)) $($*_CONSTRAINTS) flow/common.tcl flow/report.tcl flow/image.py,)
 
 build/%/reports/place.txt: build/%/report.key
 	@mkdir -p $(@D)
@@ -117,17 +123,18 @@ build/%/reports/place.txt: build/%/report.key
 
 # the partitions' views at both corners that the stages from the tree on read
 block_views = $(foreach block,$($(1)_BLOCKS),$(block).lef $(block)_SS.lib $(block)_FF.lib)
+flow_views = $(foreach block,$(call flow_blocks,$(1)),$(block).lef $(block)_SS.lib $(block)_FF.lib)
 
 # clock tree, and setup and hold repair at ss and ff
-build/%/cts.key: build/%/5_place.odb $$(call block_views,$$*) FORCE
-	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/cts.tcl flow/clock_tune.tcl flow/cts_top.tcl,$(THREADS) $($*_CLOCK_TUNE))
+build/%/cts.key: build/%/5_place.odb $$(call flow_views,$$*) FORCE
+	$(call update_key,$< $(call flow_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/cts.tcl flow/clock_tune.tcl flow/cts_top.tcl,$(THREADS) $($*_CLOCK_TUNE))
 
 build/%/6_cts.odb: build/%/cts.key
 	$(call run,$*,6_cts,$(OPENROAD) flow/cts.tcl)
 
 # global route, antenna and timing repair
 build/%/grt.key: build/%/6_cts.odb FORCE
-	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/global_route.tcl,$(THREADS) $($*_LAYER_ADJUST) $($*_GRT_REPAIR))
+	$(call update_key,$< $(call flow_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/global_route.tcl,$(THREADS) $($*_LAYER_ADJUST) $($*_GRT_REPAIR) $($*_GRT_RES_AWARE))
 
 build/%/7_grt.odb: build/%/grt.key
 	$(call run,$*,7_grt,$(OPENROAD) flow/global_route.tcl,LAYER_ADJUST='$($*_LAYER_ADJUST)')
@@ -146,7 +153,7 @@ build/%/eco.key: build/%/8_route.odb $$(call block_views,$$*) FORCE
 	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl,$(ROUTE_THREADS))
 
 build/%/9_eco.odb: build/%/eco.key
-	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(ROUTE_THREADS))
+	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(ROUTE_THREADS) BLOCKS='$($*_BLOCKS)')
 
 # fill, extraction, netlists and DEF, from the ECO's database where the
 # level sets ECO
@@ -159,24 +166,24 @@ build/%/final.odb build/%/final.v build/%/final.def build/%/final_ss.spef build/
 
 # timing with the extracted parasitics, one mode a session
 build/%/reports/final_func.txt: build/%/final.odb $$(call block_views,$$*) $$($$*_CONSTRAINTS) flow/summary.tcl flow/final_report.tcl
-	$(call run,$*,final_func,$(OPENROAD) flow/final_report.tcl,SDC=$($*_SIGNOFF_SDC) MODE=func)
+	$(call run,$*,final_func,$(OPENROAD) flow/final_report.tcl,SDC=$($*_SIGNOFF_SDC) MODE=func BLOCKS='$($*_BLOCKS)')
 
 build/%/reports/final_shift.txt: build/%/final.odb $$(call block_views,$$*) $$($$*_CONSTRAINTS) flow/summary.tcl flow/final_report.tcl
-	$(call run,$*,final_shift,$(OPENROAD) flow/final_report.tcl,SDC=$($*_SIGNOFF_SDC) MODE=shift)
+	$(call run,$*,final_shift,$(OPENROAD) flow/final_report.tcl,SDC=$($*_SIGNOFF_SDC) MODE=shift BLOCKS='$($*_BLOCKS)')
 
 # static drop of the top at typical, fed at bumps on M9
 .PHONY: ir-mbalen_rc
 ir-mbalen_rc: build/mbalen_rc/reports/ir_VDD.csv
 
 build/mbalen_rc/reports/ir_VDD.csv: build/mbalen_rc/final.odb build/mbalen_rc/final_ss.spef $$(call block_views,mbalen_rc) $(mbalen_rc_CONSTRAINTS) flow/common.tcl flow/ir_top.tcl
-	$(call run,mbalen_rc,ir,$(OPENROAD) flow/ir_top.tcl,SDC=$(mbalen_rc_SIGNOFF_SDC))
+	$(call run,mbalen_rc,ir,$(OPENROAD) flow/ir_top.tcl,SDC=$(mbalen_rc_SIGNOFF_SDC) BLOCKS='$(mbalen_rc_BLOCKS)')
 
 build/%/routed.png: build/%/final.def flow/image.py
 	$(call run,$*,routed_image,$(PYTHON_KLAYOUT) flow/image.py,STAGE=final IMAGE=$@)
 
 # stream out, the partitions' GDS as instances in the top
 build/%/final.gds: build/%/final.def $$(addsuffix .lef,$$($$*_BLOCKS)) $$(foreach block,$$($$*_BLOCKS),$$(dir $$(block))final.gds) flow/gds.py
-	$(call run,$*,gds,$(PYTHON_KLAYOUT) flow/gds.py)
+	$(call run,$*,gds,$(PYTHON_KLAYOUT) flow/gds.py,BLOCKS='$($*_BLOCKS)')
 
 # views of a routed partition for the top, one corner a session
 define view_rules
@@ -188,6 +195,16 @@ build/$(1)/$($(1)_MODULE).lef: build/$(1)/final.odb flow/common.tcl flow/abstrac
 
 build/$(1)/$($(1)_MODULE)_%.lib: build/$(1)/final.odb build/$(1)/final_ss.spef $($(1)_CONSTRAINTS) flow/common.tcl flow/timing_view.tcl
 	$$(call run,$(1),view_$$*,$(OPENROAD) flow/timing_view.tcl,SDC=$($(1)_VIEW_SDC) CORNER=$$*)
+
+# early views from the global route, for a top with EARLY_VIEWS
+.PHONY: early-views-$(1)
+early-views-$(1): build/$(1)/early/$($(1)_MODULE).lef $(foreach corner,SS TT FF,build/$(1)/early/$($(1)_MODULE)_$(corner).lib)
+
+build/$(1)/early/$($(1)_MODULE).lef: build/$(1)/7_grt.odb flow/common.tcl flow/abstract.tcl
+	$$(call run,$(1),early_abstract,$(OPENROAD) flow/abstract.tcl,VIEW_DB=7_grt VIEW_DIR=build/$(1)/early)
+
+build/$(1)/early/$($(1)_MODULE)_%.lib: build/$(1)/7_grt.odb $($(1)_CONSTRAINTS) flow/common.tcl flow/timing_view.tcl
+	$$(call run,$(1),early_view_$$*,$(OPENROAD) flow/timing_view.tcl,SDC=$($(1)_VIEW_SDC) CORNER=$$* VIEW_DB=7_grt VIEW_DIR=build/$(1)/early)
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 

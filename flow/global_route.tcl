@@ -9,11 +9,14 @@ foreach {layer adjustment} $::env(LAYER_ADJUST) {
 
 set reports $::env(BUILD)/reports
 file mkdir $reports
-# The top's buses run 100 to 600 um along the band, and routed on M2 and M4
-# they missed setup by 270 ps before repair. The router weighs resistance
-# there, so that long nets climb to M6 and M7, in the incremental route too.
+# Levels with GRT_RES_AWARE have the router weigh resistance, so that long
+# nets climb to the upper layers, in the incremental route too. The top's
+# buses run 100 to 600 um along the band and, routed on M2 and M4, missed
+# setup by 270 ps before repair. The slice's drain beat select, routed
+# without it, read -279.8 ps at SS and hold -23.1 ps at FF; with it, -62.8
+# ps and -0.1 ps, with less wire and M3 at 58.4% instead of 61.1% (run R5).
 set route_args {}
-if {$::env(LEVEL) eq "mbalen_rc"} {
+if {$::env(GRT_RES_AWARE)} {
   lappend route_args -resistance_aware
 }
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose {*}$route_args

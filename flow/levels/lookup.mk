@@ -13,8 +13,12 @@ lookup_PDN = flow/pdn_partition.tcl
 lookup_BLOCKS =
 lookup_TOP_LAYER = M6
 
-# clock tree as the builder makes it, which passed the clock checks (run R3)
-lookup_CLOCK_TUNE = 0
+# Clock tree tuned as in the slice and the top. The builder's own tree
+# clocked the iss_* output registers 62 ps before the scoreboard registers
+# that launch into them: setup -65.7 ps at global route and -111.1 ps at
+# sign-off (run R4). Tuned, global route read -15.6 ps with hold met at SS
+# and FF (run R5).
+lookup_CLOCK_TUNE = 1
 
 # placement
 lookup_DENSITY = 0.60
@@ -28,6 +32,8 @@ lookup_SIGNOFF_SDC = constraints/rc_lookup.sdc
 lookup_LAYER_ADJUST = M2 0.35 M3 0.3 M4 0.25 M5 0.2 M6 0.2
 # setup and hold repaired after global route as well as in the ECO stage
 lookup_GRT_REPAIR = 1
+# resistance left out of the route, as in run R4
+lookup_GRT_RES_AWARE = 0
 
 # The ECO stage routes the whole level again, as long as a detailed route,
 # and is not run for this level yet.

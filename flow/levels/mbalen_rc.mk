@@ -11,6 +11,11 @@ mbalen_rc_ABC_DELAY = 1000
 mbalen_rc_FLOORPLAN = flow/floorplan_top.tcl
 mbalen_rc_PDN = flow/pdn_top.tcl
 mbalen_rc_BLOCKS = build/lookup/rc_lookup build/slice/rc_slice
+# Built on the partitions' early views from their global route (the slice's
+# detailed route takes about four hours), signed off on their routed views.
+# The abstracts block the same layers; the early timing views carry the
+# router's wire estimates instead of extraction.
+mbalen_rc_EARLY_VIEWS = 1
 mbalen_rc_TOP_LAYER = M7
 
 # clock tree: far leaf sinks split off, the free registers' delay chain
@@ -27,6 +32,8 @@ mbalen_rc_SIGNOFF_SDC = constraints/mbalen_rc.sdc
 mbalen_rc_LAYER_ADJUST = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 # setup and hold repaired after global route as well as in the ECO stage
 mbalen_rc_GRT_REPAIR = 1
+# the router weighs resistance, for the buses along the band
+mbalen_rc_GRT_RES_AWARE = 1
 
 # The ECO stage routes the whole level again, as long as a detailed route,
 # and is not run for this level yet.

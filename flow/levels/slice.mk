@@ -35,6 +35,8 @@ slice_LAYER_ADJUST = M2 0.3 M3 0.25 M4 0.15 M5 0 M6 0
 # stood at extra iteration 64 of 100 after 40 minutes (run R4), while the
 # first route converged in 10. Setup, hold and slew wait for the ECO stage.
 slice_GRT_REPAIR = 0
+# the router weighs resistance (see flow/global_route.tcl)
+slice_GRT_RES_AWARE = 1
 
 # The ECO stage routes the whole level again, as long as a detailed route,
 # and is not run for this level yet.
