@@ -73,6 +73,7 @@ level_env = LEVEL=$(1) BUILD=build/$(1) MODULE=$($(1)_MODULE) SDC=$($(1)_SDC) \
 # level, step, command and extra settings
 define run
 	@echo "$(1) $(2)"
+	@mkdir -p build/$(1)/reports
 	@$(call level_env,$(1)) $(4) $(3) > build/$(1)/$(2).log 2>&1 || { tail -n 30 build/$(1)/$(2).log; exit 1; }
 endef
 

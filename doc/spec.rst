@@ -764,12 +764,19 @@ own at both corners. Every memory's clock pin is taken off before the tree
 is built and then hung on the register tree by a chain of buffers that
 arrives with the earliest register writing the memory, measured with
 placement parasitics; the SRAMs are on the register tree, not on a macro
-tree of their own. In the slice and the top, leaf nets longer than 25 um
+tree of their own. At every level, leaf nets longer than 25 um
 are split into groups of 25 um, the branches behind clock gates are moved
 or delayed to the mean of all registers, and late ungated registers are
 moved to earlier nets. The limits are 60 ps of clock slew at typical and
 50 ps between a port register and the mean of its clock (5% of the
 period).
+
+The top is built on its partitions' early views, an abstract and a timing
+view per corner written from each partition's global route with the
+router's wire estimates, so that it is placed, clocked and routed while the
+partitions route. Its timing reports, its ECO, its GDS and its sign-off take
+the partitions' routed views. The abstracts of both stages block every
+layer from M1 to M6 over the partition.
 
 Port budgets of the partitions
 ------------------------------

@@ -143,12 +143,12 @@ proc build_chain {inst source stages from_x from_y to_x to_y} {
   set count [expr {$stages + 1}]
   for {set stage 0} {$stage < $count} {incr stage} {
     set fraction [expr {$count == 1 ? 1.0 : double($stage) / ($count - 1)}]
-    set name clkbuf_memory_${memory_index}_$stage
+    set name clkbuf_${::chain_kind}_${memory_index}_$stage
     set buffer [odb::dbInst_create $block $memory_buffer $name]
     $buffer setLocation [expr {round($from_x + $fraction * ($to_x - $from_x))}] \
       [expr {round($from_y + $fraction * ($to_y - $from_y))}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clknet_memory_${memory_index}_$stage]
+    set net [odb::dbNet_create $block clknet_${::chain_kind}_${memory_index}_$stage]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
@@ -176,35 +176,11 @@ proc remove_chain {inst chain} {
   }
 }
 
-set memory_index 0
-foreach inst $memory_insts {
-  set old_net [lindex $memory_nets($inst) 0]
-  if {![info exists candidates($old_net)]} {
-    set candidates($old_net) [tree_nets $old_net]
-    set clock [get_name [get_clocks [$old_net getName]]]
-  }
-
-  # The memory is clocked with the earliest register that writes it. Timed
-  # to their mean, the band register files missed hold by 41 ps at ff on
-  # their 50 ps hold time, and the lookup's tag SRAM, clocked 46 ps after
-  # the registers that capture its read data, missed setup by 101 ps (run
-  # R3); the write paths had setup to spare.
-  set writers [memory_writers $inst]
-  set times {}
-  foreach clock_pin $writers {
-    set time [arrival_at $clock_pin $clock ss]
-    if {$time ne ""} {
-      lappend times $time
-    }
-  }
-  if {[llength $times] > 0} {
-    set goal [tcl::mathfunc::min {*}$times]
-    set basis "earliest of [llength $times] writers"
-  } else {
-    set goal [mean_clock_arrival $clock ss]
-    set basis "mean of the registers, no writer found"
-  }
-
+# Hangs the clock pins memory_iterms($inst) on a chain of buffers from the
+# net among the candidates, within reach, that brings them nearest the goal
+# (ps at ss).
+proc hang_on_tree {inst clock candidates goal basis} {
+  global memory_iterms memory_index buffer_delay reach
   set x 0
   set y 0
   foreach iterm $memory_iterms($inst) {
@@ -216,7 +192,7 @@ foreach inst $memory_insts {
 
   # tree nets within reach, latest first
   set nearby {}
-  foreach {net driver} $candidates($old_net) {
+  foreach {net driver} $candidates {
     set box [$driver getBBox]
     set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -287,6 +263,39 @@ foreach inst $memory_insts {
   puts [format "cts: %s from %s at %.1f ps, %d buffers, pins at %.1f ps against %.1f ps (%s) at ss" \
     [$inst getName] [$net getName] $arrival [expr {$stages + 1}] $reached $goal $basis]
   incr memory_index
+}
+
+set memory_index 0
+set chain_kind memory
+foreach inst $memory_insts {
+  set old_net [lindex $memory_nets($inst) 0]
+  if {![info exists candidates($old_net)]} {
+    set candidates($old_net) [tree_nets $old_net]
+    set clock [get_name [get_clocks [$old_net getName]]]
+  }
+
+  # The memory is clocked with the earliest register that writes it. Timed
+  # to their mean, the band register files missed hold by 41 ps at ff on
+  # their 50 ps hold time, and the lookup's tag SRAM, clocked 46 ps after
+  # the registers that capture its read data, missed setup by 101 ps (run
+  # R3); the write paths had setup to spare.
+  set writers [memory_writers $inst]
+  set times {}
+  foreach clock_pin $writers {
+    set time [arrival_at $clock_pin $clock ss]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {[llength $times] > 0} {
+    set goal [tcl::mathfunc::min {*}$times]
+    set basis "earliest of [llength $times] writers"
+  } else {
+    set goal [mean_clock_arrival $clock ss]
+    set basis "mean of the registers, no writer found"
+  }
+
+  hang_on_tree $inst $clock $candidates($old_net) $goal $basis
 }
 
 # partitions' clock pins against the top's registers

@@ -89,6 +89,49 @@ proc set_block_chain {name clock stages} {
   $iterm connect $source
 }
 
+# The builder's wire repair put a long branch of the register tree to the
+# east end behind four buffers, and the drain's and output buffer's control
+# registers there arrived 100 ps after the mean at ff (hold -120 ps at ff
+# after repair, run R5 at the tree stage). Registers later than the mean by
+# more than the limit at ff are taken off their leaf, a group a leaf, and
+# hung like the memories on a chain from the earlier tree net within reach
+# that brings them nearest the mean at ss.
+proc hang_late_registers {clock limit} {
+  global memory_iterms
+  set block [ord::get_db_block]
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean_ss [expr {[dict get $means ss] * 1e12}]
+  set mean_ff [expr {[dict get $means ff] * 1e12}]
+  set groups {}
+  dict for {pin corners} $pins {
+    if {[dict get $corners ff] * 1e12 < $mean_ff + $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    dict lappend groups [[$iterm getNet] getName] $iterm
+  }
+  set candidates [tree_nets [$block findNet $clock]]
+  set ::chain_kind late
+  dict for {net iterms} $groups {
+    set inst [[lindex $iterms 0] getInst]
+    set memory_iterms($inst) $iterms
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    if {[catch {hang_on_tree $inst $clock $candidates $mean_ss "mean of the registers, [llength $iterms] late on $net"} message]} {
+      puts "cts: $message, [llength $iterms] registers left on $net"
+      foreach iterm $iterms {
+        $iterm connect [$block findNet $net]
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
+hang_late_registers core_clk 30
+
 set report $::env(BUILD)/reports/cts_partitions.rpt
 file delete $report
 foreach round {1 2} {
