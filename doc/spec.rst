@@ -767,7 +767,9 @@ placement parasitics; the SRAMs are on the register tree, not on a macro
 tree of their own. At every level, leaf nets longer than 25 um
 are split into groups of 25 um, the branches behind clock gates are moved
 or delayed to the mean of all registers, and late ungated registers are
-moved to earlier nets. The limits are 60 ps of clock slew at typical and
+moved to earlier nets. At the top, registers still more than 30 ps after
+the mean at FF are hung, a leaf's group at a time, on a chain of buffers
+from an earlier tree net, as the memories are. The limits are 60 ps of clock slew at typical and
 50 ps between a port register and the mean of its clock (5% of the
 period).
 

@@ -30,4 +30,36 @@ define_pdn_grid -name partitions -macro -cells {rc_lookup rc_slice} -voltage_dom
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# Signal routing stays off each partition's area on the layers that its
+# abstract blocks. An abstract taken from the shapes blocks them only as far
+# as they reach: from 1.08 um inside the east and west edges in the early
+# views and from 0.085 um in the routed ones (run R5), so a top routed on the
+# early views could put wires beside the partition's edge wires. These
+# blockages are made after the grid, since blocking the whole outline in
+# the abstract left the grid unable to join the band's lowest rails (PDN-0179),
+# and they stop 2 um short of the north edge, where the partition's pins are.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set blocked 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set layers {}
+  foreach obstruction [$master getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && $layer ni $layers} {
+      lappend layers $layer
+    }
+  }
+  set box [$inst getBBox]
+  foreach layer $layers {
+    odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - 2 * $units}]
+    incr blocked
+  }
+}
+puts "pdn: $blocked routing blockages over the partitions"
+
 write_db $::env(BUILD)/3_pdn.odb
