@@ -192,3 +192,15 @@ from the clock tree on include clock and hold buffers.
      - 0 (counts 15,236, 3,514, 3,101, 144, 13, 0; 2 h 05 at 7 threads)
      - 9,197
      - run_r4
+   * - R5-lookup
+     - lookup
+     - 16
+     - GDS, views, whole sign-off run
+     - 23,515 / 29,224
+     - -58.4 (extracted)
+     - -1,297
+     - +3.3 (FF)
+     - 0
+     - 0 (counts 15,217, 3,593, 3,388, 187, 28, 7, 7, 0; 1 h 27 at 7 threads)
+     - 9,197
+     - run_r5
