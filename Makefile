@@ -141,20 +141,22 @@ build/%/7_grt.odb: build/%/grt.key
 	$(call run,$*,7_grt,$(OPENROAD) flow/global_route.tcl,LAYER_ADJUST='$($*_LAYER_ADJUST)')
 
 # detailed route, the longest stage, with the two partitions side by side
+# threads, unless a level sets its own
 ROUTE_THREADS ?= 7
+route_threads = $(or $($(1)_ROUTE_THREADS),$(ROUTE_THREADS))
 build/%/route.key: build/%/7_grt.odb FORCE
-	$(call update_key,$< flow/common.tcl flow/detail_route.tcl,$(ROUTE_THREADS))
+	$(call update_key,$< flow/common.tcl flow/detail_route.tcl,$(call route_threads,$*))
 
 build/%/8_route.odb: build/%/route.key
-	$(call run,$*,8_route,$(OPENROAD) flow/detail_route.tcl,THREADS=$(ROUTE_THREADS))
+	$(call run,$*,8_route,$(OPENROAD) flow/detail_route.tcl,THREADS=$(call route_threads,$*))
 
 # timing ECO on the routed database: extraction, repair, legalization of
 # new and resized cells, and routing of the nets they touched
 build/%/eco.key: build/%/8_route.odb $$(call block_views,$$*) FORCE
-	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl,$(ROUTE_THREADS))
+	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl,$(call route_threads,$*))
 
 build/%/9_eco.odb: build/%/eco.key
-	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(ROUTE_THREADS) BLOCKS='$($*_BLOCKS)')
+	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(call route_threads,$*) BLOCKS='$($*_BLOCKS)')
 
 # fill, extraction, netlists and DEF, from the ECO's database where the
 # level sets ECO

@@ -61,4 +61,38 @@ Late registers of the top's tree
 Results
 -------
 
-To be completed as the stages end.
+Stages up to global route took 4 to 25 minutes each at 4 threads (lookup
+tree stage 20 minutes, slice global route 10 minutes); detailed routing is
+most of the run.
+
+Lookup (GDS, views, whole sign-off run)
+   Tree stage: setup -7.1 ps at SS, hold +6.2 ps at FF, worst clock slew
+   41.7 ps at SS (estimates). Global route: 0 overflow; after repair setup
+   -15.6 ps at SS, hold +6.8 ps at FF (estimates). Detailed route: 15,217,
+   3,593, 3,388, 187, 28, 7, 7 and 0 violations, 1 h 27 at 7 threads,
+   12.3 GB peak. 29,224 cells (23,515 synthesized), 560 SLVT (1.9%,
+   ``make check-slvt OWN_LEVELS=lookup``), 62.6% routed utilization.
+
+   ``signoff run signoff/lookup.toml --record``: SIGNOFF OPEN, 24 checks
+   passed (DRC, LVS, clocks, equivalence, gate-level simulation, power and
+   the rest); open: setup -58.4 ps at SS (47 endpoints, TNS -1.297 ns, the
+   scoreboard's eligibility into the in-flight table's counts), 11 pins
+   over the 320 ps slew limit at SS and TT and 22 at FF (worst 369 ps at
+   FF), static IR drop 0.524% (VDD) and 0.532% (VSS) against the 0.5%
+   share. Hold passes at every corner in both modes (+3.3 ps at FF in
+   func). Power 14.0 mW on the workload at TT.
+
+Slice
+   Tree stage: setup -18.2 ps at SS, hold -0.1 ps at FF, worst clock slew
+   67.1 ps at SS (estimates), as in run R4. Global route, resistance-aware:
+   0 overflow (M2 44.4%, M3 58.4%), setup -62.8 ps at SS, hold -0.1 ps at
+   FF (estimates), no repair.
+
+Top (on the early views)
+   Tree stage: setup -70.5 ps at SS on six scan_out paths from slice 3,
+   hold +20.1 ps at SS and +5.6 ps at FF, worst clock slew 63.6 ps at SS
+   (estimates); the partitions' registers within 16 ps of the top's at SS
+   and FF. Global route: 0 overflow (M2 24.3%, M4 26.9%, M6 24.6%); after
+   repair setup -31.8 ps at SS (7 endpoints) and hold -5.6 ps at FF (11
+   endpoints), estimates. Detailed route: 9,715, 828, 430, 4, 1, 1 and 0
+   violations, 46 minutes at 7 threads, 14.7 GB peak. 19,816 cells.

@@ -38,6 +38,10 @@ slice_GRT_REPAIR = 0
 # the router weighs resistance (see flow/global_route.tcl)
 slice_GRT_RES_AWARE = 1
 
+# The slice's detailed route, the longest stage, at 8 threads beside the
+# other partition's or the top's 7 (run R5)
+slice_ROUTE_THREADS = 8
+
 # The ECO stage routes the whole level again, as long as a detailed route,
 # and is not run for this level yet.
 slice_ECO = 0
