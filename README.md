@@ -10,42 +10,40 @@ hardened partition: the lookup and four copies of the slice.
 
 ![Placed top level](runs/mbalen_rc_placed.png)
 
-Status: not signed off. In run R4 the lookup partition is routed with no
-detailed routing violations, streamed to GDS, has its views, and has a whole
-sign-off run (SIGNOFF FAIL: setup, slew and IR open, two stale pending rows;
-hold, DRC, LVS, clocks, equivalence and gate-level simulation pass). The
-slice's detailed route in run R4, started without repair after global
-route, stood at 894 violations after seven passes (3 h) and was stopped
-unfinished, so the slice has no routed database. The top was taken through its tree and
-global route, and into detailed routing, on scratch views of the partitions
-(the slice's from its tree stage, the lookup's from run R3); it has no GDS
-and no sign-off run yet.
+Status: not signed off. Run R5 rebuilt every level from an empty build
+folder. The lookup is routed clean, streamed to GDS, has its views and a
+whole sign-off run (SIGNOFF OPEN: setup -58.4 ps at SS, slew and IR open;
+hold, DRC, LVS, clocks, equivalence and gate-level simulation pass). The top
+is placed, clocked and routed clean on the partitions' early views (from
+their global routes) and waits for the slice's routed views and GDS for its
+own GDS and sign-off run. The slice's detailed route stood at 12 violations
+after 3 h 30 at 8 threads and was still running when this was written.
 
-![Routed lookup, run R4](runs/lookup_routed.png)
+![Routed lookup, run R5](runs/lookup_routed.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup -111.1 ps (58 endpoints, sign-off); slice -279.8 ps at global route, unrepaired; top -29.2 ps at global route on scratch views | R4 |
-| hold WNS at SS and FF | 0 ps | lookup +6.2 ps (FF, func), +11.6 ps (FF, shift), sign-off passes; slice -23.1 ps (FF) at global route | R4 |
-| global route overflow | 0 | lookup 0, slice 0, top 0 | R4 |
-| detailed route violations | 0 | lookup 0 after six passes (2 h 05 at 7 threads); slice 894 after seven passes, stopped; top (scratch views) 840 after two passes, stopped | R4 |
-| DRC, LVS | clean | lookup clean (sign-off run) | R4 |
-| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.521% (VDD), 0.532% (VSS) | R4 |
-| clock slew | at most 60 ps at typical | lookup passes the sign-off clocks check (port skew and slew); slice 69.4 ps at SS at global route (estimate) | R4 |
-| power, workload at TT | none set | lookup 14.0 mW | R4 |
+| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup -58.4 ps (47 endpoints, sign-off); slice -62.8 ps at global route; top -31.8 ps at global route on early views | R5 |
+| hold WNS at SS and FF | 0 ps | lookup +3.3 ps (FF, func), sign-off passes; slice -0.1 ps (FF) at global route; top -5.6 ps (FF) at global route | R5 |
+| global route overflow | 0 | lookup 0, slice 0, top 0 | R5 |
+| detailed route violations | 0 | lookup 0 after eight passes (1 h 27 at 7 threads); top 0 after seven passes (46 min at 7 threads); slice 12, still routing | R5 |
+| DRC, LVS | clean | lookup clean (sign-off run) | R5 |
+| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.524% (VDD), 0.532% (VSS) | R5 |
+| clock slew | at most 60 ps at typical | lookup passes the sign-off clocks check (port skew and slew); slice 67.1 ps and top 63.6 ps at SS at the tree stage (estimates) | R5 |
+| power, workload at TT | none set | lookup 14.0 mW | R5 |
 | hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles | bench `workload`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
-| SLVT share | at most 28% of cells | at most 1.7% placed | P3 |
-| starting utilization | 46% slice, 48% lookup | 46.2%, 47.8% (floorplan check) | R3 floorplans |
+| SLVT share | at most 28% of cells | lookup 1.9% routed (`make check-slvt`); at most 1.7% placed | R5, P3 |
+| starting utilization | 46% slice, 48% lookup | 46.2%, 47.8% (floorplan check) | R3 floorplans, R5 |
 | channels between partitions | at most 10 um | 4.32 um | P3 |
 | coverage | 90% of lines and branches | 100% at every level (one drain wait left out with its reason) | CI |
 
 The bench and coverage figures come from `signoff run signoff/<level>.toml
 --only bench,coverage`. Runs are described in runs/runs.rst and the run
-records beside it (run R4 in runs/run_r4.rst); the lookup's sign-off figures
+records beside it (run R5 in runs/run_r5.rst); the lookup's sign-off figures
 are in runs/signoff.csv.
 
 ## RTL freeze
@@ -69,27 +67,26 @@ with a fault each.
 
 Open:
 
-- The lookup misses setup by 111.1 ps at SS on paths from the scoreboard to
-  the iss_* output registers, whose clock arrives 62 ps before the launching
-  registers' in the builder's tree, and has 29 to 30 pins over the 320 ps
-  slew limit and 0.52 to 0.53% of IR drop against its 0.5% share (run R4).
-  The clock tuning that the slice and the top use is off in the lookup,
-  whose tree passed the clock checks as built.
-- The slice's repair after global route did not converge in the router,
-  neither incremental (R3, R4) nor as a second whole route (R4), so run R4
-  routes it unrepaired: -279.8 ps of setup at SS at global route, on the
-  drain's beat select (a select net through six BUFx24 stages, 286 ps of
-  wire before its last gate).
+- The lookup misses setup by 58.4 ps at SS on paths from the scoreboard's
+  eligibility into the in-flight table's counts, has 11 to 22 pins over the
+  320 ps slew limit, and 0.52 to 0.53% of IR drop against its 0.5% share
+  (run R5).
+- The slice is routed without repair after global route, since the
+  router's incremental route after repair did not converge (runs R3, R4);
+  with a resistance-aware route it reads -62.8 ps of setup at SS and
+  -0.1 ps of hold at FF at global route (run R5). Its detailed route
+  converges slowly: 23,577 violations after the first pass, 242 after
+  the eleventh, 12 from the twenty-third on.
+- The top is built on the partitions' early views (abstracts and timing
+  views from their global routes); its timing reports, GDS and sign-off
+  take the routed views, so they wait for the slice's.
 - The ECO stage (flow/eco.tcl) repairs on the extracted routed database and
   routes the level again; it met hold and left -2.0 ps of setup on the R3
   lookup before its reroute, but its detailed route takes as long as a
-  whole one (about two hours), and it is switched off at every level.
-- The top has been routed only on scratch views of the partitions, outside
-  the Makefile's build, and has no GDS, views or sign-off run. The flow
-  builds it on the routed partitions' views.
-- Flat timing, the scan shift simulation, the four-state simulation, the
-  SLVT share, utilization and the IR shares have not been run on final data
-  of every level; each stands in signoff/pending.
+  whole one, and it is switched off at every level.
+- Flat timing, the scan shift simulation, the four-state simulation and the
+  IR shares have not been run on final data of every level; each stands in
+  signoff/pending.
 - Mutant survivors that no test kills, with the reason in the run logs of
   the mutant check: at the lookup, bit 12 of the cycle-1 tile-row (no legal
   stream puts a waiting entry at tile-row 4095 while a probe is at tile-row
