@@ -105,8 +105,8 @@ DR-14 passed unchanged, and the others led to the fixes given.
        2.2% before logic power, over a 2% share.
      - 0.5% in each partition and 2.5% in the top, with feed points on the
        M9 straps at a pitch of at most 40 um.
-     - the sign-off IR check of each level: the lookup reads 0.521% (VDD)
-       and 0.532% (VSS) against its 0.5% share in run R4, a miss listed in
+     - the sign-off IR check of each level: the lookup reads 0.524% (VDD)
+       and 0.532% (VSS) against its 0.5% share in run R5, a miss listed in
        signoff/pending; the slice and the top have no IR figure yet
    * - DR-10
      - moderate
@@ -116,8 +116,9 @@ DR-14 passed unchanged, and the others led to the fixes given.
      - SLICE_PIXELS is set from the placed count, and the logic columns
        beside the tile SRAMs leave room for the hold buffers.
      - the synthesis and placement counts of runs P1 to P3 (the Size table
-       of the specification); in run R4 the routed lookup holds 28,543
-       cells against 23,515 synthesized
+       of the specification); in run R5 the routed lookup holds 29,224
+       cells against 23,515 synthesized, and the top 19,816 after global
+       route
    * - DR-11
      - serious
      - With a drain window of four words (one per bank) and compositing at
