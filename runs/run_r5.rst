@@ -86,7 +86,10 @@ Slice
    Tree stage: setup -18.2 ps at SS, hold -0.1 ps at FF, worst clock slew
    67.1 ps at SS (estimates), as in run R4. Global route, resistance-aware:
    0 overflow (M2 44.4%, M3 58.4%), setup -62.8 ps at SS, hold -0.1 ps at
-   FF (estimates), no repair.
+   FF (estimates), no repair. Detailed route at 8 threads: 23,577
+   violations after the first pass, 242 after the eleventh, 12 after the
+   twenty-third and 6 from the thirty-sixth; after 43 passes (4 h 20) it
+   was still running when this record was written.
 
 Top (on the early views)
    Tree stage: setup -70.5 ps at SS on six scan_out paths from slice 3,
