@@ -145,10 +145,10 @@ build/%/7_grt.odb: build/%/grt.key
 ROUTE_THREADS ?= 7
 route_threads = $(or $($(1)_ROUTE_THREADS),$(ROUTE_THREADS))
 build/%/route.key: build/%/7_grt.odb FORCE
-	$(call update_key,$< flow/common.tcl flow/detail_route.tcl,$(call route_threads,$*))
+	$(call update_key,$< flow/common.tcl flow/detail_route.tcl,$(call route_threads,$*)$(if $($*_ROUTE_END_ITER), $($*_ROUTE_END_ITER)))
 
 build/%/8_route.odb: build/%/route.key
-	$(call run,$*,8_route,$(OPENROAD) flow/detail_route.tcl,THREADS=$(call route_threads,$*))
+	$(call run,$*,8_route,$(OPENROAD) flow/detail_route.tcl,THREADS=$(call route_threads,$*) ROUTE_END_ITER=$($*_ROUTE_END_ITER))
 
 # timing ECO on the routed database: extraction, repair, legalization of
 # new and resized cells, and routing of the nets they touched

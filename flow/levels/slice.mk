@@ -41,6 +41,9 @@ slice_GRT_RES_AWARE = 1
 # The slice's detailed route, the longest stage, at 8 threads beside the
 # other partition's or the top's 7 (run R5)
 slice_ROUTE_THREADS = 8
+# passes of the detailed router, capped: in run R5 the route stood at 6
+# violations from its 36th pass on, with passes of up to 30 minutes
+slice_ROUTE_END_ITER = 40
 
 # The ECO stage routes the whole level again, as long as a detailed route,
 # and is not run for this level yet.
