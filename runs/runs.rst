@@ -204,3 +204,27 @@ from the clock tree on include clock and hold buffers.
      - 0 (counts 15,217, 3,593, 3,388, 187, 28, 7, 7, 0; 1 h 27 at 7 threads)
      - 9,197
      - run_r5
+   * - R5-slice
+     - slice
+     - 16
+     - detailed routing, unfinished (6 violations after 43 passes)
+     - 18,668 / 25,980
+     - -62.8 (global route)
+     - -763
+     - -0.1 (FF, global route)
+     - 0
+     - 6 after 43 passes (23,577 after the first; 4 h 20 at 8 threads)
+     - 14,247
+     - run_r5
+   * - R5-top
+     - mbalen_rc
+     - 16
+     - detailed route on the partitions' early views
+     - 12,262 / 19,816
+     - -31.8 (global route)
+     - -96
+     - -5.6 (FF, global route)
+     - 0
+     - 0 (counts 9,715, 828, 430, 4, 1, 1, 0; 46 min at 7 threads)
+     - 110,321
+     - run_r5

@@ -77,7 +77,11 @@ Open:
   with a resistance-aware route it reads -62.8 ps of setup at SS and
   -0.1 ps of hold at FF at global route (run R5). Its detailed route
   converges slowly: 23,577 violations after the first pass, 242 after
-  the eleventh, 12 after the twenty-third and 6 from the thirty-sixth on.
+  the eleventh, 12 after the twenty-third and 6 from the thirty-sixth on,
+  with passes growing from 3 to 30 minutes. The flow now caps the slice's
+  passes at 40 and writes the database with the violations left, and
+  reports the violations every fifth pass, so that their places can be
+  read before the run ends.
 - The top is built on the partitions' early views (abstracts and timing
   views from their global routes); its timing reports, GDS and sign-off
   take the routed views, so they wait for the slice's.
