@@ -99,3 +99,5 @@ Top (on the early views)
    repair setup -31.8 ps at SS (7 endpoints) and hold -5.6 ps at FF (11
    endpoints), estimates. Detailed route: 9,715, 828, 430, 4, 1, 1 and 0
    violations, 46 minutes at 7 threads, 14.7 GB peak. 19,816 cells.
+   Layout: runs/mbalen_rc_routed.png, from the final stage's DEF, with the
+   partitions drawn as their abstracts.
