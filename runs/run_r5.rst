@@ -88,8 +88,9 @@ Slice
    0 overflow (M2 44.4%, M3 58.4%), setup -62.8 ps at SS, hold -0.1 ps at
    FF (estimates), no repair. Detailed route at 8 threads: 23,577
    violations after the first pass, 242 after the eleventh, 12 after the
-   twenty-third and 6 from the thirty-sixth; after 43 passes (4 h 20) it
-   was still running when this record was written.
+   twenty-third and 6 from the thirty-sixth, with passes growing to 30
+   minutes; it was stopped after 46 passes (5 h) at the end of the
+   session, so the slice has no routed database from R5.
 
 Top (on the early views)
    Tree stage: setup -70.5 ps at SS on six scan_out paths from slice 3,

@@ -207,13 +207,13 @@ from the clock tree on include clock and hold buffers.
    * - R5-slice
      - slice
      - 16
-     - detailed routing, unfinished (6 violations after 43 passes)
+     - detailed routing, stopped (6 violations after 46 passes)
      - 18,668 / 25,980
      - -62.8 (global route)
      - -763
      - -0.1 (FF, global route)
      - 0
-     - 6 after 43 passes (23,577 after the first; 4 h 20 at 8 threads)
+     - 6 after 46 passes, stopped (23,577 after the first; 5 h at 8 threads)
      - 14,247
      - run_r5
    * - R5-top

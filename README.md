@@ -17,8 +17,8 @@ hold, DRC, LVS, clocks, equivalence and gate-level simulation pass). The top
 is placed, clocked and routed clean on the partitions' early views (from
 their global routes) and waits for the slice's routed views and GDS for its
 own GDS and sign-off run. The slice's detailed route stood at 6 violations
-after 43 passes (4 h 20 at 8 threads) and was still running when this was
-written; the router stops after 64 passes.
+after 46 passes (5 h at 8 threads), its passes then taking 30 minutes, and
+was stopped at the end of the session, so the slice has no routed database.
 
 ![Routed lookup, run R5](runs/lookup_routed.png)
 
@@ -29,7 +29,7 @@ written; the router stops after 64 passes.
 | core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup -58.4 ps (47 endpoints, sign-off); slice -62.8 ps at global route; top -31.8 ps at global route on early views | R5 |
 | hold WNS at SS and FF | 0 ps | lookup +3.3 ps (FF, func), sign-off passes; slice -0.1 ps (FF) at global route; top -5.6 ps (FF) at global route | R5 |
 | global route overflow | 0 | lookup 0, slice 0, top 0 | R5 |
-| detailed route violations | 0 | lookup 0 after eight passes (1 h 27 at 7 threads); top 0 after seven passes (46 min at 7 threads); slice 6 after 43 passes, still routing | R5 |
+| detailed route violations | 0 | lookup 0 after eight passes (1 h 27 at 7 threads); top 0 after seven passes (46 min at 7 threads); slice 6 after 46 passes, stopped | R5 |
 | DRC, LVS | clean | lookup clean (sign-off run) | R5 |
 | static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.524% (VDD), 0.532% (VSS) | R5 |
 | clock slew | at most 60 ps at typical | lookup passes the sign-off clocks check (port skew and slew); slice 67.1 ps and top 63.6 ps at SS at the tree stage (estimates) | R5 |
