@@ -32,11 +32,12 @@ floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
 gpl-$(1): build/$(1)/4_gpl.odb
 place-$(1): build/$(1)/5_place.odb build/$(1)/reports/place.txt
-.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) repair-$(1) eco-$(1) final-$(1) gds-$(1)
 cts-$(1): build/$(1)/6_cts.odb
 grt-$(1): build/$(1)/7_grt.odb
 route-$(1): build/$(1)/8_route.odb
 eco-$(1): build/$(1)/9_eco.odb
+repair-$(1): build/$(1)/8_repair.odb
 final-$(1): build/$(1)/final.odb build/$(1)/reports/final_func.txt build/$(1)/reports/final_shift.txt build/$(1)/routed.png
 gds-$(1): build/$(1)/final.gds
 clean-$(1):
@@ -150,6 +151,14 @@ build/%/route.key: build/%/7_grt.odb FORCE
 build/%/8_route.odb: build/%/route.key
 	$(call run,$*,8_route,$(OPENROAD) flow/detail_route.tcl,THREADS=$(call route_threads,$*) ROUTE_END_ITER=$($*_ROUTE_END_ITER))
 
+# DRC repair on the routed database, for a level that sets DRC_REPAIR: the
+# wires at the violations that the router left are routed again
+build/%/repair.key: build/%/8_route.odb FORCE
+	$(call update_key,$< build/$*/reports/route_drc.rpt flow/common.tcl flow/drc_repair.tcl,$(call route_threads,$*))
+
+build/%/8_repair.odb: build/%/repair.key
+	$(call run,$*,8_repair,$(OPENROAD) flow/drc_repair.tcl,THREADS=$(call route_threads,$*))
+
 # timing ECO on the routed database: extraction, repair, legalization of
 # new and resized cells, and routing of the nets they touched
 build/%/eco.key: build/%/8_route.odb $$(call block_views,$$*) FORCE
@@ -159,8 +168,8 @@ build/%/9_eco.odb: build/%/eco.key
 	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(call route_threads,$*) BLOCKS='$($*_BLOCKS)')
 
 # fill, extraction, netlists and DEF, from the ECO's database where the
-# level sets ECO
-routed_db = $(if $(filter 1,$($(1)_ECO)),9_eco,8_route)
+# level sets ECO, else from the DRC repair's where it sets DRC_REPAIR
+routed_db = $(if $(filter 1,$($(1)_ECO)),9_eco,$(if $(filter 1,$($(1)_DRC_REPAIR)),8_repair,8_route))
 build/%/final.key: build/%/$$(call routed_db,$$*).odb FORCE
 	$(call update_key,$< flow/common.tcl flow/final.tcl,$(THREADS))
 

@@ -70,25 +70,27 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# The wires of the nets whose pins changed or moved are removed before the
+# incremental global route gives them guides; every other wire is kept, and
+# the detailed router routes only what has no wire. (With every wire
+# removed, the ECO cost a whole detailed route; with the old wires kept and
+# nothing removed, the R3 lookup's router took the moved cells' nets over
+# their old wires and stood at 663,627 violations after 23 minutes.)
 set after [net_signatures]
-set touched 0
+set touched {}
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    incr touched
+    lappend touched $name
   }
 }
-puts "eco: $touched nets changed or moved"
-
-# With the old wires kept, detailed routing took every net from the new
-# guides over them and stood at 663,627 violations after 23 minutes (the
-# R3 lookup). Every signal wire is removed and the design routed again on
-# the incremental global route's guides.
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+puts "eco: [llength $touched] nets changed or moved"
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log -verbose 1
 
 write_db $build/9_eco.odb

@@ -38,12 +38,17 @@ slice_GRT_REPAIR = 0
 # the router weighs resistance (see flow/global_route.tcl)
 slice_GRT_RES_AWARE = 1
 
-# The slice's detailed route, the longest stage, at 8 threads beside the
-# other partition's or the top's 7 (run R5)
-slice_ROUTE_THREADS = 8
-# passes of the detailed router, capped: in run R5 the route stood at 6
-# violations from its 36th pass on, with passes of up to 30 minutes
-slice_ROUTE_END_ITER = 40
+# The slice's detailed route, the longest stage, runs alone at 14 threads:
+# at 8 (run R5) its first 14 passes took 143 minutes at a 7.1-fold speed-up.
+slice_ROUTE_THREADS = 14
+# passes of the detailed router, capped: in run R5 the route stood at 7
+# violations after its 32nd pass (218 minutes at 8 threads) and at 6 from
+# its 36th to its 46th; the violations left are repaired by the DRC repair
+# stage on the routed database (flow/drc_repair.tcl)
+slice_ROUTE_END_ITER = 32
+
+# the violations that the capped route leaves are routed again
+slice_DRC_REPAIR = 1
 
 # The ECO stage routes the whole level again, as long as a detailed route,
 # and is not run for this level yet.
