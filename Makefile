@@ -162,10 +162,10 @@ build/%/8_repair.odb: build/%/repair.key
 # timing ECO on the routed database: extraction, repair, legalization of
 # new and resized cells, and routing of the nets they touched
 build/%/eco.key: build/%/8_route.odb $$(call block_views,$$*) FORCE
-	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl,$(call route_threads,$*))
+	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl,$(call route_threads,$*) $($*_LAYER_ADJUST) $($*_GRT_RES_AWARE))
 
 build/%/9_eco.odb: build/%/eco.key
-	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(call route_threads,$*) BLOCKS='$($*_BLOCKS)')
+	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(call route_threads,$*) BLOCKS='$($*_BLOCKS)' LAYER_ADJUST='$($*_LAYER_ADJUST)')
 
 # fill, extraction, netlists and DEF, from the ECO's database where the
 # level sets ECO, else from the DRC repair's where it sets DRC_REPAIR

@@ -35,7 +35,10 @@ proc net_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]@[[$inst getMaster] getName]"
+      # a cell swapped to another threshold voltage keeps its footprint and
+      # pins, so its nets keep their wires
+      set master [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {_ASAP7_75t}]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]@[$inst getOrient]@$master"
     }
     dict set signatures [$net getName] [lsort $pins]
   }
@@ -48,10 +51,71 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The routed database keeps each net's global-route guides, and the
+# detailed router keeps a net's wires only while they lie in its guides. The
+# incremental global route below starts with a whole route of its own, whose
+# guides differ from those that the wires were routed on: the R6 lookup's
+# first ECO, without this, took every net again over its old wires and read
+# 1,469,902 violations at 80% of its first pass. So each net's guides are
+# kept here, and those of the nets that the repair leaves alone are put back
+# after the incremental route.
+proc guide_snapshot {block} {
+  set snapshot {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set r [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$r xMin] [$r yMin] [$r xMax] [$r yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set snapshot [$net getName] $guides
+  }
+  return $snapshot
+}
+proc guide_restore {block snapshot skip} {
+  set restored 0
+  dict for {name guides} $snapshot {
+    if {[dict exists $skip $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    $net clearGuides
+    foreach g $guides {
+      lassign $g layer via x1 y1 x2 y2 congested jumper term
+      set rect [odb::Rect]
+      $rect init $x1 $y1 $x2 $y2
+      set guide [odb::dbGuide_create $net $layer $via $rect $congested]
+      if {$jumper} {
+        $guide setIsJumper 1
+      }
+      if {$term} {
+        $guide setIsConnectedToTerm 1
+      }
+    }
+    incr restored
+  }
+  return $restored
+}
+set guides_before [guide_snapshot $block]
+
+# the level's own global-route settings, as in flow/global_route.tcl
+foreach {layer adjustment} $::env(LAYER_ADJUST) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set route_args {}
+if {$::env(GRT_RES_AWARE)} {
+  lappend route_args -resistance_aware
+}
 global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_pin_swap -max_passes 10 -repair_tns 100
+repair_timing -setup -setup_margin 5 -skip_pin_swap -max_passes 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -skip_pin_swap
 
 # Cells that kept their master hold their place; new and resized cells are
@@ -90,7 +154,12 @@ foreach name $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt {*}$route_args
+set skip {}
+foreach name $touched {
+  dict set skip $name 1
+}
+puts "eco: guides put back on [guide_restore $block $guides_before $skip] nets that the repair left alone"
 detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log -verbose 1
 
 write_db $build/9_eco.odb

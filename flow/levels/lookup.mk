@@ -35,6 +35,7 @@ lookup_GRT_REPAIR = 1
 # resistance left out of the route, as in run R4
 lookup_GRT_RES_AWARE = 0
 
-# The ECO stage routes the whole level again, as long as a detailed route,
-# and is not run for this level yet.
-lookup_ECO = 0
+# The ECO stage repairs setup, hold and slew on the extracted routed
+# database and routes only the nets it touched: sign-off of run R5 read
+# setup -58.4 ps at SS and 11 pins over the slew limit.
+lookup_ECO = 1
