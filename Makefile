@@ -37,7 +37,7 @@ cts-$(1): build/$(1)/6_cts.odb
 grt-$(1): build/$(1)/7_grt.odb
 route-$(1): build/$(1)/8_route.odb
 eco-$(1): build/$(1)/9_eco.odb
-repair-$(1): build/$(1)/8_repair.odb
+repair-$(1): build/$(1)/10_repair.odb
 final-$(1): build/$(1)/final.odb build/$(1)/reports/final_func.txt build/$(1)/reports/final_shift.txt build/$(1)/routed.png
 gds-$(1): build/$(1)/final.gds
 clean-$(1):
@@ -151,25 +151,27 @@ build/%/route.key: build/%/7_grt.odb FORCE
 build/%/8_route.odb: build/%/route.key
 	$(call run,$*,8_route,$(OPENROAD) flow/detail_route.tcl,THREADS=$(call route_threads,$*) ROUTE_END_ITER=$($*_ROUTE_END_ITER))
 
-# DRC repair on the routed database, for a level that sets DRC_REPAIR: the
-# wires at the violations that the router left are routed again
-build/%/repair.key: build/%/8_route.odb FORCE
-	$(call update_key,$< build/$*/reports/route_drc.rpt flow/common.tcl flow/drc_repair.tcl,$(call route_threads,$*))
-
-build/%/8_repair.odb: build/%/repair.key
-	$(call run,$*,8_repair,$(OPENROAD) flow/drc_repair.tcl,THREADS=$(call route_threads,$*))
-
 # timing ECO on the routed database: extraction, repair, legalization of
 # new and resized cells, and routing of the nets they touched
 build/%/eco.key: build/%/8_route.odb $$(call block_views,$$*) FORCE
-	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl,$(call route_threads,$*) $($*_LAYER_ADJUST) $($*_GRT_RES_AWARE))
+	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl flow/extract.tcl,$(call route_threads,$*) $($*_LAYER_ADJUST) $($*_GRT_RES_AWARE))
 
 build/%/9_eco.odb: build/%/eco.key
 	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(call route_threads,$*) BLOCKS='$($*_BLOCKS)' LAYER_ADJUST='$($*_LAYER_ADJUST)')
 
-# fill, extraction, netlists and DEF, from the ECO's database where the
-# level sets ECO, else from the DRC repair's where it sets DRC_REPAIR
-routed_db = $(if $(filter 1,$($(1)_ECO)),9_eco,$(if $(filter 1,$($(1)_DRC_REPAIR)),8_repair,8_route))
+# DRC repair, for a level that sets DRC_REPAIR: the wires at the violations
+# that the router left, in the detailed route or in the ECO, are routed again
+eco_db = $(if $(filter 1,$($(1)_ECO)),9_eco,8_route)
+eco_drc = $(if $(filter 1,$($(1)_ECO)),eco_drc.rpt,route_drc.rpt)
+build/%/repair.key: build/%/$$(call eco_db,$$*).odb FORCE
+	$(call update_key,$< build/$*/reports/$(call eco_drc,$*) flow/common.tcl flow/drc_repair.tcl,$(call route_threads,$*))
+
+build/%/10_repair.odb: build/%/repair.key
+	$(call run,$*,10_repair,$(OPENROAD) flow/drc_repair.tcl,THREADS=$(call route_threads,$*) REPAIR_IN=$(call eco_db,$*) REPAIR_DRC=$(call eco_drc,$*))
+
+# fill, extraction, netlists and DEF, from the last of the detailed route,
+# the ECO and the DRC repair that the level runs
+routed_db = $(if $(filter 1,$($(1)_DRC_REPAIR)),10_repair,$(call eco_db,$(1)))
 build/%/final.key: build/%/$$(call routed_db,$$*).odb FORCE
 	$(call update_key,$< flow/common.tcl flow/final.tcl,$(THREADS))
 

@@ -15,6 +15,8 @@ FLOORPLAN_CHECK = $(OPENROAD) scripts/check_floorplan.tcl
 .PHONY: ci check-floorplan-slice check-floorplan-lookup check-floorplan-mbalen_rc check-floorplan-fault
 
 # Every step runs, even after a failure, and the last line counts them.
+# Each partial sign-off run has a folder of its own, since a run empties
+# its folder and the whole runs keep theirs under build/signoff.
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
 	step() { \
@@ -27,16 +29,16 @@ ci:
 	  fi; \
 	}; \
 	for level in $(CI_LEVELS); do \
-	  step signoff-$$level $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) -j $(SIGNOFF_THREADS); \
+	  step signoff-$$level $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) --out $(CI_LOGS)/signoff-$$level -j $(SIGNOFF_THREADS); \
 	done; \
 	step gpl-slice $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gpl-slice; \
 	step check-floorplan-slice $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan-slice; \
 	step check-floorplan-fault $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan-fault; \
 	step synth-lookup $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-lookup; \
 	step synth-mbalen_rc $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-mbalen_rc; \
-	step early-slice $(SIGNOFF) run signoff/slice.toml --early $(EARLY_slice) -j $(THREADS); \
-	step early-lookup $(SIGNOFF) run signoff/lookup.toml --early $(EARLY_lookup) -j $(THREADS); \
-	step early-mbalen_rc $(SIGNOFF) run signoff/mbalen_rc.toml --early $(EARLY_mbalen_rc) -j $(THREADS); \
+	step early-slice $(SIGNOFF) run signoff/slice.toml --early $(EARLY_slice) --out $(CI_LOGS)/early-slice -j $(THREADS); \
+	step early-lookup $(SIGNOFF) run signoff/lookup.toml --early $(EARLY_lookup) --out $(CI_LOGS)/early-lookup -j $(THREADS); \
+	step early-mbalen_rc $(SIGNOFF) run signoff/mbalen_rc.toml --early $(EARLY_mbalen_rc) --out $(CI_LOGS)/early-mbalen_rc -j $(THREADS); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

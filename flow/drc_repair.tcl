@@ -1,6 +1,7 @@
 source flow/common.tcl
 
-# DRC repair on the routed database. The detailed router's last report
+# DRC repair on the routed database, after the ECO where the level has
+# one (REPAIR_IN, and REPAIR_DRC for its router's report). The last report
 # names each violation it left, with its layer, box and the nets in it. The
 # wires of those nets, and of the nets whose wires pass through the box, are
 # removed, and the router routes them again on their global-route guides
@@ -9,7 +10,7 @@ source flow/common.tcl
 # the wires around a stuck spot and do not get out of it.
 set build $::env(BUILD)
 set reports $build/reports
-open_design $build/8_route.odb
+open_design $build/$::env(REPAIR_IN).odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -124,7 +125,7 @@ proc nets_at {block violations grow limit} {
 }
 
 # Up to three rounds, each on the report of the one before.
-set report $reports/route_drc.rpt
+set report $reports/$::env(REPAIR_DRC)
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
   set violations [read_violations $report]
@@ -150,4 +151,4 @@ if {$round > $rounds} {
   set left [llength [read_violations $report]]
   puts "drc_repair: $left violations left after $rounds rounds ($report)"
 }
-write_db $build/8_repair.odb
+write_db $build/10_repair.odb

@@ -12,11 +12,12 @@ set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
 read_corner_libraries
+# The routed wires are extracted in a session of their own: extraction
+# drops the router's patches from the wires it reads, and the R6 lookup's
+# first ECO, extracted here, lost them on every net, so that the router took
+# untouched nets again and read 565,136 violations at 30% of its first pass.
+exec env ODB=$build/8_route.odb SPEF=$build/eco_in.spef openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
 read_db $build/8_route.odb
-
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_in.spef
 read_spef -corner ss $build/eco_in.spef
 read_spef -corner ff $build/eco_in.spef
 read_constraints 1
@@ -148,6 +149,60 @@ dict for {name pins} $after {
   }
 }
 puts "eco: [llength $touched] nets changed or moved"
+
+# New and moved cells land under wires of nets that they don't touch, and
+# the router keeps those wires: the R6 lookup's ECO stood at 660,646
+# violations after 30% of its first pass, all at the new cells' pins.
+# The nets with a guide on M1 to M3 over such a cell are routed again too.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    set old [expr {[dict exists $masters $name] ? [dict get $masters $name] : ""}]
+    if {[regsub {_ASAP7_75t_(L|R|SL)$} $master {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $old {}]} {
+      lappend changed $inst
+    }
+  }
+}
+set grow 300
+set boxes {}
+foreach inst $changed {
+  set r [$inst getBBox]
+  lappend boxes [list [expr {[$r xMin] - $grow}] [expr {[$r yMin] - $grow}] [expr {[$r xMax] + $grow}] [expr {[$r yMax] + $grow}]]
+}
+set under 0
+set seen {}
+foreach name $touched {
+  dict set seen $name 1
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $seen [$net getName]]} {
+    continue
+  }
+  set hit 0
+  foreach guide [$net getGuides] {
+    if {[lsearch -exact {M1 M2 M3} [[$guide getLayer] getName]] < 0} {
+      continue
+    }
+    set r [$guide getBox]
+    foreach box $boxes {
+      lassign $box bx1 by1 bx2 by2
+      if {[$r xMin] <= $bx2 && [$r xMax] >= $bx1 && [$r yMin] <= $by2 && [$r yMax] >= $by1} {
+        set hit 1
+        break
+      }
+    }
+    if {$hit} {
+      break
+    }
+  }
+  if {$hit} {
+    odb::dbWire_destroy [$net getWire]
+    incr under
+  }
+}
+puts "eco: [llength $changed] new or resized cells; $under more nets with guides over them routed again"
 foreach name $touched {
   set net [$block findNet $name]
   if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -35,6 +35,6 @@ mbalen_rc_GRT_REPAIR = 1
 # the router weighs resistance, for the buses along the band
 mbalen_rc_GRT_RES_AWARE = 1
 
-# The ECO stage routes the whole level again, as long as a detailed route,
-# and is not run for this level yet.
-mbalen_rc_ECO = 0
+# The ECO stage repairs setup, hold and slew on the extracted routed
+# database and routes only the nets it touched: global route after repair read setup -31.8 ps at SS and hold -5.6 ps at FF on the early views (run R5).
+mbalen_rc_ECO = 1

@@ -47,9 +47,9 @@ slice_ROUTE_THREADS = 14
 # stage on the routed database (flow/drc_repair.tcl)
 slice_ROUTE_END_ITER = 32
 
-# the violations that the capped route leaves are routed again
+# The ECO stage repairs setup, hold and slew on the extracted routed
+# database and routes only the nets it touched: global route read setup -62.8 ps at SS and hold -0.1 ps at FF (run R5).
+slice_ECO = 1
+# the violations that the capped route leaves, and the ECO's router after
+# it, are routed again
 slice_DRC_REPAIR = 1
-
-# The ECO stage routes the whole level again, as long as a detailed route,
-# and is not run for this level yet.
-slice_ECO = 0
