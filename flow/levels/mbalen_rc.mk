@@ -36,5 +36,6 @@ mbalen_rc_GRT_REPAIR = 1
 mbalen_rc_GRT_RES_AWARE = 1
 
 # The ECO stage repairs setup, hold and slew on the extracted routed
-# database and routes only the nets it touched: global route after repair read setup -31.8 ps at SS and hold -5.6 ps at FF on the early views (run R5).
+# database and routes only the nets it touched: global route after repair
+# read setup -31.8 ps at SS and hold -5.6 ps at FF on the early views (run R5).
 mbalen_rc_ECO = 1

@@ -47,9 +47,10 @@ slice_ROUTE_THREADS = 14
 # stage on the routed database (flow/drc_repair.tcl)
 slice_ROUTE_END_ITER = 32
 
-# The ECO stage repairs setup, hold and slew on the extracted routed
-# database and routes only the nets it touched: global route read setup -62.8 ps at SS and hold -0.1 ps at FF (run R5).
-slice_ECO = 1
-# the violations that the capped route leaves, and the ECO's router after
-# it, are routed again
+# The ECO stage, which repairs on the extracted routed database and routes
+# only the nets it touched, is not run on the slice yet: on the lookup its
+# router took 790 nets again at a cost of about half a detailed route (run
+# R6). Global route read setup -62.8 ps at SS and hold -0.1 ps at FF (run R5).
+slice_ECO = 0
+# the violations that the capped route leaves are routed again
 slice_DRC_REPAIR = 1
