@@ -124,6 +124,43 @@ proc nets_at {block violations grow limit} {
   return [dict keys $chosen]
 }
 
+# The router can stop on a pin without an access point (DRT-1231), beside
+# wires that it kept, as the lookup's ECO did in run R6. The pin is read
+# from this stage's log, the wires of every net on its cell are removed as
+# well, and the router starts again, up to five times.
+proc route_again {args} {
+  set log $::build/10_repair.log
+  for {set try 1} {$try <= 5} {incr try} {
+    if {![catch {detailed_route {*}$args} message]} {
+      return
+    }
+    if {![string match "*DRT-1231*" $message] || ![file exists $log]} {
+      error $message
+    }
+    set f [open $log]
+    set text [read $f]
+    close $f
+    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$pins eq ""} {
+      error "drc_repair: DRT-1231 without a pin in $log"
+    }
+    # the database's names keep the escapes that the log shows
+    set pin [lindex $pins end]
+    set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      error "drc_repair: DRT-1231 on $pin, whose cell is not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "drc_repair: DRT-1231 on $pin: the wires of its cell's nets removed, try [expr {$try + 1}]"
+  }
+  error "drc_repair: the router stopped on DRT-1231 five times"
+}
+
 # Up to three rounds, each on the report of the one before.
 set report $reports/$::env(REPAIR_DRC)
 set rounds 3
@@ -145,7 +182,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   puts "drc_repair: round $round: [llength $names] nets to route again: [lsort $names]"
   set report $reports/repair_drc_$round.rpt
-  detailed_route -output_drc $report -output_maze $build/repair_maze.log -verbose 1
+  route_again -output_drc $report -output_maze $build/repair_maze.log -verbose 1
 }
 if {$round > $rounds} {
   set left [llength [read_violations $report]]

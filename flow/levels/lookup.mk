@@ -36,6 +36,10 @@ lookup_GRT_REPAIR = 1
 lookup_GRT_RES_AWARE = 0
 
 # The ECO stage repairs setup, hold and slew on the extracted routed
-# database and routes only the nets it touched: sign-off of run R5 read
-# setup -58.4 ps at SS and 11 pins over the slew limit.
-lookup_ECO = 1
+# database and routes only the nets it touched. Sign-off of run R5 read
+# setup -58.4 ps at SS and 11 pins over the slew limit; the ECO's repair
+# met setup at SS with 87 threshold-voltage swaps and 6 larger cells, and
+# added 13 hold buffers, but its router stopped in its third pass, 45
+# minutes in, on a scan-enable pin left without an access point (DRT-1231,
+# run R6). Off until the stage routes that case.
+lookup_ECO = 0
