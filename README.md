@@ -86,9 +86,10 @@ Open:
   views from their global routes); its timing reports, GDS and sign-off
   take the routed views, so they wait for the slice's.
 - The ECO stage (flow/eco.tcl) repairs on the extracted routed database and
-  routes the level again; it met hold and left -2.0 ps of setup on the R3
-  lookup before its reroute, but its detailed route takes as long as a
-  whole one, and it is switched off at every level.
+  routes only the nets that it touched. On the R5 lookup its repair met
+  setup at SS on its estimate, but its router stopped in its third pass on
+  a pin left without an access point (DRT-1231, run R6), so it is switched
+  off at every level.
 - Flat timing, the scan shift simulation, the four-state simulation and the
   IR shares have not been run on final data of every level; each stands in
   signoff/pending.
@@ -107,6 +108,7 @@ Open:
     make place       # every level through detailed placement
     make gds         # both partitions, then the top, to GDS and views
     make eco-LEVEL   # the timing ECO on a routed level (off in the flow)
+    make repair-LEVEL  # the DRC repair of a routed level (on for the slice)
     make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC per level
     make signoff     # every level to GDS, the signoff command and own scripts
     make own-checks  # the project's own scripts on existing results
