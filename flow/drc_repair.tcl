@@ -65,10 +65,14 @@ proc read_violations {path} {
 proc nets_at {block violations grow limit} {
   set chosen {}
   foreach v $violations {
-    foreach src [dict get $v srcs] {
+    # words, not a Tcl list: the names keep the escapes of their brackets
+    foreach src [regexp -all -inline {\S+} [dict get $v srcs]] {
       if {[regexp {^net:(.+)$} $src -> name]} {
         set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
+        if {$net eq "NULL"} {
+          error "drc_repair: net $name of a violation is not in the design"
+        }
+        if {![$net isSpecial]} {
           dict set chosen $name 1
         }
       }
