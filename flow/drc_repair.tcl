@@ -129,9 +129,10 @@ proc nets_at {block violations grow limit} {
 }
 
 # The router can stop on a pin without an access point (DRT-1231), beside
-# wires that it kept, as the lookup's ECO did in run R6. The pin is read
-# from this stage's log, the wires of every net on its cell are removed as
-# well, and the router starts again, up to five times.
+# wires that it kept, as the lookup's ECO did in run R6, and the slice's
+# repair on three pins in a row when only the pin's own cell's nets were
+# taken. The pin is read from this stage's log, the wires around its cell
+# are removed as well, and the router starts again, up to five times.
 proc route_again {args} {
   set log $::build/10_repair.log
   for {set try 1} {$try <= 5} {incr try} {
@@ -154,13 +155,47 @@ proc route_again {args} {
     if {$inst eq "NULL"} {
       error "drc_repair: DRT-1231 on $pin, whose cell is not found"
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    # The wires of every net with a pin on a cell within 1 um of this one,
+    # or with a guide on M1 or M2 over it, are removed: the router's access
+    # points lie under its neighbours' wires as much as under its own.
+    set grow 1000
+    set r [$inst getBBox]
+    set x1 [expr {[$r xMin] - $grow}]
+    set y1 [expr {[$r yMin] - $grow}]
+    set x2 [expr {[$r xMax] + $grow}]
+    set y2 [expr {[$r yMax] + $grow}]
+    set removed 0
+    set block [ord::get_db_block]
+    foreach other [$block getInsts] {
+      set o [$other getBBox]
+      if {[$o xMin] > $x2 || [$o xMax] < $x1 || [$o yMin] > $y2 || [$o yMax] < $y1} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr removed
+        }
       }
     }
-    puts "drc_repair: DRT-1231 on $pin: the wires of its cell's nets removed, try [expr {$try + 1}]"
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      foreach guide [$net getGuides] {
+        if {[lsearch -exact {M1 M2} [[$guide getLayer] getName]] < 0} {
+          continue
+        }
+        set g [$guide getBox]
+        if {[$g xMin] <= $x2 && [$g xMax] >= $x1 && [$g yMin] <= $y2 && [$g yMax] >= $y1} {
+          odb::dbWire_destroy [$net getWire]
+          incr removed
+          break
+        }
+      }
+    }
+    puts "drc_repair: DRT-1231 on $pin: the wires of $removed more nets around its cell removed, try [expr {$try + 1}]"
   }
   error "drc_repair: the router stopped on DRT-1231 five times"
 }

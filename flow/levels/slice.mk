@@ -52,5 +52,9 @@ slice_ROUTE_END_ITER = 32
 # router took 790 nets again at a cost of about half a detailed route (run
 # R6). Global route read setup -62.8 ps at SS and hold -0.1 ps at FF (run R5).
 slice_ECO = 0
-# the violations that the capped route leaves are routed again
-slice_DRC_REPAIR = 1
+# The DRC repair stage, which routes again the wires at the violations that
+# the capped route leaves, is off: on run R6's seven violations its router
+# stopped four times in a row on drain registers' pins without an access
+# point (DRT-1231), each time on another pin, and the slice was finished
+# with the seven violations.
+slice_DRC_REPAIR = 0
