@@ -48,7 +48,11 @@ def place_block(path, name):
     cells = {}
     for child in block.each_child_cell():
         child_name = source.cell(child).name
-        if child_name.startswith("VIA") or layout.cell(child_name) is None:
+        if child_name in macros:
+            # the kit's memories, without layout, keep their own names
+            memory = layout.cell(child_name) or layout.create_cell(child_name)
+            cells[child] = memory.cell_index()
+        elif child_name.startswith("VIA") or layout.cell(child_name) is None:
             copy = layout.create_cell(name + "_" + child_name)
             copy.copy_tree(source.cell(child))
             cells[child] = copy.cell_index()
