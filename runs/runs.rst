@@ -228,3 +228,39 @@ from the clock tree on include clock and hold buffers.
      - 0 (counts 9,715, 828, 430, 4, 1, 1, 0; 46 min at 7 threads)
      - 110,321
      - run_r5
+   * - R6-slice
+     - slice
+     - 16
+     - GDS, views, whole sign-off run (SIGNOFF FAIL)
+     - 18,668 / 25,980
+     - -268.9 (sign-off, SS)
+     - -15,810
+     - -3.3 (FF)
+     - 0
+     - 7 after the cap of 32 passes (3 h 03 at 14 threads); sign-off DRC passed on its sampled windows
+     - 14,247
+     - run_r6
+   * - R6-lookup
+     - lookup
+     - 16
+     - R5's route finished and streamed again, whole sign-off run (SIGNOFF OPEN)
+     - 23,515 / 29,224
+     - -58.4 (sign-off, SS)
+     - -1,297
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 9,197
+     - run_r6
+   * - R6-top
+     - mbalen_rc
+     - 16
+     - GDS on the routed views, whole sign-off run (SIGNOFF FAIL)
+     - 12,262 / 19,816
+     - -115.2 (sign-off, SS)
+     - -1,782
+     - -21.7 (FF)
+     - 0
+     - 0 in the router; 1 V5 spacing at sign-off
+     - 110,321
+     - run_r6

@@ -14,3 +14,36 @@ lookup,setup_slack_ns,-0.058373
 lookup,synth_cells,23515
 lookup,timed_endpoints,20140
 lookup,wire_length_um,287474
+mbalen_rc,bench_hit_cycles_per_instance,4
+mbalen_rc,bench_hit_latency_cycles,14
+mbalen_rc,bench_slice_pixels_per_cycle,16
+mbalen_rc,cell_area_um2,3559.39
+mbalen_rc,core_area_um2,110321
+mbalen_rc,die_area_um2,112287
+mbalen_rc,excepted_endpoints,472
+mbalen_rc,exceptions,10
+mbalen_rc,hit_rate_vs_planned,1
+mbalen_rc,hold_slack_ns,-0.021684
+mbalen_rc,max_delays_ns,1
+mbalen_rc,period_ns,1
+mbalen_rc,power_mw,437.49
+mbalen_rc,setup_slack_ns,-0.115176
+mbalen_rc,synth_cells,12262
+mbalen_rc,timed_endpoints,19796
+mbalen_rc,wire_length_um,529424
+slice,bench_hit_cycles_per_instance,4
+slice,bench_hit_latency_cycles,14
+slice,bench_slice_pixels_per_cycle,16
+slice,cell_area_um2,4288.2
+slice,core_area_um2,14246.9
+slice,die_area_um2,14780.6
+slice,excepted_endpoints,24
+slice,exceptions,4
+slice,hold_slack_ns,-0.003301
+slice,max_delays_ns,1
+slice,period_ns,1
+slice,power_mw,103.15
+slice,setup_slack_ns,-0.26885
+slice,synth_cells,18668
+slice,timed_endpoints,20382
+slice,wire_length_um,351400

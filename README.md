@@ -10,30 +10,32 @@ hardened partition: the lookup and four copies of the slice.
 
 ![Placed top level](runs/mbalen_rc_placed.png)
 
-Status: not signed off. Run R5 rebuilt every level from an empty build
-folder. The lookup is routed clean, streamed to GDS, has its views and a
-whole sign-off run (SIGNOFF OPEN: setup -58.4 ps at SS, slew and IR open;
-hold, DRC, LVS, clocks, equivalence and gate-level simulation pass). The top
-is placed, clocked and routed clean on the partitions' early views (from
-their global routes) and waits for the slice's routed views and GDS for its
-own GDS and sign-off run. The slice's detailed route stood at 6 violations
-after 46 passes (5 h at 8 threads), its passes then taking 30 minutes, and
-was stopped at the end of the session, so the slice has no routed database.
+Status: not signed off. Every level now has a routed database, a GDS and
+a whole sign-off run on record (run R6, runs/run_r6.rst): the lookup SIGNOFF
+OPEN (setup -58.4 ps at SS, slew and IR open; hold, DRC, LVS, clocks,
+equivalence and gate-level simulation pass), the slice SIGNOFF FAIL (setup
+-268.9 ps at SS, slew up to 1.25 ns on the drain's scan enable, IR 1.35%,
+seven routing violations left by the capped route, one of them a short) and
+the top SIGNOFF FAIL (setup -115.2 ps, hold -21.7 ps at FF, and failures in
+equivalence, RTL, crossings, IR, DRC, clocks and the partitions' abstracts;
+see signoff/pending).
 
 ![Routed lookup, run R5](runs/lookup_routed.png)
+
+![Routed slice, run R6](runs/slice_routed.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup -58.4 ps (47 endpoints, sign-off); slice -62.8 ps at global route; top -31.8 ps at global route on early views | R5 |
-| hold WNS at SS and FF | 0 ps | lookup +3.3 ps (FF, func), sign-off passes; slice -0.1 ps (FF) at global route; top -5.6 ps (FF) at global route | R5 |
+| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup -58.4 ps (47 endpoints); slice -268.9 ps (138 endpoints); top -115.2 ps (51 endpoints); all sign-off | R6 |
+| hold WNS at SS and FF | 0 ps | lookup +3.3 ps (FF); slice -3.3 ps (FF, 11 endpoints); top -21.7 ps (FF, 172 endpoints); all sign-off | R6 |
 | global route overflow | 0 | lookup 0, slice 0, top 0 | R5 |
-| detailed route violations | 0 | lookup 0 after eight passes (1 h 27 at 7 threads); top 0 after seven passes (46 min at 7 threads); slice 6 after 46 passes, stopped | R5 |
-| DRC, LVS | clean | lookup clean (sign-off run) | R5 |
-| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.524% (VDD), 0.532% (VSS) | R5 |
-| clock slew | at most 60 ps at typical | lookup passes the sign-off clocks check (port skew and slew); slice 67.1 ps and top 63.6 ps at SS at the tree stage (estimates) | R5 |
-| power, workload at TT | none set | lookup 14.0 mW | R5 |
+| detailed route violations | 0 | lookup 0 after eight passes (1 h 27 at 7 threads, R5); top 0 after seven passes (46 min at 7 threads, R5); slice 7 after its cap of 32 passes (3 h 03 at 14 threads) | R5, R6 |
+| DRC, LVS | clean | lookup clean; slice DRC passes, LVS fails on one short, routing check fails on 7 violations; top LVS passes, DRC fails on one V5 spacing; all sign-off | R6 |
+| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.524% (VDD), 0.532% (VSS); slice 1.25% (VDD), 1.35% (VSS); top VDD within its share, VSS 223% at one clock buffer not joined to the grid | R6 |
+| clock slew | at most 60 ps at typical | lookup and slice pass the sign-off clocks check; top 66.7 ps at TT on 5 of 4,161 pins | R6 |
+| power, workload at TT | none set | lookup 14.0 mW, slice 103.2 mW, top's own cells 10.9 mW | R6 |
 | hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles | bench `workload`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
@@ -44,8 +46,8 @@ was stopped at the end of the session, so the slice has no routed database.
 
 The bench and coverage figures come from `signoff run signoff/<level>.toml
 --only bench,coverage`. Runs are described in runs/runs.rst and the run
-records beside it (run R5 in runs/run_r5.rst); the lookup's sign-off figures
-are in runs/signoff.csv.
+records beside it (run R6 in runs/run_r6.rst); the sign-off figures of every
+level are in runs/signoff.csv.
 
 ## RTL freeze
 
@@ -71,20 +73,28 @@ Open:
 - The lookup misses setup by 58.4 ps at SS on paths from the scoreboard's
   eligibility into the in-flight table's counts, has 11 to 22 pins over the
   320 ps slew limit, and 0.52 to 0.53% of IR drop against its 0.5% share
-  (run R5).
-- The slice is routed without repair after global route, since the
-  router's incremental route after repair did not converge (runs R3, R4);
-  with a resistance-aware route it reads -62.8 ps of setup at SS and
-  -0.1 ps of hold at FF at global route (run R5). Its detailed route
-  converges slowly: 23,577 violations after the first pass, 242 after
-  the eleventh, 12 after the twenty-third and 6 from the thirty-sixth on,
-  with passes growing from 3 to 30 minutes. The flow now caps the slice's
-  passes at 40 and writes the database with the violations left, and
-  reports the violations every fifth pass, so that their places can be
-  read before the run ends.
-- The top is built on the partitions' early views (abstracts and timing
-  views from their global routes); its timing reports, GDS and sign-off
-  take the routed views, so they wait for the slice's.
+  (runs R5, R6).
+- The slice misses setup by 268.9 ps at SS on the drain's beat select, has
+  371 pins over the slew limit (the drain's scan enable, up to 1.25 ns),
+  1.25 to 1.35% of IR drop against its 0.5% share, and seven routing
+  violations that its capped detailed route left, one a short (run R6). It
+  is routed without repair after global route and without the ECO stage.
+- The DRC repair stage (flow/drc_repair.tcl) stopped on the slice each time
+  on a drain register's pin without an access point (DRT-1231), and is off.
+- The top is placed and routed on the partitions' early views, whose
+  abstracts differ from the routed ones, which sign-off's macros check
+  fails. Its sign-off also fails on setup, hold, slew, clock slew at one
+  register, one V5 spacing, a clock buffer whose VSS is not joined to the
+  grid, the input FIFO's and the core reset's synchroniser entries, and on
+  the next states of u_rotation's destination registers: 13 differ between
+  the synthesized and the layout netlists and 256 between the RTL and the
+  synthesized netlist, whose cause is not found (run R6). The bench and the
+  gate-level simulation pass.
+- Every call of make runs the final stage of the levels it reaches again,
+  with its views, GDS and reports, although the stage's key is unchanged;
+  the cause is not found. The lookup's sign-off figures came out as in R5,
+  but a partition's GDS written again after its own sign-off run fails the
+  top's levels check.
 - The ECO stage (flow/eco.tcl) repairs on the extracted routed database and
   routes only the nets that it touched. On the R5 lookup its repair met
   setup at SS on its estimate, but its router stopped in its third pass on
