@@ -100,8 +100,10 @@ Open:
   setup at SS on its estimate, but its router stopped in its third pass on
   a pin left without an access point (DRT-1231, run R6), so it is switched
   off at every level.
-- Flat timing, the scan shift simulation, the four-state simulation and the
-  IR shares have not been run on final data of every level; each stands in
+- Of the project's own checks on the final data of every level (run R6),
+  flat timing fails in func (setup -426.0 ps at SS into slice 3's fill
+  registers, hold -14.4 ps at FF) and the IR shares fail; scan shift,
+  four-state, SLVT share and utilization pass. Both misses stand in
   signoff/pending.
 - Mutant survivors that no test kills, with the reason in the run logs of
   the mutant check: at the lookup, bit 12 of the cycle-1 tile-row (no legal
