@@ -49,6 +49,32 @@ repair_tie_fanout -separation 0 $tie_high/H
 
 tapcell -distance 25 -tapcell_master $tap -endcap_master $tap -halo_width_x [expr {$channel / 2}] -halo_width_y 1.08
 
+# The band's lowest row lies on the edge of the partitions' halo, where the
+# grid puts no via on its ground rail: in run R6 that rail stood alone and a
+# clock buffer placed on it had no ground (static drop 223%). The row is
+# removed with its taps, so that the band's lowest rail is the next row's
+# supply rail, which the straps reach.
+set block [ord::get_db_block]
+set lowest [expr {round(($margin + $partition_height + 1.08) * $units)}]
+set removed_rows 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == $lowest} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+set removed_taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap && [[$inst getBBox] yMin] == $lowest} {
+    odb::dbInst_destroy $inst
+    incr removed_taps
+  }
+}
+if {$removed_rows == 0} {
+  error "floorplan: no row at the band's bottom edge ($lowest)"
+}
+puts "floorplan: band's lowest row removed ($removed_rows rows, $removed_taps taps)"
+
 # decompressor and scan pins on the west edge and output on the east edge,
 # both beside the band, rasterizer pins above the lookup, and clock and reset
 # at the centre of the north edge. the south edge faces the next pipe

@@ -46,30 +46,34 @@ module rc_rotation (
     flight_y <= tap_y;
   end
 
+  // The load enable and the source select are the same for every
+  // destination up to a rotation, so they are held once: select is the
+  // one-hot source of destination 0, and destination d takes it rotated by
+  // d. Held once per destination, synthesis merged the equal registers.
+  reg       load;
+  reg [3:0] select;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      load <= 1'b0;
+      select <= 4'b0000;
+    end else begin
+      load <= |flight;
+      if (flight[0])
+        select <= 4'b0001 << (2'd0 - flight_y);
+    end
+  end
+
   // one register above each destination slice, loaded at the end of
   // cycles 7 to 6 + STEPS
   genvar destination;
   generate
     for (destination = 0; destination < 4; destination = destination + 1) begin : g_destination
-      localparam [1:0] DESTINATION = destination;
-
-      reg           load;
-      reg     [3:0] select;
       reg [ROT-1:0] data;
       wire          data_clk;
 
-      wire [1:0] source = DESTINATION - flight_y;
-
-      always @(posedge clk) begin
-        if (reset) begin
-          load <= 1'b0;
-          select <= 4'b0000;
-        end else begin
-          load <= |flight;
-          if (flight[0])
-            select <= 4'b0001 << source;
-        end
-      end
+      // one-hot source of this destination, select rotated left by it
+      wire [3:0] pick = {select, select} >> (4 - destination);
 
       rc_clock_gate u_gate (
         .clk         (clk),
@@ -78,10 +82,10 @@ module rc_rotation (
         .gated_clk   (data_clk)
       );
 
-      wire [ROT-1:0] picked = ({ROT{select[0]}} & rot_out_data[0*ROT +: ROT])
-                            | ({ROT{select[1]}} & rot_out_data[1*ROT +: ROT])
-                            | ({ROT{select[2]}} & rot_out_data[2*ROT +: ROT])
-                            | ({ROT{select[3]}} & rot_out_data[3*ROT +: ROT]);
+      wire [ROT-1:0] picked = ({ROT{pick[0]}} & rot_out_data[0*ROT +: ROT])
+                            | ({ROT{pick[1]}} & rot_out_data[1*ROT +: ROT])
+                            | ({ROT{pick[2]}} & rot_out_data[2*ROT +: ROT])
+                            | ({ROT{pick[3]}} & rot_out_data[3*ROT +: ROT]);
 
       always @(posedge data_clk) begin
         data <= picked;

@@ -53,6 +53,13 @@ scheme = "qualified"
 from = ["u_input_fifo.g_word*"]
 reason = "FIFO words, selected on the read side only after the synchronized write pointer has passed them"
 
+# The core reset level's crossing comes ahead of the FIFO's entry, which
+# would take it too, since it ends in the FIFO's synchroniser.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.u_stage2"]
+reason = "core reset level into dec_clk through rc_sync, which closes the input FIFO's write side without waiting for the flush handshake"
+
 # Synthesis merges the top bit of each Gray pointer with its binary count and
 # names registers after any net they drive, so the launching registers are
 # named by the FIFO alone. The structure of every such crossing is still
@@ -60,13 +67,8 @@ reason = "FIFO words, selected on the read side only after the synchronized writ
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_input_fifo.*"]
-gated_by = ["u_input_fifo.blocked", "u_input_fifo.u_flush_sync.sync_stage2"]
+gated_by = ["u_input_fifo.blocked*", "u_input_fifo.u_flush_sync.sync_stage2*"]
 reason = "Gray write and read pointers of the input FIFO, the core ready level and the flush level into dec_clk, and the flush request and acknowledge into core_clk, each through rc_sync. Each pointer copy is held at 0 while the other side may clear its pointer (blocked on the read side, the synchronized flush on the write side)."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset_sync.u_stage2"]
-reason = "core reset level into dec_clk through rc_sync, which closes the input FIFO's write side without waiting for the flush handshake"
 
 [[crossing]]
 scheme = "reset"

@@ -11,11 +11,12 @@ mbalen_rc_ABC_DELAY = 1000
 mbalen_rc_FLOORPLAN = flow/floorplan_top.tcl
 mbalen_rc_PDN = flow/pdn_top.tcl
 mbalen_rc_BLOCKS = build/lookup/rc_lookup build/slice/rc_slice
-# Built on the partitions' early views from their global route (the slice's
-# detailed route takes about four hours), signed off on their routed views.
-# The abstracts block the same layers; the early timing views carry the
-# router's wire estimates instead of extraction.
-mbalen_rc_EARLY_VIEWS = 1
+# Built on the partitions' routed views. Set to 1, the top is built on the
+# early views from their global route (the slice's detailed route takes
+# about three hours) and signed off on the routed ones; in run R6 the macros
+# check then found the early abstracts 12 items apart from the routed ones,
+# and the tree was balanced to the early clock latency.
+mbalen_rc_EARLY_VIEWS = 0
 mbalen_rc_TOP_LAYER = M7
 
 # clock tree: far leaf sinks split off, the free registers' delay chain
