@@ -69,7 +69,7 @@ level_env = LEVEL=$(1) BUILD=build/$(1) MODULE=$($(1)_MODULE) SDC=$($(1)_SDC) \
   BLACKBOXES='$($(1)_BLACKBOXES)' ABC_DELAY=$($(1)_ABC_DELAY) BLOCKS='$(call flow_blocks,$(1))' \
   TOP_LAYER=$($(1)_TOP_LAYER) DENSITY=$($(1)_DENSITY) SCAN_CHAINS='$($(1)_SCAN_CHAINS)' \
   SPARES='$($(1)_SPARES)' CLOCK_TUNE=$($(1)_CLOCK_TUNE) \
-  GRT_REPAIR=$($(1)_GRT_REPAIR) GRT_RES_AWARE=$($(1)_GRT_RES_AWARE) THREADS=$(THREADS)
+  GRT_REPAIR=$($(1)_GRT_REPAIR) GRT_RES_AWARE=$($(1)_GRT_RES_AWARE) SCAN_TREE=$($(1)_SCAN_TREE) THREADS=$(THREADS)
 
 # level, step, command and extra settings
 define run
@@ -108,7 +108,7 @@ build/%/4_gpl.odb: build/%/gpl.key
 
 # port buffers, repair and detailed placement
 build/%/place.key: build/%/4_gpl.odb FORCE
-	$(call update_key,$< $(addsuffix _SS.lib,$(call flow_blocks,$*)) $($*_CONSTRAINTS) flow/common.tcl flow/detail_place.tcl,$(THREADS))
+	$(call update_key,$< $(addsuffix _SS.lib,$(call flow_blocks,$*)) $($*_CONSTRAINTS) flow/common.tcl flow/detail_place.tcl$(if $(filter 1,$($*_SCAN_TREE)), flow/scan_enable_tree.tcl),$(THREADS)$(if $(filter 1,$($*_SCAN_TREE)), scan-tree))
 
 build/%/5_place.odb: build/%/place.key
 	$(call run,$*,5_place,$(OPENROAD) flow/detail_place.tcl)

@@ -672,8 +672,13 @@ RTL freeze
 
 The RTL is frozen at commit 4636ebd, the last change to the RTL (the top
 ties bits 71:69 of the miss request itself). Later changes to the RTL need
-a reason from a report, a review finding or a failing test. The die
-outlines that the floorplan gives on the frozen RTL:
+a reason from a report, a review finding or a failing test. Changes since
+the freeze: commit fe9722b holds the rotation's load enable and source
+select once, which each destination takes rotated by its index (the
+function is unchanged), since synthesis merged the four equal copies and
+sign-off's RTL-to-netlist check of run R6 found 256 registers apart; the
+check passes in run R7. The die outlines that the floorplan gives on the
+frozen RTL, unchanged by it:
 
 =========== ===================== ============
 Level       Die (um)              Area (um2)

@@ -264,3 +264,15 @@ from the clock tree on include clock and hold buffers.
      - 0 in the router; 1 V5 spacing at sign-off
      - 110,321
      - run_r6
+   * - R7-top
+     - mbalen_rc
+     - 16
+     - synthesis to GDS on the routed views, whole sign-off run (SIGNOFF FAIL on three pending rows that no longer fail)
+     - 12,231 / 19,146 (global route)
+     - -139.0 (sign-off, SS)
+     - -3,741
+     - -24.1 (FF)
+     - 0
+     - 0 in the router; 1 V5 spacing at sign-off
+     - 110,321
+     - run_r7

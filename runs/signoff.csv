@@ -17,20 +17,20 @@ lookup,wire_length_um,287474
 mbalen_rc,bench_hit_cycles_per_instance,4
 mbalen_rc,bench_hit_latency_cycles,14
 mbalen_rc,bench_slice_pixels_per_cycle,16
-mbalen_rc,cell_area_um2,3559.39
+mbalen_rc,cell_area_um2,3495.12
 mbalen_rc,core_area_um2,110321
 mbalen_rc,die_area_um2,112287
 mbalen_rc,excepted_endpoints,472
 mbalen_rc,exceptions,10
 mbalen_rc,hit_rate_vs_planned,1
-mbalen_rc,hold_slack_ns,-0.021684
+mbalen_rc,hold_slack_ns,-0.024058
 mbalen_rc,max_delays_ns,1
 mbalen_rc,period_ns,1
-mbalen_rc,power_mw,437.49
-mbalen_rc,setup_slack_ns,-0.115176
-mbalen_rc,synth_cells,12262
-mbalen_rc,timed_endpoints,19796
-mbalen_rc,wire_length_um,529424
+mbalen_rc,power_mw,437.144
+mbalen_rc,setup_slack_ns,-0.13903
+mbalen_rc,synth_cells,12231
+mbalen_rc,timed_endpoints,19764
+mbalen_rc,wire_length_um,529617
 slice,bench_hit_cycles_per_instance,4
 slice,bench_hit_latency_cycles,14
 slice,bench_slice_pixels_per_cycle,16

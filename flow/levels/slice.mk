@@ -21,6 +21,11 @@ slice_CLOCK_TUNE = 1
 slice_DENSITY = 0.60
 slice_SCAN_CHAINS = core_clk {0 1 2 3}
 slice_SPARES =
+# The scan enable's tree built by location (flow/scan_enable_tree.tcl) is
+# off: tried to global route in run R7, it cut the placed wire length by
+# 10% (216,987 against 241,617 um) but global route read setup -89.8 ps at
+# SS (228 endpoints) against -62.8 ps (38), and its slews were not yet read.
+slice_SCAN_TREE = 0
 
 # Routing. Capacity is kept free on M2 and M3, where detailed routing
 # failed at 34% and 52% of their tracks (run R1). M5 and M6 are the only

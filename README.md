@@ -10,15 +10,19 @@ hardened partition: the lookup and four copies of the slice.
 
 ![Placed top level](runs/mbalen_rc_placed.png)
 
-Status: not signed off. Every level now has a routed database, a GDS and
-a whole sign-off run on record (run R6, runs/run_r6.rst): the lookup SIGNOFF
+Status: not signed off. Every level has a routed database, a GDS and a
+whole sign-off run on record (run R7, runs/run_r7.rst): the lookup SIGNOFF
 OPEN (setup -58.4 ps at SS, slew and IR open; hold, DRC, LVS, clocks,
-equivalence and gate-level simulation pass), the slice SIGNOFF FAIL (setup
+equivalence and gate-level simulation pass), the slice SIGNOFF OPEN (setup
 -268.9 ps at SS, slew up to 1.25 ns on the drain's scan enable, IR 1.35%,
-seven routing violations left by the capped route, one of them a short) and
-the top SIGNOFF FAIL (setup -115.2 ps, hold -21.7 ps at FF, and failures in
-equivalence, RTL, crossings, IR, DRC, clocks and the partitions' abstracts;
-see signoff/pending).
+seven routing violations left by the capped route, one of them a short,
+each on its pending row) and the top SIGNOFF FAIL only on three pending
+rows that no longer fail and are now removed (equivalence, RTL and
+abstracts pass); its open items are setup -139.0 ps, hold -24.1 ps at FF,
+slew, clock slew, IR (14.1% over slice 0, cause not found), one V5
+spacing and the partitions' verdicts (see signoff/pending).
+
+![Routed top, run R7](runs/mbalen_rc_routed.png)
 
 ![Routed lookup, run R5](runs/lookup_routed.png)
 
@@ -28,14 +32,14 @@ see signoff/pending).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup -58.4 ps (47 endpoints); slice -268.9 ps (138 endpoints); top -115.2 ps (51 endpoints); all sign-off | R6 |
-| hold WNS at SS and FF | 0 ps | lookup +3.3 ps (FF); slice -3.3 ps (FF, 11 endpoints); top -21.7 ps (FF, 172 endpoints); all sign-off | R6 |
+| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup -58.4 ps (47 endpoints); slice -268.9 ps (138 endpoints); top -139.0 ps (93 endpoints); all sign-off | R7 |
+| hold WNS at SS and FF | 0 ps | lookup +3.3 ps (FF); slice -3.3 ps (FF, 11 endpoints); top -24.1 ps (FF, 69 endpoints); all sign-off | R7 |
 | global route overflow | 0 | lookup 0, slice 0, top 0 | R5 |
 | detailed route violations | 0 | lookup 0 after eight passes (1 h 27 at 7 threads, R5); top 0 after seven passes (46 min at 7 threads, R5); slice 7 after its cap of 32 passes (3 h 03 at 14 threads) | R5, R6 |
-| DRC, LVS | clean | lookup clean; slice DRC passes, LVS fails on one short, routing check fails on 7 violations; top LVS passes, DRC fails on one V5 spacing; all sign-off | R6 |
-| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.524% (VDD), 0.532% (VSS); slice 1.25% (VDD), 1.35% (VSS); top VDD within its share, VSS 223% at one clock buffer not joined to the grid | R6 |
-| clock slew | at most 60 ps at typical | lookup and slice pass the sign-off clocks check; top 66.7 ps at TT on 5 of 4,161 pins | R6 |
-| power, workload at TT | none set | lookup 14.0 mW, slice 103.2 mW, top's own cells 10.9 mW | R6 |
+| DRC, LVS | clean | lookup clean; slice DRC passes, LVS open on one short, routing check open on 7 violations; top LVS passes, DRC open on one V5 spacing; all sign-off | R7 |
+| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.524% (VDD), 0.532% (VSS); slice 1.25% (VDD), 1.35% (VSS); top 14.063% (VDD), 12.71% (VSS) inside slice 0's area, cause not found | R7 |
+| clock slew | at most 60 ps at typical | lookup and slice pass the sign-off clocks check; top 71.3 ps at TT on 2 of 4,153 pins | R7 |
+| power, workload at TT | none set | lookup 14.0 mW, slice 103.2 mW, top 437.1 mW with the partitions at their own runs' figures | R7 |
 | hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles | bench `workload`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
@@ -52,7 +56,11 @@ level are in runs/signoff.csv.
 ## RTL freeze
 
 The RTL is frozen at commit 4636ebd. Later RTL changes need a reason from a
-report, a review finding or a failing test. Die outlines from the floorplan
+report, a review finding or a failing test. Changes since: fe9722b holds the
+rotation's load enable and source select once instead of once per
+destination, where synthesis had merged the equal registers and sign-off's
+RTL-to-netlist check found 256 registers apart (run R6); the check passes
+in run R7. Die outlines from the floorplan
 of the frozen RTL: slice 152.064 x 97.200 um (14,780.6 um2), lookup 98.928 x
 97.200 um (9,615.8 um2), top 727.056 x 154.440 um (112,286.5 um2). The
 specification gives the same under RTL freeze.
@@ -79,30 +87,34 @@ Open:
   1.25 to 1.35% of IR drop against its 0.5% share, and seven routing
   violations that its capped detailed route left, one a short (run R6). It
   is routed without repair after global route and without the ECO stage.
+- A scan-enable tree built by location (flow/scan_enable_tree.tcl, off)
+  cut the slice's placed wire length by 10% but its global route read
+  setup -89.8 ps at SS against -62.8 ps (run R7, on a scratch copy); its
+  slews were not read, and the slice's route (three hours) was not run
+  with it.
 - The DRC repair stage (flow/drc_repair.tcl) stopped on the slice each time
   on a drain register's pin without an access point (DRT-1231), and is off.
-- The top is placed and routed on the partitions' early views, whose
-  abstracts differ from the routed ones, which sign-off's macros check
-  fails. Its sign-off also fails on setup, hold, slew, clock slew at one
-  register, one V5 spacing, a clock buffer whose VSS is not joined to the
-  grid, the input FIFO's and the core reset's synchroniser entries, and on
-  the next states of u_rotation's destination registers: 13 differ between
-  the synthesized and the layout netlists and 256 between the RTL and the
-  synthesized netlist, whose cause is not found (run R6). The bench and the
-  gate-level simulation pass.
-- Every call of make runs the final stage of the levels it reaches again,
-  with its views, GDS and reports, although the stage's key is unchanged;
-  the cause is not found. The lookup's sign-off figures came out as in R5,
-  but a partition's GDS written again after its own sign-off run fails the
+- The top (built on the partitions' routed views, run R7) misses setup by
+  139.0 ps at SS and hold by 24.1 ps at FF, has 119 pins over the slew
+  limit at SS, 2 clock pins over 60 ps at TT, one V5 spacing, and 14.1% of
+  static drop inside slice 0's area, whose cause is not found (the band
+  row whose ground rail stood alone in run R6 is removed). Equivalence,
+  RTL, crossings and abstracts pass.
+- A call of make can run a partition's final stage again although its key
+  is unchanged (seen in run R7 after synthesis ran again on an RTL change
+  that left the partitions' netlists the same); the cause is not found.
+  The final database came out byte for byte the same, but the GDS streamed
+  again is not, so a partition's own sign-off run must follow it for the
   top's levels check.
 - The ECO stage (flow/eco.tcl) repairs on the extracted routed database and
   routes only the nets that it touched. On the R5 lookup its repair met
   setup at SS on its estimate, but its router stopped in its third pass on
   a pin left without an access point (DRT-1231, run R6), so it is switched
   off at every level.
-- Of the project's own checks on the final data of every level (run R6),
-  flat timing fails in func (setup -426.0 ps at SS into slice 3's fill
-  registers, hold -14.4 ps at FF) and the IR shares fail; scan shift,
+- Of the project's own checks on the final data of every level (run R7),
+  flat timing fails (func setup -444.2 ps at SS into slice 3's fill
+  registers, func hold -24.1 ps and shift hold -9.4 ps at FF) and the IR
+  shares fail (15.418% through the top and a slice against 3%); scan shift,
   four-state, SLVT share and utilization pass. Both misses stand in
   signoff/pending.
 - Mutant survivors that no test kills, with the reason in the run logs of
@@ -120,7 +132,7 @@ Open:
     make place       # every level through detailed placement
     make gds         # both partitions, then the top, to GDS and views
     make eco-LEVEL   # the timing ECO on a routed level (off in the flow)
-    make repair-LEVEL  # the DRC repair of a routed level (on for the slice)
+    make repair-LEVEL  # the DRC repair of a routed level (off in the flow)
     make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC per level
     make signoff     # every level to GDS, the signoff command and own scripts
     make own-checks  # the project's own scripts on existing results
