@@ -105,9 +105,9 @@ DR-14 passed unchanged, and the others led to the fixes given.
        2.2% before logic power, over a 2% share.
      - 0.5% in each partition and 2.5% in the top, with feed points on the
        M9 straps at a pitch of at most 40 um.
-     - the sign-off IR check of each level: the lookup reads 0.524% (VDD)
-       and 0.532% (VSS) against its 0.5% share in run R5, a miss listed in
-       signoff/pending; the slice and the top have no IR figure yet
+     - the sign-off IR check of each level and ``make check-ir-shares``: in
+       run R7 the lookup reads 0.532%, the slice 1.35% and the top 14.063%,
+       misses listed in signoff/pending; the finding is not yet met
    * - DR-10
      - moderate
      - SRAM inputs need about five hold buffers each, so a synthesis of
