@@ -152,19 +152,21 @@ build/%/8_route.odb: build/%/route.key
 	$(call run,$*,8_route,$(OPENROAD) flow/detail_route.tcl,THREADS=$(call route_threads,$*) ROUTE_END_ITER=$($*_ROUTE_END_ITER))
 
 # timing ECO on the routed database: extraction, repair, legalization of
-# new and resized cells, and routing of the nets they touched
+# new and resized cells, and routing of the nets they touched, at the
+# route's threads unless a level sets its own
+eco_threads = $(or $($(1)_ECO_THREADS),$(call route_threads,$(1)))
 build/%/eco.key: build/%/8_route.odb $$(call block_views,$$*) FORCE
-	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl flow/extract.tcl,$(call route_threads,$*) $($*_LAYER_ADJUST) $($*_GRT_RES_AWARE))
+	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl flow/extract.tcl flow/route_again.tcl,$(call eco_threads,$*) $($*_LAYER_ADJUST) $($*_GRT_RES_AWARE)$(if $($*_ECO_END_ITER), $($*_ECO_END_ITER)))
 
 build/%/9_eco.odb: build/%/eco.key
-	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(call route_threads,$*) BLOCKS='$($*_BLOCKS)' LAYER_ADJUST='$($*_LAYER_ADJUST)')
+	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(call eco_threads,$*) BLOCKS='$($*_BLOCKS)' LAYER_ADJUST='$($*_LAYER_ADJUST)' ROUTE_END_ITER=$($*_ECO_END_ITER))
 
 # DRC repair, for a level that sets DRC_REPAIR: the wires at the violations
 # that the router left, in the detailed route or in the ECO, are routed again
 eco_db = $(if $(filter 1,$($(1)_ECO)),9_eco,8_route)
 eco_drc = $(if $(filter 1,$($(1)_ECO)),eco_drc.rpt,route_drc.rpt)
 build/%/repair.key: build/%/$$(call eco_db,$$*).odb FORCE
-	$(call update_key,$< build/$*/reports/$(call eco_drc,$*) flow/common.tcl flow/drc_repair.tcl,$(call route_threads,$*))
+	$(call update_key,$< build/$*/reports/$(call eco_drc,$*) flow/common.tcl flow/drc_repair.tcl flow/route_again.tcl,$(call route_threads,$*))
 
 build/%/10_repair.odb: build/%/repair.key
 	$(call run,$*,10_repair,$(OPENROAD) flow/drc_repair.tcl,THREADS=$(call route_threads,$*) REPAIR_IN=$(call eco_db,$*) REPAIR_DRC=$(call eco_drc,$*))
@@ -238,4 +240,6 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level))
 # bump points on the top's m9 straps, for power.sources in its sign-off configuration
 .PHONY: power-sources
 power-sources: build/mbalen_rc/final.odb
-	@$(call level_env,mbalen_rc) $(OPENROAD) flow/power_sources.tcl | grep '^sources\.'
+	@$(call level_env,mbalen_rc) OUT=build/mbalen_rc/power_sources.toml $(OPENROAD) flow/power_sources.tcl > build/mbalen_rc/power_sources.log 2>&1 \
+	  || { tail -n 5 build/mbalen_rc/power_sources.log; exit 1; }
+	@cat build/mbalen_rc/power_sources.toml

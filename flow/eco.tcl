@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/summary.tcl
+source flow/route_again.tcl
 
 # Timing ECO on the routed database. The routed wires are extracted, setup,
 # hold and slew are repaired against those parasitics, only new and resized
@@ -117,7 +118,10 @@ global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_pin_swap -max_passes 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -skip_pin_swap
+# Hold is repaired to 5 ps beyond the constraint's 8 ps of uncertainty:
+# with 10 ps the R6 slice took 528 hold buffers for a worst miss of 5.1 ps
+# at FF, and three cells then found no place among the locked ones.
+repair_timing -hold -hold_margin 5 -skip_pin_swap
 
 # Cells that kept their master hold their place; new and resized cells are
 # legalized around them.
@@ -129,7 +133,70 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# Where a new or resized cell finds no place among the locked ones (the
+# placer names them in the log), the cells within 5 um of those cells are
+# freed, then, if that fails too, within 20 um. Freed cells that move have
+# their nets routed again below. (Freeing the cells around every new and
+# resized cell of the R6 slice moved 14,271 nets.)
+proc failed_placements {log} {
+  set f [open $log]
+  set lines [split [read $f] \n]
+  close $f
+  set names {}
+  foreach line $lines {
+    if {[string match "*DPL-0034*" $line]} {
+      set names {}
+    } elseif {[regexp {DPL-0035\]\s+(\S+)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+if {[catch {detailed_placement} message]} {
+  puts "eco: detailed placement among the locked cells failed: $message"
+  set placed 0
+  foreach reach {5 20} {
+    set failed {}
+    foreach name [failed_placements $build/9_eco.log] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: the placer named $name, which is not found"
+      }
+      lappend failed $inst
+    }
+    if {[llength $failed] == 0} {
+      error "eco: detailed placement failed, and $build/9_eco.log names no cell"
+    }
+    set grow [expr {$reach * [$block getDbUnitsPerMicron]}]
+    set freed 0
+    foreach inst $failed {
+      set r [$inst getBBox]
+      set x1 [expr {[$r xMin] - $grow}]
+      set y1 [expr {[$r yMin] - $grow}]
+      set x2 [expr {[$r xMax] + $grow}]
+      set y2 [expr {[$r yMax] + $grow}]
+      foreach other $locked {
+        if {[$other getPlacementStatus] ne "LOCKED"} {
+          continue
+        }
+        set o [$other getBBox]
+        if {[$o xMin] <= $x2 && [$o xMax] >= $x1 && [$o yMin] <= $y2 && [$o yMax] >= $y1} {
+          $other setPlacementStatus PLACED
+          incr freed
+        }
+      }
+    }
+    puts "eco: $freed cells within $reach um of the [llength $failed] cells without a place freed"
+    if {![catch {detailed_placement} message]} {
+      set placed 1
+      break
+    }
+    puts "eco: detailed placement failed again: $message"
+  }
+  if {!$placed} {
+    error "eco: detailed placement failed with the cells within 20 um freed"
+  }
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -215,7 +282,14 @@ foreach name $touched {
   dict set skip $name 1
 }
 puts "eco: guides put back on [guide_restore $block $guides_before $skip] nets that the repair left alone"
-detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log -verbose 1
+# A level may cap the router's passes (ROUTE_END_ITER), as in its
+# detailed route: the database is then written with what is left, which
+# the report lists.
+set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log -drc_report_iter_step 5 -verbose 1]
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
+}
+route_again $build/9_eco.log {*}$route_args
 
 write_db $build/9_eco.odb
 

@@ -41,5 +41,6 @@ lookup_GRT_RES_AWARE = 0
 # met setup at SS with 87 threshold-voltage swaps and 6 larger cells, and
 # added 13 hold buffers, but its router stopped in its third pass, 45
 # minutes in, on a scan-enable pin left without an access point (DRT-1231,
-# run R6). Off until the stage routes that case.
-lookup_ECO = 0
+# run R6). The router now starts again with the wires around such a pin's
+# cell removed (flow/route_again.tcl).
+lookup_ECO = 1

@@ -36,9 +36,9 @@ mbalen_rc_GRT_REPAIR = 1
 # the router weighs resistance, for the buses along the band
 mbalen_rc_GRT_RES_AWARE = 1
 
-# The ECO stage, which repairs on the extracted routed database and routes
-# only the nets it touched, is not run on the top yet: on the lookup its
-# router took 790 nets again at a cost of about half a detailed route (run
-# R6). Global route after repair read setup -31.8 ps at SS and hold -5.6 ps
-# at FF on the early views (run R5).
-mbalen_rc_ECO = 0
+# The ECO stage repairs setup, hold and slew on the extracted routed
+# database and routes only the nets it touched. Run R7's top, routed
+# without it, read setup -139.0 ps at SS, hold -24.1 ps at FF and 119 pins
+# over the slew limit at sign-off, against -17.0 ps and +2.9 ps at global
+# route.
+mbalen_rc_ECO = 1

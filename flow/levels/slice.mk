@@ -52,11 +52,21 @@ slice_ROUTE_THREADS = 14
 # stage on the routed database (flow/drc_repair.tcl)
 slice_ROUTE_END_ITER = 32
 
-# The ECO stage, which repairs on the extracted routed database and routes
-# only the nets it touched, is not run on the slice yet: on the lookup its
-# router took 790 nets again at a cost of about half a detailed route (run
-# R6). Global route read setup -62.8 ps at SS and hold -0.1 ps at FF (run R5).
+# The ECO stage repairs on the extracted routed database and routes only
+# the nets it touched. On the R6 slice, repair alone (without routing) took
+# setup at SS from -268.8 to -44.6 ps with 223 threshold-voltage swaps, 20
+# larger cells, 35 clones and 35 buffers on 69 nets over the slew limit,
+# among them the drain's scan-enable nets at up to 1.27 ns.
+# Run R8 ran this stage on the R6 slice beside the top's build, which took
+# the R6 slice's views, so the slice's final stage does not take its
+# result yet.
 slice_ECO = 0
+# eight threads, beside the lookup's ECO at seven
+slice_ECO_THREADS = 8
+# The ECO's router also takes the seven violations that the capped route
+# left, where that route stood still from its 32nd pass on: capped at 16
+# passes.
+slice_ECO_END_ITER = 16
 # The DRC repair stage, which routes again the wires at the violations that
 # the capped route leaves, is off: on run R6's seven violations its router
 # stopped four times in a row on drain registers' pins without an access
