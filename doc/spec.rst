@@ -813,6 +813,28 @@ Power and IR drop
 The static IR drop limit of 3% of the supply per rail is shared between the
 levels, because their drops add: 0.5% in each partition and 2.5% in the top.
 A slice's SRAMs alone draw 40 mW (four 256x128 at 6 mW and eight 64x64 at
-2 mW) over 14,247 um2, about 2.8 W/mm2. The top is fed at bump points on its
-M9 straps at a pitch of at most 40 um. The grid and the drop are judged after
-routing, which has not been run yet.
+2 mW) over 14,247 um2, about 2.8 W/mm2.
+
+The top is fed at bumps at a pitch of 40 um for each net: VDD at (20 + 40i,
+20 + 40j) um and VSS 20 um off in both directions, so that a bump's nearest
+neighbours are of the other net. A bump's pad is taken as 16 um square
+(the pitch is the requirements'; the pad's size is this plan's), and feeds
+the M9 straps of its net under it, at points 4 um apart along each strap
+(flow/power_sources.tcl writes them for the top's sign-off configuration).
+
+The top's grid: M1 and M2 rails, M5 and M6 straps at 5.4 um for the band's
+cells, M7 straps of 0.544 um every 10.8 um per net, which cross the
+partitions' M6 supply pins, and M8 and M9, which carry power only, in
+straps of 1.9 um with 1.1 um between the nets, a pair every 6 um (M8 and
+M9 may be at most 2 um wide). The partitions draw almost all of the top's
+current (426 of 437 mW in run R7). With M8 and M9 straps of 1.6 um every
+20 um and one feed point a bump, the drop read 9.9% on VDD (run R7,
+``make check-ir-spread``).
+
+Sign-off's IR check draws each hardened partition's current at one node in
+the middle of each of its supply pins, where the partition's own M5 straps
+draw it all along the pin, every 5.4 um; on the 0.288 um M6 pins that alone
+adds about 4.5% (grid trials of run R8). The top's share is therefore judged
+by ``make check-ir-spread`` (scripts/ir_spread.tcl), which draws each
+partition's current, from its own sign-off run, in equal parts at those
+crossings, and otherwise reads the top as the check does.

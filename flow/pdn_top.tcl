@@ -6,16 +6,23 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails and straps up to M7 for the band's cells, M8 and M9 for power only;
-# the M9 straps carry the feed points at a pitch of 20 um per net
+# Rails and straps up to M7 for the band's cells; M8 and M9 carry power
+# only, so they are as wide as the deck allows (2 um; 1.9 here) with the
+# wide-metal spacing of 1 um between them, a pair of nets every 6 um. The
+# partitions draw 426 of the top's 437 mW (run R7) through the M7 straps
+# that cross their M6 pins. With M8 and M9 straps of 1.6 um every 20 um,
+# the drop with each partition's current spread over its pins read 9.9% on
+# VDD; with these and the bump pads of flow/power_sources.tcl, 0.95% on VDD
+# and 1.38% on VSS (trials on the grid alone with scripts/ir_spread.tcl and
+# run R7's powers).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -50,9 +50,9 @@ endef
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
   $(if $(shell grep -s 'flow/signoff.mk' $(firstword $(MAKEFILE_LIST))),,-f flow/signoff.mk)
 OWN_CHECKS = check-flat-timing check-scan-shift-slice check-scan-shift-lookup check-scan-shift-mbalen_rc \
-  check-four-state-rtl check-four-state-netlist check-slvt check-utilization check-ir-shares
+  check-four-state-rtl check-four-state-netlist check-slvt check-utilization check-ir-spread check-ir-shares
 OWN_FAULTS = check-flat-timing-fault check-scan-shift-fault check-four-state-fault check-slvt-fault \
-  check-utilization-fault check-ir-shares-fault
+  check-utilization-fault check-ir-spread-fault check-ir-shares-fault
 
 .PHONY: signoff own-checks own-faults $(OWN_CHECKS) $(OWN_FAULTS)
 
@@ -117,7 +117,24 @@ check-utilization:
 # its --out folder if it had one
 $(foreach level,$(OWN_LEVELS),$(eval IR_REPORT_$(level) ?= build/signoff/$(level)/report.json))
 check-ir-shares:
-	$(PYTHON) scripts/ir_shares.py $(foreach level,$(OWN_LEVELS),--$(level) $(IR_REPORT_$(level)))
+	$(PYTHON) scripts/ir_shares.py $(foreach level,$(OWN_LEVELS),--$(level) $(IR_REPORT_$(level))) \
+	  --top-spread $(OWN)/ir_spread
+
+# The top's static drop with each partition's current drawn along its
+# supply pins (scripts/ir_spread.tcl), on the top's final database, with the
+# powers and feed points of the last whole sign-off runs; the top's share is
+# 2.5% of the supply.
+IR_SPREAD_INPUTS = ODB=$(call own_odb,mbalen_rc) \
+  INSTANCES=$(dir $(IR_REPORT_mbalen_rc))power/instances.tsv \
+  PARTITIONS='rc_slice $(IR_REPORT_slice) rc_lookup $(IR_REPORT_lookup)' LIMIT=2.5
+check-ir-spread:
+	@mkdir -p $(OWN)/ir_spread
+	$(PYTHON) scripts/power_sources.py signoff/mbalen_rc.toml > $(OWN)/ir_spread/sources.txt
+	@failed=0; for net in VDD VSS; do \
+	  $(IR_SPREAD_INPUTS) SOURCES=$(OWN)/ir_spread/sources.txt NET=$$net OUT=$(OWN)/ir_spread \
+	    $(OPENROAD) scripts/ir_spread.tcl > $(OWN)/ir_spread/$$net.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL)|worst' $(OWN)/ir_spread/$$net.log; \
+	done; test $$failed -eq 0
 
 # Each own check must fail on a deliberate fault, and on a missing input.
 FAULTS = build/faults
@@ -195,6 +212,23 @@ check-utilization-fault:
 	fi
 	@grep -q '^FAIL  inputs/slice  no file' $(FAULTS)/utilization/missing.log || { echo "no missing-file failure seen"; exit 1; }
 	@echo "utilization failed on both faults, as it must"
+
+# a top fed at one point of one bump, and a run without the power report
+check-ir-spread-fault:
+	@mkdir -p $(FAULTS)/ir_spread
+	@$(PYTHON) scripts/power_sources.py signoff/mbalen_rc.toml | awk '/^VDD/ && !n {print; n = 1}' > $(FAULTS)/ir_spread/one_bump.txt
+	@test -s $(FAULTS)/ir_spread/one_bump.txt || { echo "no VDD feed point in signoff/mbalen_rc.toml"; exit 1; }
+	@if $(IR_SPREAD_INPUTS) SOURCES=$(FAULTS)/ir_spread/one_bump.txt NET=VDD OUT=$(FAULTS)/ir_spread \
+	    $(OPENROAD) scripts/ir_spread.tcl > $(FAULTS)/ir_spread/fault.log 2>&1; then \
+	  echo "ir_spread passed a top fed at one point"; exit 1; \
+	fi
+	@grep -q '^FAIL  VDD  worst drop' $(FAULTS)/ir_spread/fault.log || { echo "no drop failure seen"; exit 1; }
+	@if $(IR_SPREAD_INPUTS) INSTANCES=$(FAULTS)/missing.tsv SOURCES=$(FAULTS)/ir_spread/one_bump.txt NET=VDD \
+	    OUT=$(FAULTS)/ir_spread $(OPENROAD) scripts/ir_spread.tcl > $(FAULTS)/ir_spread/missing.log 2>&1; then \
+	  echo "ir_spread passed without a power report"; exit 1; \
+	fi
+	@grep -q '^FAIL  no file' $(FAULTS)/ir_spread/missing.log || { echo "no missing-file failure seen"; exit 1; }
+	@echo "ir_spread failed on both faults, as it must"
 
 check-ir-shares-fault:
 	@mkdir -p $(FAULTS)/ir_shares

@@ -39,14 +39,44 @@ def figure(path):
     return float(value), f"check ir {check.get('status')}, run of {time.strftime('%Y-%m-%d %H:%M', time.gmtime(os.path.getmtime(path)))} UTC"
 
 
+def spread(folder):
+    """The top's drop from scripts/ir_spread.tcl (the worse rail), or the
+    reason there is none."""
+    values = []
+    for net in ("VDD", "VSS"):
+        path = os.path.join(folder, f"{net}.txt")
+        try:
+            fields = open(path).read().split()
+        except OSError as error:
+            return None, f"cannot read {path}: {error}"
+        if len(fields) != 2 or fields[0] != net:
+            return None, f"unparsed {path}"
+        try:
+            values.append(float(fields[1]))
+        except ValueError:
+            return None, f"unparsed {path}"
+    return max(values), f"scripts/ir_spread.tcl in {folder}, the worse of VDD and VSS"
+
+
 def main():
     parser = argparse.ArgumentParser()
     for level in SHARES:
         parser.add_argument(f"--{level}", default=f"build/signoff/{level}/report.json", help=f"report.json of {level}")
+    # signoff's check ir draws a partition's current at the middle of each
+    # of its supply pins; the top's figure is then the own check's
+    parser.add_argument("--top-spread", help="folder of scripts/ir_spread.tcl's results, for the top's figure")
     args = parser.parse_args()
 
     drops = {}
     for level, share in SHARES.items():
+        if level == "mbalen_rc" and args.top_spread:
+            value, source = spread(args.top_spread)
+            if value is None:
+                result(level, False, source)
+                continue
+            drops[level] = value
+            result(level, value <= share, f"static drop {value:.3f}% of the supply (share {share}%), {source}")
+            continue
         path = getattr(args, level)
         if not os.path.isfile(path):
             result(level, False, f"no file {path}")
