@@ -177,6 +177,9 @@ routed_db = $(if $(filter 1,$($(1)_DRC_REPAIR)),10_repair,$(call eco_db,$(1)))
 build/%/final.key: build/%/$$(call routed_db,$$*).odb FORCE
 	$(call update_key,$< flow/common.tcl flow/final.tcl,$(THREADS))
 
+# One recipe writes all five; other rules name final.odb alone, since GNU
+# make 4.4.1 makes a grouped pattern rule again whenever two of its targets
+# are prerequisites, though its key is unchanged (seen in runs R7 and R8).
 build/%/final.odb build/%/final.v build/%/final.def build/%/final_ss.spef build/%/final_ff.spef: build/%/final.key
 	$(call run,$*,final,$(OPENROAD) flow/final.tcl,ROUTED=$(call routed_db,$*))
 
@@ -191,14 +194,14 @@ build/%/reports/final_shift.txt: build/%/final.odb $$(call block_views,$$*) $$($
 .PHONY: ir-mbalen_rc
 ir-mbalen_rc: build/mbalen_rc/reports/ir_VDD.csv
 
-build/mbalen_rc/reports/ir_VDD.csv: build/mbalen_rc/final.odb build/mbalen_rc/final_ss.spef $$(call block_views,mbalen_rc) $(mbalen_rc_CONSTRAINTS) flow/common.tcl flow/ir_top.tcl
+build/mbalen_rc/reports/ir_VDD.csv: build/mbalen_rc/final.odb $$(call block_views,mbalen_rc) $(mbalen_rc_CONSTRAINTS) flow/common.tcl flow/ir_top.tcl
 	$(call run,mbalen_rc,ir,$(OPENROAD) flow/ir_top.tcl,SDC=$(mbalen_rc_SIGNOFF_SDC) BLOCKS='$(mbalen_rc_BLOCKS)')
 
-build/%/routed.png: build/%/final.def flow/image.py
+build/%/routed.png: build/%/final.odb flow/image.py
 	$(call run,$*,routed_image,$(PYTHON_KLAYOUT) flow/image.py,STAGE=final IMAGE=$@)
 
 # stream out, the partitions' GDS as instances in the top
-build/%/final.gds: build/%/final.def $$(addsuffix .lef,$$($$*_BLOCKS)) $$(foreach block,$$($$*_BLOCKS),$$(dir $$(block))final.gds) flow/gds.py
+build/%/final.gds: build/%/final.odb $$(addsuffix .lef,$$($$*_BLOCKS)) $$(foreach block,$$($$*_BLOCKS),$$(dir $$(block))final.gds) flow/gds.py
 	$(call run,$*,gds,$(PYTHON_KLAYOUT) flow/gds.py,BLOCKS='$($*_BLOCKS)')
 
 # views of a routed partition for the top, one corner a session
@@ -209,7 +212,7 @@ views-$(1): build/$(1)/$($(1)_MODULE).lef $(foreach corner,SS TT FF,build/$(1)/$
 build/$(1)/$($(1)_MODULE).lef: build/$(1)/final.odb flow/common.tcl flow/abstract.tcl
 	$$(call run,$(1),abstract,$(OPENROAD) flow/abstract.tcl)
 
-build/$(1)/$($(1)_MODULE)_%.lib: build/$(1)/final.odb build/$(1)/final_ss.spef $($(1)_CONSTRAINTS) flow/common.tcl flow/timing_view.tcl
+build/$(1)/$($(1)_MODULE)_%.lib: build/$(1)/final.odb $($(1)_CONSTRAINTS) flow/common.tcl flow/timing_view.tcl
 	$$(call run,$(1),view_$$*,$(OPENROAD) flow/timing_view.tcl,SDC=$($(1)_VIEW_SDC) CORNER=$$*)
 
 # early views from the global route, for a top with EARLY_VIEWS
@@ -229,9 +232,9 @@ handoff_files = final.gds $($(1)_MODULE).lef $(foreach corner,SS TT FF,$($(1)_MO
 
 define handoff_rule
 .PHONY: handoff-$(1)
-handoff-$(1): $(addprefix build/$(1)/,$(call handoff_files,$(1)))
+handoff-$(1): build/$(1)/final.odb build/$(1)/final.gds build/$(1)/$($(1)_MODULE).lef $(foreach corner,SS TT FF,build/$(1)/$($(1)_MODULE)_$(corner).lib)
 	@mkdir -p build/handoff/$(1)
-	cp $$^ $($(1)_VIEW_SDC) build/handoff/$(1)/
+	cp $(addprefix build/$(1)/,$(call handoff_files,$(1))) $($(1)_VIEW_SDC) build/handoff/$(1)/
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
 

@@ -126,7 +126,7 @@ check-ir-shares:
 # 2.5% of the supply.
 IR_SPREAD_INPUTS = ODB=$(call own_odb,mbalen_rc) \
   INSTANCES=$(dir $(IR_REPORT_mbalen_rc))power/instances.tsv \
-  PARTITIONS='rc_slice $(IR_REPORT_slice) rc_lookup $(IR_REPORT_lookup)' LIMIT=2.5
+  PARTITIONS='rc_slice $(IR_REPORT_slice) rc_lookup $(IR_REPORT_lookup)' MACRO_MW=none LIMIT=2.5
 check-ir-spread:
 	@mkdir -p $(OWN)/ir_spread
 	$(PYTHON) scripts/power_sources.py signoff/mbalen_rc.toml > $(OWN)/ir_spread/sources.txt
