@@ -105,9 +105,12 @@ DR-14 passed unchanged, and the others led to the fixes given.
        2.2% before logic power, over a 2% share.
      - 0.5% in each partition and 2.5% in the top, with feed points on the
        M9 straps at a pitch of at most 40 um.
-     - the sign-off IR check of each level and ``make check-ir-shares``: in
-       run R7 the lookup reads 0.532%, the slice 1.35% and the top 14.063%,
-       misses listed in signoff/pending; the finding is not yet met
+     - the sign-off IR check of each level, ``make check-ir-spread`` for
+       the top (which stands in for sign-off's check there) and ``make
+       check-ir-shares``: in run R8 the top reads 0.945% and 1.377% on its
+       new M8 and M9 grid under 16 um bump pads, within its share; the
+       lookup 0.532% and the slice 1.35%, over theirs, listed in
+       signoff/pending; the finding is met at the top only
    * - DR-10
      - moderate
      - SRAM inputs need about five hold buffers each, so a synthesis of

@@ -276,3 +276,27 @@ from the clock tree on include clock and hold buffers.
      - 0 in the router; 1 V5 spacing at sign-off
      - 110,321
      - run_r7
+   * - R8-lookup
+     - lookup
+     - 16
+     - timing ECO on run R5's routed database, GDS, views, whole sign-off run (SIGNOFF OPEN)
+     - 23,515 / 29,272
+     - +7.9 (sign-off, SS)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0 (ECO route: 7,288, 1,072, 841, 18, 0; 50 min at 7 threads)
+     - 9,197
+     - run_r8
+   * - R8-top
+     - mbalen_rc
+     - 16
+     - floorplan to GDS with the new power grid and the timing ECO, on R8's lookup and R6's slice, whole sign-off run
+     - 12,231 / 19,823
+     - -99.9 (sign-off, SS)
+     - -636
+     - +4.8 (FF)
+     - 0
+     - 0 in the router; 1 V5 spacing at sign-off
+     - 110,321
+     - run_r8

@@ -11,20 +11,25 @@ hardened partition: the lookup and four copies of the slice.
 ![Placed top level](runs/mbalen_rc_placed.png)
 
 Status: not signed off. Every level has a routed database, a GDS and a
-whole sign-off run on record (run R7, runs/run_r7.rst): the lookup SIGNOFF
-OPEN (setup -58.4 ps at SS, slew and IR open; hold, DRC, LVS, clocks,
-equivalence and gate-level simulation pass), the slice SIGNOFF OPEN (setup
--268.9 ps at SS, slew up to 1.25 ns on the drain's scan enable, IR 1.35%,
-seven routing violations left by the capped route, one of them a short,
-each on its pending row) and the top SIGNOFF FAIL only on three pending
-rows that no longer fail and are now removed (equivalence, RTL and
-abstracts pass); its open items are setup -139.0 ps, hold -24.1 ps at FF,
-slew, clock slew, IR (14.1% over slice 0, cause not found), one V5
-spacing and the partitions' verdicts (see signoff/pending).
+whole sign-off run on record (run R8, runs/run_r8.rst). The lookup, after
+its timing ECO, is SIGNOFF OPEN on slew (11 pins at SS) and IR drop
+(0.532% against 0.5%); its setup (+7.9 ps at SS), hold, DRC, LVS, clocks,
+equivalence and gate-level simulation pass. The slice keeps run R6's
+layout and is SIGNOFF OPEN (setup -268.9 ps at SS, slew up to 1.25 ns on
+the drain's scan enable, IR 1.35%, seven routing violations left by the
+capped route, one of them a short). The top, rebuilt with a new power grid
+and its timing ECO, misses setup by 99.9 ps at SS (29 endpoints), has one
+pin over the slew limit and one V5 spacing; hold, clocks, equivalence, RTL,
+crossings, abstracts, LVS and routing pass. Sign-off's IR check reads 4.71% and 5.84% at
+the partitions' middles, where it draws each partition's whole current; the
+own check that draws it along the partitions' pins reads 0.945% and 1.377%
+against the top's 2.5% (a 'tool:' row in signoff/pending). The top's whole
+run stands at SIGNOFF OPEN (run R8, its second run, after the partitions'
+runs; see runs/run_r8.rst).
 
-![Routed top, run R7](runs/mbalen_rc_routed.png)
+![Routed top, run R8](runs/mbalen_rc_routed.png)
 
-![Routed lookup, run R5](runs/lookup_routed.png)
+![Routed lookup, run R8 (ECO)](runs/lookup_routed.png)
 
 ![Routed slice, run R6](runs/slice_routed.png)
 
@@ -32,14 +37,14 @@ spacing and the partitions' verdicts (see signoff/pending).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup -58.4 ps (47 endpoints); slice -268.9 ps (138 endpoints); top -139.0 ps (93 endpoints); all sign-off | R7 |
-| hold WNS at SS and FF | 0 ps | lookup +3.3 ps (FF); slice -3.3 ps (FF, 11 endpoints); top -24.1 ps (FF, 69 endpoints); all sign-off | R7 |
+| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +7.9 ps; slice -268.9 ps (138 endpoints); top -99.9 ps (29 endpoints, TNS -0.636 ns); all sign-off | R8 |
+| hold WNS at SS and FF | 0 ps | lookup +6.1 ps (FF); slice -3.3 ps (FF, 11 endpoints); top +4.8 ps (FF); all sign-off | R8 |
 | global route overflow | 0 | lookup 0, slice 0, top 0 | R5 |
-| detailed route violations | 0 | lookup 0 after eight passes (1 h 27 at 7 threads, R5); top 0 after seven passes (46 min at 7 threads, R5); slice 7 after its cap of 32 passes (3 h 03 at 14 threads) | R5, R6 |
-| DRC, LVS | clean | lookup clean; slice DRC passes, LVS open on one short, routing check open on 7 violations; top LVS passes, DRC open on one V5 spacing; all sign-off | R7 |
-| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.524% (VDD), 0.532% (VSS); slice 1.25% (VDD), 1.35% (VSS); top 14.063% (VDD), 12.71% (VSS) inside slice 0's area, cause not found | R7 |
-| clock slew | at most 60 ps at typical | lookup and slice pass the sign-off clocks check; top 71.3 ps at TT on 2 of 4,153 pins | R7 |
-| power, workload at TT | none set | lookup 14.0 mW, slice 103.2 mW, top 437.1 mW with the partitions at their own runs' figures | R7 |
+| detailed route violations | 0 | lookup 0 after its ECO's four passes (50 min at 7 threads); top 0 after its route and its ECO's route; slice 7 after its cap of 32 passes (3 h 03 at 14 threads, R6) | R8, R6 |
+| DRC, LVS | clean | lookup clean; slice DRC passes, LVS open on one short, routing check open on 7 violations; top LVS and routing pass, DRC open on one V5 spacing; all sign-off | R8 |
+| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.532% (VSS); slice 1.25% (VDD), 1.35% (VSS); top 0.945% (VDD), 1.377% (VSS) with the partitions' current along their pins (`make check-ir-spread`), 4.71% and 5.84% in sign-off's check, which draws it at their pins' middles | R8 |
+| clock slew | at most 60 ps at typical | every level passes the sign-off clocks check (top 27.9 ps) | R8 |
+| power, workload at TT | none set | lookup 14.0 mW, slice 103.1 mW, top 437.5 mW with the partitions at their own runs' figures | R8 |
 | hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles | bench `workload`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
@@ -50,7 +55,7 @@ spacing and the partitions' verdicts (see signoff/pending).
 
 The bench and coverage figures come from `signoff run signoff/<level>.toml
 --only bench,coverage`. Runs are described in runs/runs.rst and the run
-records beside it (run R6 in runs/run_r6.rst); the sign-off figures of every
+records beside it (run R8 in runs/run_r8.rst); the sign-off figures of every
 level are in runs/signoff.csv.
 
 ## RTL freeze
@@ -78,45 +83,50 @@ with a fault each.
 
 Open:
 
-- The lookup misses setup by 58.4 ps at SS on paths from the scoreboard's
-  eligibility into the in-flight table's counts, has 11 to 22 pins over the
-  320 ps slew limit, and 0.52 to 0.53% of IR drop against its 0.5% share
-  (runs R5, R6).
-- The slice misses setup by 268.9 ps at SS on the drain's beat select, has
-  371 pins over the slew limit (the drain's scan enable, up to 1.25 ns),
-  1.25 to 1.35% of IR drop against its 0.5% share, and seven routing
-  violations that its capped detailed route left, one a short (run R6). It
-  is routed without repair after global route and without the ECO stage.
+- The lookup (run R8, after its ECO) has 11 pins over the 320 ps slew
+  limit at SS and 13 at FF (worst 368.2 ps), which the ECO's repair did
+  not see on its parasitics, and 0.532% of IR drop against its 0.5% share
+  on a grid of M5 and M6 straps every 5.4 um. Its tag SRAM counts 7.85 mW
+  in the drop (the Liberty's 2.85 mW and the specification's 5 mW, which
+  the check adds), where the requirements take 5 mW.
+- The slice (run R6's layout) misses setup by 268.9 ps at SS on the
+  drain's beat select, has 371 pins over the slew limit (the drain's scan
+  enable, up to 1.25 ns), 1.25 to 1.35% of IR drop against its 0.5% share,
+  and seven routing violations that its capped detailed route left, one a
+  short. Its ECO's repair reached -44.6 ps and cleared those slews, but the
+  ECO's incremental global route ran 37 minutes without ending and was
+  stopped (run R8); the slice's ECO is off. Drawn along the SRAMs' bars,
+  its drop reads 1.61 to 1.70%, so its grid needs straps every 2.7 um or
+  wider ones (trials in run R8), at a cost of routing tracks on M5 and M6.
 - A scan-enable tree built by location (flow/scan_enable_tree.tcl, off)
   cut the slice's placed wire length by 10% but its global route read
   setup -89.8 ps at SS against -62.8 ps (run R7, on a scratch copy); its
   slews were not read, and the slice's route (three hours) was not run
   with it.
 - The DRC repair stage (flow/drc_repair.tcl) stopped on the slice each time
-  on a drain register's pin without an access point (DRT-1231), and is off.
-- The top (built on the partitions' routed views, run R7) misses setup by
-  139.0 ps at SS and hold by 24.1 ps at FF, has 119 pins over the slew
-  limit at SS, 2 clock pins over 60 ps at TT, one V5 spacing, and 14.1% of
-  static drop inside slice 0's area, whose cause is not found (the band
-  row whose ground rail stood alone in run R6 is removed). Equivalence,
-  RTL, crossings and abstracts pass.
-- A call of make can run a partition's final stage again although its key
-  is unchanged (seen in run R7 after synthesis ran again on an RTL change
-  that left the partitions' netlists the same); the cause is not found.
-  The final database came out byte for byte the same, but the GDS streamed
-  again is not, so a partition's own sign-off run must follow it for the
-  top's levels check.
-- The ECO stage (flow/eco.tcl) repairs on the extracted routed database and
-  routes only the nets that it touched. On the R5 lookup its repair met
-  setup at SS on its estimate, but its router stopped in its third pass on
-  a pin left without an access point (DRT-1231, run R6), so it is switched
-  off at every level.
-- Of the project's own checks on the final data of every level (run R7),
-  flat timing fails (func setup -444.2 ps at SS into slice 3's fill
-  registers, func hold -24.1 ps and shift hold -9.4 ps at FF) and the IR
-  shares fail (15.418% through the top and a slice against 3%); scan shift,
-  four-state, SLVT share and utilization pass. Both misses stand in
-  signoff/pending.
+  on a drain register's pin without an access point (DRT-1231), and is off;
+  it now shares the ECO's restart on that error, which has not been tried
+  on it.
+- The top (run R8) misses setup by 99.9 ps at SS (29 endpoints, from
+  u_fill_path.band_data into slice 3's fill write port) and 12.2 ps at TT,
+  has one pin over the slew limit (wire9749/A, 402 ps at SS) and one V5
+  spacing at (167.72, 73.77 um), the place of runs R6 and R7. Sign-off's IR check
+  reads 4.71% (VDD) and 5.84% (VSS) at the partitions' middles, where it
+  draws each partition's current at one node a pin; `make
+  check-ir-spread`, which draws it along the pins, stands in and reads
+  0.945% and 1.377% (run R8).
+- The partitions' SRAMs count their Liberty's power with the
+  specification's figure added by the sign-off configuration's locked
+  limits (a 256x128 8.8 mW, a 64x64 register file 7.5 mW, the 64x256 tag
+  SRAM 7.85 mW), where the requirements take 6, 2 and 5 mW for the drop.
+  The locked figures are kept as they are; the difference is listed here.
+- Of the project's own checks on the final data of every level (run R8),
+  flat timing fails (func setup -441.1 ps at SS and -203.0 ps at FF into
+  slice 3's fill registers, func hold -8.4 ps at FF through partition pins)
+  and the IR shares fail on the partitions (slice 1.354%, lookup 0.532%
+  against 0.5%; the top 1.377% and the top with the slice 2.731% pass);
+  scan shift, four-state, SLVT share, utilization and the top's IR drop
+  (check-ir-spread) pass. The misses stand in signoff/pending.
 - Mutant survivors that no test kills, with the reason in the run logs of
   the mutant check: at the lookup, bit 12 of the cycle-1 tile-row (no legal
   stream puts a waiting entry at tile-row 4095 while a probe is at tile-row
