@@ -1,4 +1,6 @@
 THREADS ?= 4
+# threads of a level's stages, unless it sets its own
+level_threads = $(or $($(1)_THREADS),$(THREADS))
 LEVELS = slice lookup mbalen_rc
 
 export TMPDIR = /tmp
@@ -69,7 +71,7 @@ level_env = LEVEL=$(1) BUILD=build/$(1) MODULE=$($(1)_MODULE) SDC=$($(1)_SDC) \
   BLACKBOXES='$($(1)_BLACKBOXES)' ABC_DELAY=$($(1)_ABC_DELAY) BLOCKS='$(call flow_blocks,$(1))' \
   TOP_LAYER=$($(1)_TOP_LAYER) DENSITY=$($(1)_DENSITY) SCAN_CHAINS='$($(1)_SCAN_CHAINS)' \
   SPARES='$($(1)_SPARES)' CLOCK_TUNE=$($(1)_CLOCK_TUNE) \
-  GRT_REPAIR=$($(1)_GRT_REPAIR) GRT_RES_AWARE=$($(1)_GRT_RES_AWARE) SCAN_TREE=$($(1)_SCAN_TREE) THREADS=$(THREADS)
+  GRT_REPAIR=$($(1)_GRT_REPAIR) GRT_RES_AWARE=$($(1)_GRT_RES_AWARE) SCAN_TREE=$($(1)_SCAN_TREE) THREADS=$(call level_threads,$(1))
 
 # level, step, command and extra settings
 define run
@@ -87,7 +89,7 @@ build/%/1_synth.v: build/%/synth.key
 
 # floorplan, scan swap, macros, pins and taps
 build/%/floorplan.key: build/%/1_synth.v $$(addsuffix .lef,$$(call flow_blocks,$$*)) $$(addsuffix _SS.lib,$$(call flow_blocks,$$*)) FORCE
-	$(call update_key,$< $(addsuffix .lef,$(call flow_blocks,$*)) $(addsuffix _SS.lib,$(call flow_blocks,$*)) $($*_CONSTRAINTS) flow/common.tcl $($*_FLOORPLAN) flow/scan_swap.tcl,$(THREADS) $($*_TOP_LAYER))
+	$(call update_key,$< $(addsuffix .lef,$(call flow_blocks,$*)) $(addsuffix _SS.lib,$(call flow_blocks,$*)) $($*_CONSTRAINTS) flow/common.tcl $($*_FLOORPLAN) flow/scan_swap.tcl,$(call level_threads,$*) $($*_TOP_LAYER))
 
 build/%/2_floorplan.odb: build/%/floorplan.key
 	$(call run,$*,2_floorplan,$(OPENROAD) $($*_FLOORPLAN))
@@ -101,14 +103,14 @@ build/%/3_pdn.odb: build/%/pdn.key
 
 # global placement, scan chains and spare cells
 build/%/gpl.key: build/%/3_pdn.odb FORCE
-	$(call update_key,$< $(addsuffix _SS.lib,$(call flow_blocks,$*)) $($*_CONSTRAINTS) flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(THREADS) $($*_DENSITY) $($*_SCAN_CHAINS) $($*_SPARES))
+	$(call update_key,$< $(addsuffix _SS.lib,$(call flow_blocks,$*)) $($*_CONSTRAINTS) flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(call level_threads,$*) $($*_DENSITY) $($*_SCAN_CHAINS) $($*_SPARES))
 
 build/%/4_gpl.odb: build/%/gpl.key
 	$(call run,$*,4_gpl,$(OPENROAD) flow/global_place.tcl)
 
 # port buffers, repair and detailed placement
 build/%/place.key: build/%/4_gpl.odb FORCE
-	$(call update_key,$< $(addsuffix _SS.lib,$(call flow_blocks,$*)) $($*_CONSTRAINTS) flow/common.tcl flow/detail_place.tcl$(if $(filter 1,$($*_SCAN_TREE)), flow/scan_enable_tree.tcl),$(THREADS)$(if $(filter 1,$($*_SCAN_TREE)), scan-tree))
+	$(call update_key,$< $(addsuffix _SS.lib,$(call flow_blocks,$*)) $($*_CONSTRAINTS) flow/common.tcl flow/detail_place.tcl$(if $(filter 1,$($*_SCAN_TREE)), flow/scan_enable_tree.tcl),$(call level_threads,$*)$(if $(filter 1,$($*_SCAN_TREE)), scan-tree))
 
 build/%/5_place.odb: build/%/place.key
 	$(call run,$*,5_place,$(OPENROAD) flow/detail_place.tcl)
@@ -129,14 +131,14 @@ flow_views = $(foreach block,$(call flow_blocks,$(1)),$(block).lef $(block)_SS.l
 
 # clock tree, and setup and hold repair at ss and ff
 build/%/cts.key: build/%/5_place.odb $$(call flow_views,$$*) FORCE
-	$(call update_key,$< $(call flow_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/cts.tcl flow/clock_tune.tcl flow/cts_top.tcl,$(THREADS) $($*_CLOCK_TUNE))
+	$(call update_key,$< $(call flow_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/cts.tcl flow/clock_tune.tcl flow/cts_top.tcl,$(call level_threads,$*) $($*_CLOCK_TUNE))
 
 build/%/6_cts.odb: build/%/cts.key
 	$(call run,$*,6_cts,$(OPENROAD) flow/cts.tcl)
 
 # global route, antenna and timing repair
 build/%/grt.key: build/%/6_cts.odb FORCE
-	$(call update_key,$< $(call flow_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/global_route.tcl,$(THREADS) $($*_LAYER_ADJUST) $($*_GRT_REPAIR) $($*_GRT_RES_AWARE))
+	$(call update_key,$< $(call flow_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/global_route.tcl,$(call level_threads,$*) $($*_LAYER_ADJUST) $($*_GRT_REPAIR) $($*_GRT_RES_AWARE))
 
 build/%/7_grt.odb: build/%/grt.key
 	$(call run,$*,7_grt,$(OPENROAD) flow/global_route.tcl,LAYER_ADJUST='$($*_LAYER_ADJUST)')
@@ -156,10 +158,10 @@ build/%/8_route.odb: build/%/route.key
 # route's threads unless a level sets its own
 eco_threads = $(or $($(1)_ECO_THREADS),$(call route_threads,$(1)))
 build/%/eco.key: build/%/8_route.odb $$(call block_views,$$*) FORCE
-	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl flow/extract.tcl flow/route_again.tcl,$(call eco_threads,$*) $($*_LAYER_ADJUST) $($*_GRT_RES_AWARE)$(if $($*_ECO_END_ITER), $($*_ECO_END_ITER)))
+	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl flow/extract.tcl flow/route_again.tcl,$(call eco_threads,$*) $($*_LAYER_ADJUST) $($*_GRT_RES_AWARE)$(if $($*_ECO_END_ITER), $($*_ECO_END_ITER))$(if $($*_ECO_GRT), $($*_ECO_GRT))$(if $($*_ECO_ESTIMATE), $($*_ECO_ESTIMATE)))
 
 build/%/9_eco.odb: build/%/eco.key
-	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(call eco_threads,$*) BLOCKS='$($*_BLOCKS)' LAYER_ADJUST='$($*_LAYER_ADJUST)' ROUTE_END_ITER=$($*_ECO_END_ITER))
+	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(call eco_threads,$*) BLOCKS='$($*_BLOCKS)' LAYER_ADJUST='$($*_LAYER_ADJUST)' ROUTE_END_ITER=$($*_ECO_END_ITER) ECO_GRT=$($*_ECO_GRT) ECO_ESTIMATE=$($*_ECO_ESTIMATE))
 
 # DRC repair, for a level that sets DRC_REPAIR: the wires at the violations
 # that the router left, in the detailed route or in the ECO, are routed again
@@ -175,7 +177,7 @@ build/%/10_repair.odb: build/%/repair.key
 # the ECO and the DRC repair that the level runs
 routed_db = $(if $(filter 1,$($(1)_DRC_REPAIR)),10_repair,$(call eco_db,$(1)))
 build/%/final.key: build/%/$$(call routed_db,$$*).odb FORCE
-	$(call update_key,$< flow/common.tcl flow/final.tcl,$(THREADS))
+	$(call update_key,$< flow/common.tcl flow/final.tcl,$(call level_threads,$*))
 
 # One recipe writes all five; other rules name final.odb alone, since GNU
 # make 4.4.1 makes a grouped pattern rule again whenever two of its targets

@@ -19,9 +19,23 @@ read_corner_libraries
 # untouched nets again and read 565,136 violations at 30% of its first pass.
 exec env ODB=$build/8_route.odb SPEF=$build/eco_in.spef openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
 read_db $build/8_route.odb
+# ECO_ESTIMATE placement: every net is first given the placement's wire
+# estimate, which the extracted parasitics then replace, so that the nets
+# that the repair makes or changes keep an estimate of their wires. Without
+# it they have none (EST-0027): the R8 top's repair read +5.0 ps at SS on
+# 114 new slew buffers' nets, and -99.9 ps once they were routed.
+set estimate [expr {[info exists ::env(ECO_ESTIMATE)] ? $::env(ECO_ESTIMATE) : ""}]
+if {$estimate eq "placement"} {
+  read_constraints 1
+  estimate_parasitics -placement
+} elseif {$estimate ne ""} {
+  error "eco: ECO_ESTIMATE is '$estimate', not placement or empty"
+}
 read_spef -corner ss $build/eco_in.spef
 read_spef -corner ff $build/eco_in.spef
-read_constraints 1
+if {$estimate eq ""} {
+  read_constraints 1
+}
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 write_summary eco_before
 
@@ -114,9 +128,108 @@ set route_args {}
 if {$::env(GRT_RES_AWARE)} {
   lappend route_args -resistance_aware
 }
-global_route -start_incremental
+# ECO_GRT incremental (the default): the guides of the nets that the
+# repair touches come from the incremental global route. ECO_GRT full: they
+# come from a whole global route after the repair, as in the level's own
+# global route stage; the R6 slice's incremental route, with 5,171 nets
+# to route, stood in its congestion passes after 37 minutes (run R8).
+set eco_grt [expr {[info exists ::env(ECO_GRT)] && $::env(ECO_GRT) ne "" ? $::env(ECO_GRT) : "incremental"}]
+if {[lsearch -exact {incremental full} $eco_grt] < 0} {
+  error "eco: ECO_GRT is '$eco_grt', not incremental or full"
+}
+if {$eco_grt eq "incremental"} {
+  global_route -start_incremental
+}
 
 repair_design -slew_margin 10 -cap_margin 10
+
+# Nets that repair_design leaves over the slew limit: on the R8 lookup it
+# found five and left them, among them one BUFx24 of the pre-placement gain
+# buffering with 44 loads over 50 um (11 pins up to 368 ps at sign-off). The
+# loads over the limit move to a copy of the driver, a buffer or an
+# inverter, placed at their centre; the other drivers are reported.
+proc split_slow_loads {block reports} {
+  report_check_types -max_slew -violators > $reports/eco_slew_before_split.rpt
+  set f [open $reports/eco_slew_before_split.rpt]
+  set lines [split [read $f] \n]
+  close $f
+  set loads {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      # the database keeps escaped brackets in names that are not bus bits
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        set name [string map {[ \\[ ] \\]} $name]
+        set iterm [$block findITerm $name]
+      }
+      if {$iterm eq "NULL"} {
+        error "eco: slew report names $name, which is not found"
+      }
+      if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {![dict exists $loads [$net getName]] || [lsearch -exact [dict get $loads [$net getName]] $name] < 0} {
+        dict lappend loads [$net getName] $name
+      }
+    }
+  }
+  set split 0
+  dict for {net_name names} $loads {
+    set net [$block findNet $net_name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      puts "eco: net $net_name over the slew limit has no cell driver, left"
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![regexp {^(BUF|INV)x} [$master getName]]} {
+      puts "eco: net $net_name over the slew limit is driven by [$inst getName] ([$master getName]), left"
+      continue
+    }
+    # the copy takes the driver's inputs
+    set name eco_split_$split
+    while {[$block findInst $name] ne "NULL"} {
+      incr split
+      set name eco_split_$split
+    }
+    set copy [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$iterm isOutputSignal]} {
+        [$copy findITerm [$mterm getName]] connect $new_net
+      } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [$mterm getName]] connect [$iterm getNet]
+      }
+    }
+    set xs 0
+    set ys 0
+    foreach load $names {
+      set iterm [$block findITerm $load]
+      set location [[$iterm getInst] getLocation]
+      set xs [expr {$xs + [lindex $location 0]}]
+      set ys [expr {$ys + [lindex $location 1]}]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    $copy setLocation [expr {$xs / [llength $names]}] [expr {$ys / [llength $names]}]
+    $copy setPlacementStatus PLACED
+    puts "eco: [llength $names] loads of $net_name over the slew limit moved to $name ([$master getName])"
+    incr split
+  }
+  return $split
+}
+set split [split_slow_loads $block $reports]
+if {$split > 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -setup -setup_margin 5 -skip_pin_swap -max_passes 10 -repair_tns 100
 # Hold is repaired to 5 ps beyond the constraint's 8 ps of uncertainty:
 # with 10 ps the R6 slice took 528 hold buffers for a worst miss of 5.1 ps
@@ -276,7 +389,28 @@ foreach name $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt {*}$route_args
+if {$eco_grt eq "incremental"} {
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt {*}$route_args
+} else {
+  # The new cells stand where the placement was already full: on the R6
+  # slice this route still had overflow after 65 passes, and began again
+  # each time with one more clock net's spacing rule removed. The rules are
+  # taken off for this route and put back for the detailed router, and the
+  # overflow left after 30 passes is left to the detailed router.
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion_eco.rpt -verbose {*}$route_args
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+  puts "eco: spacing rules of [expr {[llength $rules] / 2}] nets off for the global route"
+}
 set skip {}
 foreach name $touched {
   dict set skip $name 1
@@ -300,4 +434,5 @@ read_spef -corner ss $build/eco_out.spef
 read_spef -corner ff $build/eco_out.spef
 write_summary eco_after
 report_checks -path_delay max -scenes ss -group_path_count 10 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1 > $reports/eco_setup.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.rpt
 report_checks -path_delay min -scenes ff -group_path_count 10 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1 > $reports/eco_hold.rpt

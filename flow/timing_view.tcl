@@ -27,3 +27,37 @@ if {$view_db eq "final"} {
 set module $::env(MODULE)
 file mkdir $view_dir
 write_timing_model -library_name ${module}_$corner -cell_name $module $view_dir/${module}_$corner.lib
+
+# The model's input constraints are scalars, blind to the slew that the
+# top brings, so each input pin gets the cell libraries' slew limit: the
+# top's repair then buffers its nets up to the pin. Without it the R8 top
+# brought 2.35 ns to slice 3's fwr_data[91], which flat timing read as
+# 1.1 ns of delay.
+set max_transition ""
+foreach lib [cell_libraries $corner] {
+  set channel [open "|zcat -f $lib"]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {default_max_transition\s*:\s*([0-9.]+)} $line -> max_transition]} {
+      break
+    }
+  }
+  catch {close $channel}
+  if {$max_transition ne ""} {
+    break
+  }
+}
+if {$max_transition eq ""} {
+  error "view: no default_max_transition in the cell libraries"
+}
+set path $view_dir/${module}_$corner.lib
+set channel [open $path]
+set text [read $channel]
+close $channel
+set count [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $max_transition;" text]
+if {$count == 0} {
+  error "view: no input pin in $path"
+}
+set channel [open $path w]
+puts -nonewline $channel $text
+close $channel
+puts "view: max_transition $max_transition on $count input pins and buses"

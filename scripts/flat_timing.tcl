@@ -169,6 +169,7 @@ with_output_to_variable annotation {
   report_parasitic_annotation -report_unannotated
 }
 set bare 0
+set unread 0
 set unloaded 0
 set partial -1
 set example ""
@@ -177,8 +178,14 @@ foreach line [split $annotation \n] {
   if {[regexp {^Found (\d+) partially} $name -> partial] || $name eq "" || [string match Found* $name]} {
     continue
   }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    incr unread
+    set example $name
+    continue
+  }
   set loads 0
-  foreach net [get_nets -quiet -of_objects [get_pins -quiet $name]] {
+  foreach net [get_nets -quiet -of_objects $pin] {
     incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
   }
   if {$loads == 0} {
@@ -188,8 +195,8 @@ foreach line [split $annotation \n] {
     set example $name
   }
 }
-result parasitics [expr {[llength $annotated] == 6 && $bare == 0 && $partial == 0}] \
-  "SPEF read for [llength $annotated] of 6 (top and five partition copies), $bare loaded drivers unannotated[expr {$bare ? " (e.g. $example)" : ""}], $partial partly, $unloaded drivers of unloaded nets left out"
+result parasitics [expr {[llength $annotated] == 6 && $bare == 0 && $unread == 0 && $partial == 0}] \
+  "SPEF read for [llength $annotated] of 6 (top and five partition copies), $bare loaded drivers unannotated, $unread names not found[expr {$bare + $unread ? " (e.g. $example)" : ""}], $partial partly, $unloaded drivers of unloaded nets left out"
 
 # constraints of the top in this mode
 set ::sdc_mode $mode

@@ -42,3 +42,12 @@ mbalen_rc_GRT_RES_AWARE = 1
 # over the slew limit at sign-off, against -17.0 ps and +2.9 ps at global
 # route.
 mbalen_rc_ECO = 1
+# The nets that the ECO's repair makes keep the placement's wire estimate:
+# run R8's repair met setup on nets without one, and read -99.9 ps at SS
+# once they were routed.
+mbalen_rc_ECO_ESTIMATE = placement
+
+# The top is built after its partitions, on the whole machine.
+mbalen_rc_THREADS = 8
+mbalen_rc_ROUTE_THREADS = 12
+mbalen_rc_ECO_THREADS = 12

@@ -57,10 +57,12 @@ slice_ROUTE_END_ITER = 32
 # setup at SS from -268.8 to -44.6 ps with 223 threshold-voltage swaps, 20
 # larger cells, 35 clones and 35 buffers on 69 nets over the slew limit,
 # among them the drain's scan-enable nets at up to 1.27 ns.
-# Run R8 ran this stage on the R6 slice beside the top's build, which took
-# the R6 slice's views, so the slice's final stage does not take its
-# result yet.
-slice_ECO = 0
+# Run R8 ran this stage on the R6 slice, and its incremental global route
+# stood in its congestion passes after 37 minutes (5,171 nets to route, as
+# in runs R3 and R4): the guides of the touched nets now come from a whole
+# global route, as in the global route stage, which took 7 minutes.
+slice_ECO = 1
+slice_ECO_GRT = full
 # eight threads, beside the lookup's ECO at seven
 slice_ECO_THREADS = 8
 # The ECO's router also takes the seven violations that the capped route
