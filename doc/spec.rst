@@ -778,12 +778,15 @@ from an earlier tree net, as the memories are. The limits are 60 ps of clock sle
 50 ps between a port register and the mean of its clock (5% of the
 period).
 
-The top is built on its partitions' early views, an abstract and a timing
-view per corner written from each partition's global route with the
-router's wire estimates, so that it is placed, clocked and routed while the
-partitions route. Its timing reports, its ECO, its GDS and its sign-off take
-the partitions' routed views. The abstracts of both stages block every
-layer from M1 to M6 over the partition.
+The top is built on its partitions' routed views, after their ECO: an
+abstract that blocks every layer from M1 to M6 over the partition, and a
+timing view per corner, each written in a session of its own. A view's
+setup and hold constraints at an input are single values, blind to the
+slew that the top brings, so every input pin of a view carries the cell
+libraries' slew limit of 320 ps, and the top's repair buffers its nets up
+to the pin. (The flow can also build the top on early views written from
+the partitions' global route, so that it is placed while they route; the
+top is then signed off on the routed views.)
 
 Port budgets of the partitions
 ------------------------------

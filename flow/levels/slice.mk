@@ -59,9 +59,16 @@ slice_ROUTE_END_ITER = 32
 # among them the drain's scan-enable nets at up to 1.27 ns.
 # Run R8 ran this stage on the R6 slice, and its incremental global route
 # stood in its congestion passes after 37 minutes (5,171 nets to route, as
-# in runs R3 and R4): the guides of the touched nets now come from a whole
-# global route, as in the global route stage, which took 7 minutes.
-slice_ECO = 1
+# in runs R3 and R4). Run R9 took the touched nets' guides from a whole
+# global route instead (5 minutes, overflow 110 left to the router): the
+# repair moved 297 loads of 38 gain buffers' nets over the slew limit to
+# copies, 5 cells found no place and 897 around them were freed, and 5,784
+# nets were routed again. The detailed router stood at 58,244, 32,204,
+# 30,216, 28,015 and 27,504 violations after its first five passes (about
+# 14 minutes each at 8 threads) and was stopped. The stage stays off, and
+# the slice waits for a rebuild with the drain's gain buffering and grid
+# mended before its route.
+slice_ECO = 0
 slice_ECO_GRT = full
 # eight threads, beside the lookup's ECO at seven
 slice_ECO_THREADS = 8
