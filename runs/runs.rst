@@ -300,3 +300,39 @@ from the clock tree on include clock and hold buffers.
      - 0 in the router; 1 V5 spacing at sign-off
      - 110,321
      - run_r8
+   * - R9-lookup
+     - lookup
+     - 16
+     - timing ECO on run R5's routed database again, with the slew repair for gain-buffered nets, GDS, views, whole sign-off run (SIGNOFF OPEN on IR alone)
+     - 23,515 / 29,228
+     - +6.7 (sign-off, SS)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0 (ECO route, 64 min at 7 threads)
+     - 9,197
+     - run_r9
+   * - R9-slice
+     - slice
+     - 16
+     - timing ECO on run R6's routed database with guides from a global route of the unrouted nets; stopped in detailed routing
+     - 18,668 / 25,980 (before the ECO)
+     - +5.0 (the ECO's estimate, before routing)
+     - n/a
+     - n/a
+     - 110 (left to the router)
+     - 27,504 after five passes, stopped
+     - 14,247
+     - run_r9
+   * - R9-top
+     - mbalen_rc
+     - 16
+     - floorplan to GDS on the lookup's R9 views and the slice's R6 layout with slew-limited views, ECO, whole sign-off run (SIGNOFF FAIL on the clocks check, now pending)
+     - 12,231 / 20,599
+     - -99.6 (sign-off, SS)
+     - -1,641
+     - +0.5 (FF)
+     - 0
+     - 0 in the route; 1,006 after the ECO's route (double-spacing clock nets); 1 V5 spacing at sign-off
+     - 110,321
+     - run_r9

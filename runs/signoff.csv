@@ -2,35 +2,35 @@ name,figure,value
 lookup,bench_hit_cycles_per_instance,4
 lookup,bench_hit_latency_cycles,14
 lookup,bench_slice_pixels_per_cycle,16
-lookup,cell_area_um2,4779.67
+lookup,cell_area_um2,4780.99
 lookup,core_area_um2,9196.83
 lookup,die_area_um2,9615.8
 lookup,excepted_endpoints,0
 lookup,exceptions,2
-lookup,hold_slack_ns,0.006055
+lookup,hold_slack_ns,0.006015
 lookup,period_ns,1
-lookup,power_mw,14.0091
-lookup,setup_slack_ns,0.007855
+lookup,power_mw,14.0088
+lookup,setup_slack_ns,0.006663
 lookup,synth_cells,23515
 lookup,timed_endpoints,20140
-lookup,wire_length_um,287525
+lookup,wire_length_um,287551
 mbalen_rc,bench_hit_cycles_per_instance,4
 mbalen_rc,bench_hit_latency_cycles,14
 mbalen_rc,bench_slice_pixels_per_cycle,16
-mbalen_rc,cell_area_um2,3570.76
+mbalen_rc,cell_area_um2,3767.19
 mbalen_rc,core_area_um2,110321
 mbalen_rc,die_area_um2,112287
 mbalen_rc,excepted_endpoints,472
 mbalen_rc,exceptions,10
 mbalen_rc,hit_rate_vs_planned,1
-mbalen_rc,hold_slack_ns,0.004845
+mbalen_rc,hold_slack_ns,0.000472
 mbalen_rc,max_delays_ns,1
 mbalen_rc,period_ns,1
-mbalen_rc,power_mw,437.454
-mbalen_rc,setup_slack_ns,-0.099869
+mbalen_rc,power_mw,437.468
+mbalen_rc,setup_slack_ns,-0.140558
 mbalen_rc,synth_cells,12231
 mbalen_rc,timed_endpoints,19764
-mbalen_rc,wire_length_um,530257
+mbalen_rc,wire_length_um,537757
 slice,bench_hit_cycles_per_instance,4
 slice,bench_hit_latency_cycles,14
 slice,bench_slice_pixels_per_cycle,16

@@ -33,8 +33,11 @@ mbalen_rc_SIGNOFF_SDC = constraints/mbalen_rc.sdc
 mbalen_rc_LAYER_ADJUST = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 # setup and hold repaired after global route as well as in the ECO stage
 mbalen_rc_GRT_REPAIR = 1
-# the router weighs resistance, for the buses along the band
-mbalen_rc_GRT_RES_AWARE = 1
+# The router does not weigh resistance here: in run R9 its
+# resistance-aware maze stage stopped on GRT-0183 (heap underflow) at its
+# second pass, on a repair buffer's net in the band. Setup on the long buses
+# is left to the repair after global route and to the ECO.
+mbalen_rc_GRT_RES_AWARE = 0
 
 # The ECO stage repairs setup, hold and slew on the extracted routed
 # database and routes only the nets it touched. Run R7's top, routed
@@ -51,3 +54,8 @@ mbalen_rc_ECO_ESTIMATE = placement
 mbalen_rc_THREADS = 8
 mbalen_rc_ROUTE_THREADS = 12
 mbalen_rc_ECO_THREADS = 12
+# With the incremental global route open, the ECO's setup repair stopped on
+# GRT-0703 (no routed segment at a pin) in run R9, once new nets had the
+# placement's estimate; the touched nets' guides come from a route of the
+# nets without wires after the repair instead.
+mbalen_rc_ECO_GRT = full

@@ -11,25 +11,29 @@ hardened partition: the lookup and four copies of the slice.
 ![Placed top level](runs/mbalen_rc_placed.png)
 
 Status: not signed off. Every level has a routed database, a GDS and a
-whole sign-off run on record (run R8, runs/run_r8.rst). The lookup, after
-its timing ECO, is SIGNOFF OPEN on slew (11 pins at SS) and IR drop
-(0.532% against 0.5%); its setup (+7.9 ps at SS), hold, DRC, LVS, clocks,
-equivalence and gate-level simulation pass. The slice keeps run R6's
-layout and is SIGNOFF OPEN (setup -268.9 ps at SS, slew up to 1.25 ns on
-the drain's scan enable, IR 1.35%, seven routing violations left by the
-capped route, one of them a short). The top, rebuilt with a new power grid
-and its timing ECO, misses setup by 99.9 ps at SS (29 endpoints), has one
-pin over the slew limit and one V5 spacing; hold, clocks, equivalence, RTL,
-crossings, abstracts, LVS and routing pass. Sign-off's IR check reads 4.71% and 5.84% at
-the partitions' middles, where it draws each partition's whole current; the
-own check that draws it along the partitions' pins reads 0.945% and 1.377%
-against the top's 2.5% (a 'tool:' row in signoff/pending). The top's whole
-run stands at SIGNOFF OPEN (run R8, its second run, after the partitions'
-runs; see runs/run_r8.rst).
+whole sign-off run on record (runs R8 and R9, runs/run_r9.rst). The
+lookup, after its second timing ECO, is SIGNOFF OPEN on IR drop alone
+(0.531% against 0.5%); its setup (+6.7 ps at SS), hold (+6.0 ps at FF),
+slew, DRC, LVS, clocks, equivalence and gate-level simulation pass (run
+R9). The slice keeps run R6's layout and is SIGNOFF OPEN (setup -268.9 ps
+at SS, slew up to 1.25 ns on the drain's scan enable, IR 1.35%, seven
+routing violations left by the capped route, one of them a short); its
+ECO, tried in runs R8 and R9, did not route. The top, rebuilt in run R9
+on views whose inputs carry the cells' slew limit, misses setup by 99.6 ps
+at SS (41 endpoints) and output setup on scan_out by 140.6 ps, has nine
+pins over the slew limit and one port register 2.4 ps over its skew
+limit, and keeps the V5 spacing inside the slice; hold (+0.5 ps at FF),
+equivalence, RTL, crossings, abstracts, LVS and routing pass. Its whole
+run stands at SIGNOFF FAIL on the clocks check, whose miss had no pending
+row when it ran; the row is now in signoff/pending. Sign-off's IR check
+reads 4.71% and 5.84% at the partitions' middles, where it draws each
+partition's whole current; the own check that draws it along the
+partitions' pins reads 0.945% and 1.377% against the top's 2.5% (a
+'tool:' row).
 
-![Routed top, run R8](runs/mbalen_rc_routed.png)
+![Routed top, run R9](runs/mbalen_rc_routed.png)
 
-![Routed lookup, run R8 (ECO)](runs/lookup_routed.png)
+![Routed lookup, run R9 (ECO)](runs/lookup_routed.png)
 
 ![Routed slice, run R6](runs/slice_routed.png)
 
@@ -37,14 +41,14 @@ runs; see runs/run_r8.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +7.9 ps; slice -268.9 ps (138 endpoints); top -99.9 ps (29 endpoints, TNS -0.636 ns); all sign-off | R8 |
-| hold WNS at SS and FF | 0 ps | lookup +6.1 ps (FF); slice -3.3 ps (FF, 11 endpoints); top +4.8 ps (FF); all sign-off | R8 |
+| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +6.7 ps (R9); slice -268.9 ps (138 endpoints, R8 on the R6 layout); top -99.6 ps (41 endpoints, TNS -1.641 ns; scan_out output setup -140.6 ps), R9; all sign-off | R9, R8 |
+| hold WNS at SS and FF | 0 ps | lookup +6.0 ps (FF, R9); slice -3.3 ps (FF, 11 endpoints, R8); top +0.5 ps (FF, R9); all sign-off | R9, R8 |
 | global route overflow | 0 | lookup 0, slice 0, top 0 | R5 |
-| detailed route violations | 0 | lookup 0 after its ECO's four passes (50 min at 7 threads); top 0 after its route and its ECO's route; slice 7 after its cap of 32 passes (3 h 03 at 14 threads, R6) | R8, R6 |
-| DRC, LVS | clean | lookup clean; slice DRC passes, LVS open on one short, routing check open on 7 violations; top LVS and routing pass, DRC open on one V5 spacing; all sign-off | R8 |
-| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.532% (VSS); slice 1.25% (VDD), 1.35% (VSS); top 0.945% (VDD), 1.377% (VSS) with the partitions' current along their pins (`make check-ir-spread`), 4.71% and 5.84% in sign-off's check, which draws it at their pins' middles | R8 |
+| detailed route violations | 0 | lookup 0 after its ECO's route (64 min at 7 threads, R9); top 0 after its route, 1,006 after its ECO's 64 passes (gated clock nets' double spacing against the rails; sign-off's routing check, at the LEF's spacing, passes), R9; slice 7 after its cap of 32 passes (3 h 03 at 14 threads, R6) | R9, R6 |
+| DRC, LVS | clean | lookup clean (R9); slice DRC passes, LVS open on one short, routing check open on 7 violations (R8); top LVS and routing pass, DRC open on one V5 spacing inside the slice (R9); all sign-off | R9, R8 |
+| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.523% (VDD), 0.531% (VSS) (R9); slice 1.25% (VDD), 1.35% (VSS) (R8); top 0.945% (VDD), 1.377% (VSS) with the partitions' current along their pins (`make check-ir-spread`), 4.71% and 5.84% in sign-off's check, which draws it at their pins' middles (R9) | R9, R8 |
 | clock slew | at most 60 ps at typical | every level passes the sign-off clocks check (top 27.9 ps) | R8 |
-| power, workload at TT | none set | lookup 14.0 mW, slice 103.1 mW, top 437.5 mW with the partitions at their own runs' figures | R8 |
+| power, workload at TT | none set | lookup 14.0 mW (R9), slice 103.1 mW (R8), top 437.5 mW (R9) with the partitions at their own runs' figures | R9, R8 |
 | hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles | bench `workload`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
@@ -55,7 +59,7 @@ runs; see runs/run_r8.rst).
 
 The bench and coverage figures come from `signoff run signoff/<level>.toml
 --only bench,coverage`. Runs are described in runs/runs.rst and the run
-records beside it (run R8 in runs/run_r8.rst); the sign-off figures of every
+records beside it (run R9 in runs/run_r9.rst); the sign-off figures of every
 level are in runs/signoff.csv.
 
 ## RTL freeze
@@ -83,21 +87,25 @@ with a fault each.
 
 Open:
 
-- The lookup (run R8, after its ECO) has 11 pins over the 320 ps slew
-  limit at SS and 13 at FF (worst 368.2 ps), which the ECO's repair did
-  not see on its parasitics, and 0.532% of IR drop against its 0.5% share
-  on a grid of M5 and M6 straps every 5.4 um. Its tag SRAM counts 7.85 mW
-  in the drop (the Liberty's 2.85 mW and the specification's 5 mW, which
-  the check adds), where the requirements take 5 mW.
+- The lookup (run R9, after its second ECO) has 0.523% (VDD) and 0.531%
+  (VSS) of IR drop against its 0.5% share on a grid of M5 and M6 straps
+  every 5.4 um. Its tag SRAM counts 7.85 mW in the drop (the Liberty's
+  2.85 mW and the specification's 5 mW, which the check adds), where the
+  requirements take 5 mW.
 - The slice (run R6's layout) misses setup by 268.9 ps at SS on the
   drain's beat select, has 371 pins over the slew limit (the drain's scan
   enable, up to 1.25 ns), 1.25 to 1.35% of IR drop against its 0.5% share,
   and seven routing violations that its capped detailed route left, one a
-  short. Its ECO's repair reached -44.6 ps and cleared those slews, but the
-  ECO's incremental global route ran 37 minutes without ending and was
-  stopped (run R8); the slice's ECO is off. Drawn along the SRAMs' bars,
-  its drop reads 1.61 to 1.70%, so its grid needs straps every 2.7 um or
-  wider ones (trials in run R8), at a cost of routing tracks on M5 and M6.
+  short. Its ECO's repair reached -44.6 ps (run R8) and +5.0 ps (run R9)
+  on its estimate and cleared those slews, but the ECO did not route: in
+  run R8 its incremental global route ran 37 minutes without ending, and in
+  run R9, with guides from a global route of the unrouted nets, its
+  detailed router stood at 27,504 violations after five passes. The
+  slice's ECO is off. Its pre-placement gain buffering (chains of BUFx24
+  with 30 to 44 loads each) and its grid need mending before its next
+  route. Drawn along the SRAMs' bars, its drop reads 1.61 to 1.70%, so
+  its grid needs straps every 2.7 um or wider ones (trials in run R8), at
+  a cost of routing tracks on M5 and M6.
 - A scan-enable tree built by location (flow/scan_enable_tree.tcl, off)
   cut the slice's placed wire length by 10% but its global route read
   setup -89.8 ps at SS against -62.8 ps (run R7, on a scratch copy); its
@@ -107,26 +115,38 @@ Open:
   on a drain register's pin without an access point (DRT-1231), and is off;
   it now shares the ECO's restart on that error, which has not been tried
   on it.
-- The top (run R8) misses setup by 99.9 ps at SS (29 endpoints, from
-  u_fill_path.band_data into slice 3's fill write port) and 12.2 ps at TT,
-  has one pin over the slew limit (wire9749/A, 402 ps at SS) and one V5
-  spacing at (167.72, 73.77 um), the place of runs R6 and R7. Sign-off's IR check
-  reads 4.71% (VDD) and 5.84% (VSS) at the partitions' middles, where it
-  draws each partition's current at one node a pin; `make
-  check-ir-spread`, which draws it along the pins, stands in and reads
-  0.945% and 1.377% (run R8).
+- The top (run R9) misses setup by 99.6 ps at SS (41 endpoints, from
+  slice 2's drn_out_valid into the drain chain) and output setup on
+  scan_out[0] to [3] by up to 140.6 ps at SS and 40.4 ps at TT, in func
+  mode, where those ports carry the chain ends of slice 3 across the band.
+  Nine pins are over the slew limit (up to 1.0 ns): the ECO moved single
+  loads of wire repeaters to copies placed at the loads, which left the
+  copies at the end of the long wires. One port register (port_open_reg)
+  is 2.4 ps over its 50 ps of port skew. The ECO's router ended at 1,006
+  violations, spacings of gated clock nets with a double-spacing rule that
+  the ECO's global route did not see; sign-off's routing check, at the
+  LEF's spacing, passes. The global route no longer weighs resistance
+  (GRT-0183 in run R9). Sign-off's IR check reads 4.71% (VDD) and 5.84%
+  (VSS) at the partitions' middles; `make check-ir-spread` stands in and
+  reads 0.945% and 1.377%. Grid trials in run R9 brought the check's model
+  to 1.9% and 3.0% at best.
+- The V5 spacing (32 nm against 33 nm) lies between two cuts of the
+  slice's own routing on adjacent M6 tracks, in every slice copy. Sign-off's
+  drc reads sampled windows and has reported it only in slice 0 at the top,
+  not in the slice's own run.
 - The partitions' SRAMs count their Liberty's power with the
   specification's figure added by the sign-off configuration's locked
   limits (a 256x128 8.8 mW, a 64x64 register file 7.5 mW, the 64x256 tag
   SRAM 7.85 mW), where the requirements take 6, 2 and 5 mW for the drop.
   The locked figures are kept as they are; the difference is listed here.
-- Of the project's own checks on the final data of every level (run R8),
-  flat timing fails (func setup -441.1 ps at SS and -203.0 ps at FF into
-  slice 3's fill registers, func hold -8.4 ps at FF through partition pins)
-  and the IR shares fail on the partitions (slice 1.354%, lookup 0.532%
-  against 0.5%; the top 1.377% and the top with the slice 2.731% pass);
-  scan shift, four-state, SLVT share, utilization and the top's IR drop
-  (check-ir-spread) pass. The misses stand in signoff/pending.
+- Of the project's own checks on the final data of every level (run R9),
+  flat timing fails (func setup -262.1 ps at SS, -138.4 ps through a
+  partition pin on slice 3's scan_out[3]; func hold -5.5 ps at FF through
+  a partition pin) and the IR shares fail on the partitions (slice 1.354%,
+  lookup 0.531% against 0.5%; the top 1.377% and the top with the slice
+  2.731% pass); scan shift, four-state, SLVT share, utilization and the
+  top's IR drop (check-ir-spread) pass. The misses stand in
+  signoff/pending.
 - Mutant survivors that no test kills, with the reason in the run logs of
   the mutant check: at the lookup, bit 12 of the cycle-1 tile-row (no legal
   stream puts a waiting entry at tile-row 4095 while a probe is at tile-row
@@ -141,7 +161,7 @@ Open:
     make ci          # the test command (CI runs it through .ci/run)
     make place       # every level through detailed placement
     make gds         # both partitions, then the top, to GDS and views
-    make eco-LEVEL   # the timing ECO on a routed level (off in the flow)
+    make eco-LEVEL   # the timing ECO on a routed level (on for the lookup and the top)
     make repair-LEVEL  # the DRC repair of a routed level (off in the flow)
     make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC per level
     make signoff     # every level to GDS, the signoff command and own scripts
