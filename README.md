@@ -23,9 +23,9 @@ on views whose inputs carry the cells' slew limit, misses setup by 99.6 ps
 at SS (41 endpoints) and output setup on scan_out by 140.6 ps, has nine
 pins over the slew limit and one port register 2.4 ps over its skew
 limit, and keeps the V5 spacing inside the slice; hold (+0.5 ps at FF),
-equivalence, RTL, crossings, abstracts, LVS and routing pass. Its whole
-run stands at SIGNOFF FAIL on the clocks check, whose miss had no pending
-row when it ran; the row is now in signoff/pending. Sign-off's IR check
+equivalence, RTL, crossings, abstracts, LVS and routing pass. Its first
+whole run ended SIGNOFF FAIL on the clocks check, whose miss had no
+pending row yet; with the row, the second run stands at SIGNOFF OPEN. Sign-off's IR check
 reads 4.71% and 5.84% at the partitions' middles, where it draws each
 partition's whole current; the own check that draws it along the
 partitions' pins reads 0.945% and 1.377% against the top's 2.5% (a
