@@ -164,6 +164,9 @@ Own checks (the R9 final data of every level)
    73.77 um), inside the slice; LVS, routing, equivalence, RTL, crossings,
    macros, gatesim, mutants and power pass. Power 437.5 mW; 20,599 cells
    placed (the ECO's count).
+   The second run, with the clocks row in signoff/pending: SIGNOFF OPEN,
+   23 passed; open: ir, drc, slack, clocks, electrical, levels, with the
+   same figures.
 
    Own checks, continued: four-state on RTL and netlists, SLVT share and
    utilization pass; ``make check-flat-timing-fault`` saw flat timing fail
@@ -175,8 +178,7 @@ Own checks (the R9 final data of every level)
 Not run or left open
 --------------------
    The slice's sign-off was not run again: its layout and GDS are run R6's
-   and its run R8 stands. The top's sign-off was not run again after its
-   clocks row was added. The slice's V5 pair, read from the layout in this
+   and its run R8 stands. The slice's V5 pair, read from the layout in this
    run, is in every copy; the slice's next route needs a check for it. The
    load copies of the ECO need a limit to gain buffers with short input
    nets before the top's next ECO, and the top's ECO needs its guides with

@@ -327,7 +327,7 @@ from the clock tree on include clock and hold buffers.
    * - R9-top
      - mbalen_rc
      - 16
-     - floorplan to GDS on the lookup's R9 views and the slice's R6 layout with slew-limited views, ECO, whole sign-off run (SIGNOFF FAIL on the clocks check, now pending)
+     - floorplan to GDS on the lookup's R9 views and the slice's R6 layout with slew-limited views, ECO, two whole sign-off runs (SIGNOFF FAIL on the clocks check, then SIGNOFF OPEN with its pending row)
      - 12,231 / 20,599
      - -99.6 (sign-off, SS)
      - -1,641
