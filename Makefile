@@ -71,7 +71,7 @@ level_env = LEVEL=$(1) BUILD=build/$(1) MODULE=$($(1)_MODULE) SDC=$($(1)_SDC) \
   BLACKBOXES='$($(1)_BLACKBOXES)' ABC_DELAY=$($(1)_ABC_DELAY) BLOCKS='$(call flow_blocks,$(1))' \
   TOP_LAYER=$($(1)_TOP_LAYER) DENSITY=$($(1)_DENSITY) SCAN_CHAINS='$($(1)_SCAN_CHAINS)' \
   SPARES='$($(1)_SPARES)' CLOCK_TUNE=$($(1)_CLOCK_TUNE) \
-  GRT_REPAIR=$($(1)_GRT_REPAIR) GRT_RES_AWARE=$($(1)_GRT_RES_AWARE) SCAN_TREE=$($(1)_SCAN_TREE) THREADS=$(call level_threads,$(1))
+  GRT_REPAIR=$($(1)_GRT_REPAIR) GRT_RES_AWARE=$($(1)_GRT_RES_AWARE) FANOUT_TREE=$(or $($(1)_FANOUT_TREE),0) THREADS=$(call level_threads,$(1))
 
 # level, step, command and extra settings
 define run
@@ -110,7 +110,7 @@ build/%/4_gpl.odb: build/%/gpl.key
 
 # port buffers, repair and detailed placement
 build/%/place.key: build/%/4_gpl.odb FORCE
-	$(call update_key,$< $(addsuffix _SS.lib,$(call flow_blocks,$*)) $($*_CONSTRAINTS) flow/common.tcl flow/detail_place.tcl$(if $(filter 1,$($*_SCAN_TREE)), flow/scan_enable_tree.tcl),$(call level_threads,$*)$(if $(filter 1,$($*_SCAN_TREE)), scan-tree))
+	$(call update_key,$< $(addsuffix _SS.lib,$(call flow_blocks,$*)) $($*_CONSTRAINTS) flow/common.tcl flow/detail_place.tcl$(if $(filter-out 0,$(or $($*_FANOUT_TREE),0)), flow/fanout_tree.tcl),$(call level_threads,$*)$(if $(filter-out 0,$(or $($*_FANOUT_TREE),0)), fanout-tree-$($*_FANOUT_TREE)))
 
 build/%/5_place.odb: build/%/place.key
 	$(call run,$*,5_place,$(OPENROAD) flow/detail_place.tcl)

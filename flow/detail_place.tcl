@@ -6,11 +6,12 @@ estimate_parasitics -placement
 # for slew alone, scan_en became a chain of 30 buffers that missed by 580 ps
 remove_buffers
 buffer_ports
-# a level with SCAN_TREE builds the scan enable's tree by location, which
-# the gain repair then leaves alone
+# a level with FANOUT_TREE builds the trees of its nets with more loads than
+# that by location (flow/fanout_tree.tcl), which the gain repair then leaves
+# alone
 set tree_nets {}
-if {[info exists ::env(SCAN_TREE)] && $::env(SCAN_TREE) eq "1"} {
-  source flow/scan_enable_tree.tcl
+if {$::env(FANOUT_TREE) > 0} {
+  source flow/fanout_tree.tcl
 }
 repair_design -pre_placement
 foreach net $tree_nets {

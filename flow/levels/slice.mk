@@ -21,11 +21,15 @@ slice_CLOCK_TUNE = 1
 slice_DENSITY = 0.60
 slice_SCAN_CHAINS = core_clk {0 1 2 3}
 slice_SPARES =
-# The scan enable's tree built by location (flow/scan_enable_tree.tcl) is
-# off: tried to global route in run R7, it cut the placed wire length by
-# 10% (216,987 against 241,617 um) but global route read setup -89.8 ps at
-# SS (228 endpoints) against -62.8 ps (38), and its slews were not yet read.
-slice_SCAN_TREE = 0
+# Nets with more than 24 loads get a fanout tree by location
+# (flow/fanout_tree.tcl) before the gain repair. In run R6 the gain repair
+# strung the drain beat select's 140 loads on four BUFx24 in a row, each
+# load group spread over the whole slice, which read -268.9 ps at SS once
+# routed; on R6's global placement the trees (128 nets, the scan enable's
+# 4,403 loads among them, 1,031 buffers) took the placed wire length from
+# 241,617 to 208,915 um and the repair's added area from 6.3% to 3.6%, with
+# no setup miss left at placement (run R10).
+slice_FANOUT_TREE = 24
 
 # Routing. Capacity is kept free on M2 and M3, where detailed routing
 # failed at 34% and 52% of their tracks (run R1). M5 and M6 are the only
@@ -43,9 +47,10 @@ slice_GRT_REPAIR = 0
 # the router weighs resistance (see flow/global_route.tcl)
 slice_GRT_RES_AWARE = 1
 
-# The slice's detailed route, the longest stage, runs alone at 14 threads:
-# at 8 (run R5) its first 14 passes took 143 minutes at a 7.1-fold speed-up.
-slice_ROUTE_THREADS = 14
+# The slice's detailed route, the longest stage, runs at 8 threads beside
+# the lookup's at 7: at 8 (run R5) its 32 passes took 218 minutes, at 14
+# (run R6, alone) 183.
+slice_ROUTE_THREADS = 8
 # passes of the detailed router, capped: in run R5 the route stood at 7
 # violations after its 32nd pass (218 minutes at 8 threads) and at 6 from
 # its 36th to its 46th; the violations left are repaired by the DRC repair
