@@ -41,7 +41,7 @@ dec_rst_n      in   1               asynchronous, active low
 scan_en        in   1               scan shift enable, clock gates' test enable
 scan_in        in   7               chain inputs: 0 to 3 through the partitions,
                                     4 and 5 the top's core flip-flops, 6 dec_clk
-scan_out       out  7               chain outputs
+scan_out       out  7               chain outputs; 0 to 3 are low while scan_en is low
 ============== ==== ===== ========= ==================================================
 
 Pixel ``p`` of a 128-bit row (``fill_data``, ``out_data``) is bits

@@ -169,7 +169,12 @@ run P3, before the reset handshake added 30 flip-flops.
 
 Each partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``,
 which the top's RTL connects in series. The clock gates take ``scan_en`` as
-their test enable, so every register is clocked during shift.
+their test enable, so every register is clocked during shift. The top's
+``scan_out[3:0]`` are slice 3's chain outputs gated by ``scan_en``: they are
+low outside shift, so the path from slice 3 at the east end to the pins at
+the west edge is timed in shift mode only (in func mode it missed output
+setup by 140.6 ps at SS in run R9). The testbench, which holds ``scan_en``
+low, fails on any other value.
 
 Observing hit latency at the ports
 ----------------------------------
@@ -677,8 +682,11 @@ the freeze: commit fe9722b holds the rotation's load enable and source
 select once, which each destination takes rotated by its index (the
 function is unchanged), since synthesis merged the four equal copies and
 sign-off's RTL-to-netlist check of run R6 found 256 registers apart; the
-check passes in run R7. The die outlines that the floorplan gives on the
-frozen RTL, unchanged by it:
+check passes in run R7. A second change holds the top's ``scan_out[3:0]``
+low while ``scan_en`` is low (see Scan), since sign-off of run R9 found them
+140.6 ps short of output setup at SS in func mode; the top has not yet
+been built on it. The die outlines that the floorplan gives on the frozen
+RTL, unchanged by these changes:
 
 =========== ===================== ============
 Level       Die (um)              Area (um2)

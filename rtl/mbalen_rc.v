@@ -274,7 +274,11 @@ module mbalen_rc (
   wire [3:0] slice2_scan_out;
   wire [3:0] slice3_scan_out;
 
-  assign scan_out = {3'b000, slice3_scan_out};
+  // Chains 0 to 3 end in slice 3 at the east end and leave at the west
+  // edge. Their outputs are held low while scan_en is low, so that the
+  // crossing of the band is timed in shift mode only: in func mode it
+  // missed output setup by 140.6 ps at SS (run R9).
+  assign scan_out = {3'b000, slice3_scan_out & {4{scan_en}}};
 
   rc_slice u_slice0 (
     .core_clk      (core_clk),

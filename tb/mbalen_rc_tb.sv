@@ -282,6 +282,12 @@ module mbalen_rc_tb;
   always @(fill_ready) check_output_edge("fill_ready", core_edge_time);
   always @(out_valid) check_output_edge("out_valid", core_edge_time);
 
+  // scan_en is held low here, and with it scan_out[3:0], the chains' ends
+  // in slice 3, which the top holds low outside shift
+  always @(core_sample)
+    if (started && scan_out[3:0] !== 4'b0000)
+      fail($sformatf("scan_out[3:0] is %b with scan_en low", scan_out[3:0]));
+
   // port rules around reset: a domain's own pin takes its ready and valid low
   // from the first edge, until the release has passed the synchronizer, and
   // inst_ready rises no earlier than the fourth dec_clk edge after dec_rst_n. The other domain's reset arrives through a two-stage

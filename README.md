@@ -69,7 +69,10 @@ report, a review finding or a failing test. Changes since: fe9722b holds the
 rotation's load enable and source select once instead of once per
 destination, where synthesis had merged the equal registers and sign-off's
 RTL-to-netlist check found 256 registers apart (run R6); the check passes
-in run R7. Die outlines from the floorplan
+in run R7. A second change holds the top's scan_out[3:0] low while scan_en
+is low, since sign-off of run R9 found them 140.6 ps short of output setup
+at SS in func mode, where they cross the band from slice 3 to the west
+edge; the top has not yet been built on it. Die outlines from the floorplan
 of the frozen RTL: slice 152.064 x 97.200 um (14,780.6 um2), lookup 98.928 x
 97.200 um (9,615.8 um2), top 727.056 x 154.440 um (112,286.5 um2). The
 specification gives the same under RTL freeze.
