@@ -137,10 +137,29 @@ set eco_grt [expr {[info exists ::env(ECO_GRT)] && $::env(ECO_GRT) ne "" ? $::en
 if {[lsearch -exact {incremental full} $eco_grt] < 0} {
   error "eco: ECO_GRT is '$eco_grt', not incremental or full"
 }
-if {$eco_grt eq "incremental"} {
+# ECO_MOVES all (the default): slew, setup and hold repair with any move,
+# legalization and routing of what changed. ECO_MOVES swap: setup repair by
+# threshold-voltage swaps alone, which keep every cell's footprint and pins,
+# so that no cell moves and no wire is routed again; the router does not
+# run. ECO_MOVES swap_hold: the same swaps, and hold buffers, which are
+# legalized and routed as in the default. (The slice's ECO of run R9, with
+# every move, left 5,784 nets for its router, which stood at 27,504
+# violations after five passes.)
+set eco_moves [expr {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) ne "" ? $::env(ECO_MOVES) : "all"}]
+if {[lsearch -exact {all swap swap_hold} $eco_moves] < 0} {
+  error "eco: ECO_MOVES is '$eco_moves', not all, swap or swap_hold"
+}
+set swap_only [expr {$eco_moves eq "swap"}]
+if {$eco_grt eq "incremental" && !$swap_only} {
   global_route -start_incremental
 }
 
+if {$eco_moves ne "all"} {
+  repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -max_passes 10 -repair_tns 100
+  if {$eco_moves eq "swap_hold"} {
+    repair_timing -hold -hold_margin 5 -skip_pin_swap
+  }
+} else {
 repair_design -slew_margin 10 -cap_margin 10
 
 # Nets that repair_design leaves over the slew limit: on the R8 lookup it
@@ -219,7 +238,24 @@ proc split_slow_loads {block reports} {
       $iterm disconnect
       $iterm connect $new_net
     }
-    $copy setLocation [expr {$xs / [llength $names]}] [expr {$ys / [llength $names]}]
+    # Where every load of the net is over the limit, the net is one long
+    # wire (the R9 top's wire repeaters), and a copy at the loads would leave
+    # the whole wire on its own input (eco_split_4/A, 1.0 ns at sign-off):
+    # the copy then stands halfway between the driver and the loads.
+    set cx [expr {$xs / [llength $names]}]
+    set cy [expr {$ys / [llength $names]}]
+    set loads_left 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads_left
+      }
+    }
+    if {$loads_left == 0} {
+      set origin [$inst getLocation]
+      set cx [expr {([lindex $origin 0] + $cx) / 2}]
+      set cy [expr {([lindex $origin 1] + $cy) / 2}]
+    }
+    $copy setLocation $cx $cy
     $copy setPlacementStatus PLACED
     puts "eco: [llength $names] loads of $net_name over the slew limit moved to $name ([$master getName])"
     incr split
@@ -235,6 +271,7 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap -max_passes 10 -repair_tns 1
 # with 10 ps the R6 slice took 528 hold buffers for a worst miss of 5.1 ps
 # at FF, and three cells then found no place among the locked ones.
 repair_timing -hold -hold_margin 5 -skip_pin_swap
+}
 
 # Cells that kept their master hold their place; new and resized cells are
 # legalized around them.
@@ -265,7 +302,9 @@ proc failed_placements {log} {
   }
   return $names
 }
-if {[catch {detailed_placement} message]} {
+if {$swap_only} {
+  puts "eco: threshold-voltage swaps alone, no cell legalized"
+} elseif {[catch {detailed_placement} message]} {
   puts "eco: detailed placement among the locked cells failed: $message"
   set placed 0
   foreach reach {5 20} {
@@ -389,7 +428,12 @@ foreach name $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-if {$eco_grt eq "incremental"} {
+if {$swap_only} {
+  if {[llength $touched] > 0 || [llength $changed] > 0 || $under > 0} {
+    error "eco: threshold-voltage swaps changed [llength $touched] nets and [llength $changed] footprints"
+  }
+  puts "eco: no net changed, nothing routed again"
+} elseif {$eco_grt eq "incremental"} {
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt {*}$route_args
 } else {
   # The new cells stand where the placement was already full: on the R6
@@ -415,7 +459,9 @@ set skip {}
 foreach name $touched {
   dict set skip $name 1
 }
-puts "eco: guides put back on [guide_restore $block $guides_before $skip] nets that the repair left alone"
+if {!$swap_only} {
+  puts "eco: guides put back on [guide_restore $block $guides_before $skip] nets that the repair left alone"
+}
 # A level may cap the router's passes (ROUTE_END_ITER), as in its
 # detailed route: the database is then written with what is left, which
 # the report lists.
@@ -423,7 +469,9 @@ set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $build/eco_ma
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
   lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
 }
-route_again $build/9_eco.log {*}$route_args
+if {!$swap_only} {
+  route_again $build/9_eco.log {*}$route_args
+}
 
 write_db $build/9_eco.odb
 
