@@ -150,7 +150,11 @@ if {[lsearch -exact {all swap swap_hold} $eco_moves] < 0} {
   error "eco: ECO_MOVES is '$eco_moves', not all, swap or swap_hold"
 }
 set swap_only [expr {$eco_moves eq "swap"}]
-if {$eco_grt eq "incremental" && !$swap_only} {
+# The swaps too start the incremental global route: without it, the R10
+# slice's first swap crashed in the router's callback on the changed cell
+# (Signal 11 in grt::GlobalRouter::addDirtyNet from dbInst::swapMaster),
+# with or without the nets' guides.
+if {$eco_grt eq "incremental" || $swap_only} {
   global_route -start_incremental
 }
 
@@ -432,6 +436,9 @@ if {$swap_only} {
   if {[llength $touched] > 0 || [llength $changed] > 0 || $under > 0} {
     error "eco: threshold-voltage swaps changed [llength $touched] nets and [llength $changed] footprints"
   }
+  # the router's incremental route is closed, and every net's guides are
+  # put back below, since no wire changed
+  global_route -end_incremental {*}$route_args
   puts "eco: no net changed, nothing routed again"
 } elseif {$eco_grt eq "incremental"} {
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt {*}$route_args
@@ -459,9 +466,7 @@ set skip {}
 foreach name $touched {
   dict set skip $name 1
 }
-if {!$swap_only} {
-  puts "eco: guides put back on [guide_restore $block $guides_before $skip] nets that the repair left alone"
-}
+puts "eco: guides put back on [guide_restore $block $guides_before $skip] nets that the repair left alone"
 # A level may cap the router's passes (ROUTE_END_ITER), as in its
 # detailed route: the database is then written with what is left, which
 # the report lists.

@@ -44,3 +44,13 @@ lookup_GRT_RES_AWARE = 0
 # run R6). The router now starts again with the wires around such a pin's
 # cell removed (flow/route_again.tcl).
 lookup_ECO = 1
+# New nets get the placement's wire estimate before the extracted
+# parasitics replace the rest (as at the top): in run R10 the repair read
+# +5.2 ps at SS with wire-load models on its new nets (EST-0027), and the
+# extraction after routing -44.3 ps, through a clone of a BUFx24 gain
+# buffer whose 19 loads took 141.6 ps. With the estimate, the incremental
+# global route stopped on GRT-0703 (a pin without a segment; run R10, as at
+# the top in run R9), so the touched nets' guides come from a whole global
+# route, as at the top; not yet run on the lookup.
+lookup_ECO_ESTIMATE = placement
+lookup_ECO_GRT = full

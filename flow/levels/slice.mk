@@ -73,7 +73,13 @@ slice_ROUTE_END_ITER = 32
 # 14 minutes each at 8 threads) and was stopped. The stage stays off, and
 # the slice waits for a rebuild with the drain's gain buffering and grid
 # mended before its route.
-slice_ECO = 0
+# Run R10 takes the ECO again with threshold-voltage swaps alone
+# (ECO_MOVES swap), which move no cell and route nothing: global route left
+# the drain's output ports 39.7 ps short at SS, on an SDFHx1 at RVT, an
+# inverter and the port buffer, where swaps took such paths from -13.5 to
+# +5.0 ps on run R6's tree stage.
+slice_ECO = 1
+slice_ECO_MOVES = swap
 slice_ECO_GRT = full
 # eight threads, beside the lookup's ECO at seven
 slice_ECO_THREADS = 8
