@@ -153,7 +153,10 @@ set swap_only [expr {$eco_moves eq "swap"}]
 # The swaps too start the incremental global route: without it, the R10
 # slice's first swap crashed in the router's callback on the changed cell
 # (Signal 11 in grt::GlobalRouter::addDirtyNet from dbInst::swapMaster),
-# with or without the nets' guides.
+# with or without the nets' guides. With it, the swaps took the wires off
+# the swapped cells' nets (283 nets that sign-off found open, run R10), so
+# this session only chooses the swaps, and flow/apply_swaps.tcl makes them
+# on the routed database in a session of its own.
 if {$eco_grt eq "incremental" || $swap_only} {
   global_route -start_incremental
 }
@@ -436,10 +439,22 @@ if {$swap_only} {
   if {[llength $touched] > 0 || [llength $changed] > 0 || $under > 0} {
     error "eco: threshold-voltage swaps changed [llength $touched] nets and [llength $changed] footprints"
   }
-  # the router's incremental route is closed, and every net's guides are
-  # put back below, since no wire changed
-  global_route -end_incremental {*}$route_args
-  puts "eco: no net changed, nothing routed again"
+  set f [open $build/eco_swaps.txt w]
+  set swaps 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      puts $f [list $name [[$inst getMaster] getName]]
+      incr swaps
+    }
+  }
+  close $f
+  puts "eco: $swaps threshold-voltage swaps, made on the routed database by flow/apply_swaps.tcl"
+  exec env IN=$build/8_route.odb SWAPS=$build/eco_swaps.txt OUT=$build/9_eco.odb \
+    openroad -no_init -no_splash -exit flow/apply_swaps.tcl >@ stdout 2>@ stderr
+  # this session's wires are no longer the routed ones: the final stage
+  # extracts and reports the swapped database
+  exit
 } elseif {$eco_grt eq "incremental"} {
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt {*}$route_args
 } else {

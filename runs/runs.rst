@@ -336,3 +336,15 @@ from the clock tree on include clock and hold buffers.
      - 0 in the route; 1,006 after the ECO's route (double-spacing clock nets); 1 V5 spacing at sign-off
      - 110,321
      - run_r9
+   * - R10-slice
+     - slice
+     - 16
+     - rebuilt from the power grid with fanout trees by location and straps every 2.7 um, ECO by threshold-voltage swaps alone, GDS, views, whole sign-off run (SIGNOFF OPEN)
+     - 18,668 / 26,749 (final report)
+     - -19.8 (sign-off, SS)
+     - -26.7
+     - -18.3 (FF)
+     - 0
+     - 11 after the cap of 32 passes (2 h 52 at 8 threads), all M6 shorts
+     - 14,247
+     - run_r10

@@ -34,16 +34,16 @@ mbalen_rc,wire_length_um,537757
 slice,bench_hit_cycles_per_instance,4
 slice,bench_hit_latency_cycles,14
 slice,bench_slice_pixels_per_cycle,16
-slice,cell_area_um2,4288.2
+slice,cell_area_um2,4165.01
 slice,core_area_um2,14246.9
 slice,die_area_um2,14780.6
 slice,excepted_endpoints,24
 slice,exceptions,4
-slice,hold_slack_ns,-0.003301
+slice,hold_slack_ns,-0.018312
 slice,max_delays_ns,1
 slice,period_ns,1
-slice,power_mw,103.15
-slice,setup_slack_ns,-0.26885
+slice,power_mw,102.931
+slice,setup_slack_ns,-0.019818
 slice,synth_cells,18668
 slice,timed_endpoints,20382
-slice,wire_length_um,351400
+slice,wire_length_um,283584
