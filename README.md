@@ -11,44 +11,47 @@ hardened partition: the lookup and four copies of the slice.
 ![Placed top level](runs/mbalen_rc_placed.png)
 
 Status: not signed off. Every level has a routed database, a GDS and a
-whole sign-off run on record (runs R8 and R9, runs/run_r9.rst). The
-lookup, after its second timing ECO, is SIGNOFF OPEN on IR drop alone
-(0.531% against 0.5%); its setup (+6.7 ps at SS), hold (+6.0 ps at FF),
-slew, DRC, LVS, clocks, equivalence and gate-level simulation pass (run
-R9). The slice keeps run R6's layout and is SIGNOFF OPEN (setup -268.9 ps
-at SS, slew up to 1.25 ns on the drain's scan enable, IR 1.35%, seven
-routing violations left by the capped route, one of them a short); its
-ECO, tried in runs R8 and R9, did not route. The top, rebuilt in run R9
-on views whose inputs carry the cells' slew limit, misses setup by 99.6 ps
-at SS (41 endpoints) and output setup on scan_out by 140.6 ps, has nine
-pins over the slew limit and one port register 2.4 ps over its skew
-limit, and keeps the V5 spacing inside the slice; hold (+0.5 ps at FF),
-equivalence, RTL, crossings, abstracts, LVS and routing pass. Its first
-whole run ended SIGNOFF FAIL on the clocks check, whose miss had no
-pending row yet; with the row, the second run stands at SIGNOFF OPEN. Sign-off's IR check
-reads 4.71% and 5.84% at the partitions' middles, where it draws each
-partition's whole current; the own check that draws it along the
-partitions' pins reads 0.945% and 1.377% against the top's 2.5% (a
-'tool:' row).
+whole sign-off run on record (runs R9 and R10, runs/run_r10.rst). The
+slice, rebuilt in run R10 with fanout trees by location and a grid of
+straps every 2.7 um, is SIGNOFF OPEN: setup -19.8 ps at SS on one endpoint
+(-268.9 ps in run R8), hold -18.3 ps at FF on 19 endpoints, 63 pins over
+the slew limit (up to 469.8 ps), IR 0.598% and 0.580% against its 0.5%
+share (1.25% and 1.35%), and 11 M6 shorts left by its capped route over
+one register file's pin edge, which LVS counts too. The lookup's record
+is run R9's: SIGNOFF OPEN on IR drop alone (0.531% against 0.5%), with
+setup (+6.7 ps at SS), hold (+6.0 ps at FF), slew, DRC, LVS, clocks,
+equivalence and gate-level simulation passing; its run R10 rebuild on the
+new grid is described in runs/run_r10.rst. The top's record is run R9's,
+built on the partitions' earlier views: it misses setup by 99.6 ps at SS
+(41 endpoints) and output setup on scan_out by 140.6 ps, has nine pins
+over the slew limit and one port register 2.4 ps over its skew limit, and
+keeps the V5 spacing inside the slice; hold (+0.5 ps at FF), equivalence,
+RTL, crossings, abstracts, LVS and routing pass. Sign-off's IR check reads
+4.71% and 5.84% at the partitions' middles, where it draws each
+partition's whole current (the same again with signoff 1.6d in run R10);
+the own check that draws it along the partitions' pins reads 0.945% and
+1.377% against the top's 2.5% (a 'tool:' row). The top's RTL now holds
+scan_out[3:0] low outside shift, and the top has not been built on it or
+on the R10 partitions.
 
 ![Routed top, run R9](runs/mbalen_rc_routed.png)
 
 ![Routed lookup, run R9 (ECO)](runs/lookup_routed.png)
 
-![Routed slice, run R6](runs/slice_routed.png)
+![Routed slice, run R10](runs/slice_routed.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +6.7 ps (R9); slice -268.9 ps (138 endpoints, R8 on the R6 layout); top -99.6 ps (41 endpoints, TNS -1.641 ns; scan_out output setup -140.6 ps), R9; all sign-off | R9, R8 |
-| hold WNS at SS and FF | 0 ps | lookup +6.0 ps (FF, R9); slice -3.3 ps (FF, 11 endpoints, R8); top +0.5 ps (FF, R9); all sign-off | R9, R8 |
+| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +6.7 ps (R9); slice -19.8 ps (1 endpoint; output setup -6.8 ps on one port, R10); top -99.6 ps (41 endpoints, TNS -1.641 ns; scan_out output setup -140.6 ps), R9; all sign-off | R10, R9 |
+| hold WNS at SS and FF | 0 ps | lookup +6.0 ps (FF, R9); slice -18.3 ps (FF, 19 endpoints, R10); top +0.5 ps (FF, R9); all sign-off | R10, R9 |
 | global route overflow | 0 | lookup 0, slice 0, top 0 | R5 |
-| detailed route violations | 0 | lookup 0 after its ECO's route (64 min at 7 threads, R9); top 0 after its route, 1,006 after its ECO's 64 passes (gated clock nets' double spacing against the rails; sign-off's routing check, at the LEF's spacing, passes), R9; slice 7 after its cap of 32 passes (3 h 03 at 14 threads, R6) | R9, R6 |
-| DRC, LVS | clean | lookup clean (R9); slice DRC passes, LVS open on one short, routing check open on 7 violations (R8); top LVS and routing pass, DRC open on one V5 spacing inside the slice (R9); all sign-off | R9, R8 |
-| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.523% (VDD), 0.531% (VSS) (R9); slice 1.25% (VDD), 1.35% (VSS) (R8); top 0.945% (VDD), 1.377% (VSS) with the partitions' current along their pins (`make check-ir-spread`), 4.71% and 5.84% in sign-off's check, which draws it at their pins' middles (R9) | R9, R8 |
+| detailed route violations | 0 | lookup 0 after its ECO's route (64 min at 7 threads, R9); top 0 after its route, 1,006 after its ECO's 64 passes (gated clock nets' double spacing against the rails; sign-off's routing check, at the LEF's spacing, passes), R9; slice 11 (all M6 shorts) after its cap of 32 passes (2 h 52 at 8 threads, R10) | R10, R9 |
+| DRC, LVS | clean | lookup clean (R9); slice DRC passes, LVS open on 10 shorts, routing check open on 11 M6 shorts (R10); top LVS and routing pass, DRC open on one V5 spacing inside the slice (R9); all sign-off | R10, R9 |
+| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.523% (VDD), 0.531% (VSS) (R9); slice 0.598% (VDD), 0.580% (VSS) (R10); top 0.945% (VDD), 1.377% (VSS) with the partitions' current along their pins (`make check-ir-spread`), 4.71% and 5.84% in sign-off's check, which draws it at their pins' middles (R9) | R10, R9 |
 | clock slew | at most 60 ps at typical | every level passes the sign-off clocks check (top 27.9 ps) | R8 |
-| power, workload at TT | none set | lookup 14.0 mW (R9), slice 103.1 mW (R8), top 437.5 mW (R9) with the partitions at their own runs' figures | R9, R8 |
+| power, workload at TT | none set | lookup 14.0 mW (R9), slice 102.9 mW (R10), top 437.5 mW (R9) with the partitions at their own runs' figures | R10, R9 |
 | hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles | bench `workload`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
@@ -90,30 +93,31 @@ with a fault each.
 
 Open:
 
-- The lookup (run R9, after its second ECO) has 0.523% (VDD) and 0.531%
-  (VSS) of IR drop against its 0.5% share on a grid of M5 and M6 straps
-  every 5.4 um. Its tag SRAM counts 7.85 mW in the drop (the Liberty's
-  2.85 mW and the specification's 5 mW, which the check adds), where the
-  requirements take 5 mW.
-- The slice (run R6's layout) misses setup by 268.9 ps at SS on the
-  drain's beat select, has 371 pins over the slew limit (the drain's scan
-  enable, up to 1.25 ns), 1.25 to 1.35% of IR drop against its 0.5% share,
-  and seven routing violations that its capped detailed route left, one a
-  short. Its ECO's repair reached -44.6 ps (run R8) and +5.0 ps (run R9)
-  on its estimate and cleared those slews, but the ECO did not route: in
-  run R8 its incremental global route ran 37 minutes without ending, and in
-  run R9, with guides from a global route of the unrouted nets, its
-  detailed router stood at 27,504 violations after five passes. The
-  slice's ECO is off. Its pre-placement gain buffering (chains of BUFx24
-  with 30 to 44 loads each) and its grid need mending before its next
-  route. Drawn along the SRAMs' bars, its drop reads 1.61 to 1.70%, so
-  its grid needs straps every 2.7 um or wider ones (trials in run R8), at
-  a cost of routing tracks on M5 and M6.
-- A scan-enable tree built by location (flow/scan_enable_tree.tcl, off)
-  cut the slice's placed wire length by 10% but its global route read
-  setup -89.8 ps at SS against -62.8 ps (run R7, on a scratch copy); its
-  slews were not read, and the slice's route (three hours) was not run
-  with it.
+- The lookup's record (run R9, after its second ECO) has 0.523% (VDD) and
+  0.531% (VSS) of IR drop against its 0.5% share on a grid of M5 and M6
+  straps every 5.4 um. Its tag SRAM counts 7.85 mW in the drop (the
+  Liberty's 2.85 mW and the specification's 5 mW, which the check adds),
+  where the requirements take 5 mW. Rebuilt in run R10 on straps every
+  2.7 um, it routed clean, but its ECO read -44.3 ps at SS once routed
+  (+5.2 ps on the repair's estimate, with no wire estimate on new nets),
+  and with the placement's estimate its incremental global route stopped
+  on GRT-0703; its ECO now takes guides from a whole global route, as the
+  top's does (see runs/run_r10.rst for how far that went).
+- The slice (run R10) misses setup by 19.8 ps at SS on one clock-gate
+  enable (from the fwr_row[0] input) and output setup by 6.8 ps on one
+  drain output, hold by 18.3 ps at FF on 19 endpoints, has 63 pins over
+  the slew limit (up to 469.8 ps; among them leaf buffers of the fanout
+  trees, whose root nets span their leaves), 0.598% and 0.580% of IR drop
+  against its 0.5% share (worst at the east band register file), and 11
+  M6 shorts between signal nets that its detailed route left after its cap
+  of 32 passes, all over the east pin edge of band register file group 1
+  bank 0 (LVS counts 10). Its ECO makes threshold-voltage swaps alone
+  (118), since its ECOs with every move did not route in runs R8 and R9;
+  hold needs buffers and so an ECO route. The fanout trees (every net over
+  24 loads, flow/fanout_tree.tcl) replaced run R7's scan-enable tree.
+- At the slice, sign-off's mutant check of run R10 reports one survivor,
+  u_issue.place_step_q[1] inverted (rtl/rc_slice_issue.v line 182); it has
+  not yet been examined and has no better test yet.
 - The DRC repair stage (flow/drc_repair.tcl) stopped on the slice each time
   on a drain register's pin without an access point (DRT-1231), and is off;
   it now shares the ECO's restart on that error, which has not been tried
@@ -142,7 +146,8 @@ Open:
   limits (a 256x128 8.8 mW, a 64x64 register file 7.5 mW, the 64x256 tag
   SRAM 7.85 mW), where the requirements take 6, 2 and 5 mW for the drop.
   The locked figures are kept as they are; the difference is listed here.
-- Of the project's own checks on the final data of every level (run R9),
+- Of the project's own checks on the final data of every level (run R9;
+  not run again in run R10, whose slice the top is not yet built on),
   flat timing fails (func setup -262.1 ps at SS, -138.4 ps through a
   partition pin on slice 3's scan_out[3]; func hold -5.5 ps at FF through
   a partition pin) and the IR shares fail on the partitions (slice 1.354%,
