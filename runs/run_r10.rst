@@ -144,3 +144,24 @@ Slice (floorplan and placement inputs of run R6, grid to GDS)
    ended SIGNOFF FAIL on the parasitics check (283 nets) and the record
    check's comparison with run R8's figures; that database was made again
    as above.
+
+Lookup (grid to GDS on the new grid, inputs of run R5 otherwise)
+   Detailed route: 19,872, 5,916 and 5,538 violations after its first
+   three passes (15,217, 3,593 and 3,388 in run R5 on the 5.4 um grid),
+   then 0 (route 1 h 28 at 7 threads).
+
+   ECO, first try (ECO_MOVES all, no wire estimate on new nets): the
+   extraction read setup -56.9 ps at SS (62 endpoints); the repair moved
+   the slow loads of eight gain buffers to copies, and reached +5.2 ps
+   with 180 threshold-voltage swaps, 12 larger cells and 7 clones, on
+   wire-load models for the nets it made (EST-0027); one hold buffer. Its
+   router took 72 changed nets and 1,337 nets under new or resized cells,
+   21,272 violations after its first pass, 0 at the end. The extraction
+   after it read -44.3 ps at SS (11 endpoints), through a clone of a
+   BUFx24 gain buffer (clone10349, 19 loads, 141.6 ps); hold +6.2 ps at FF.
+   Not signed off.
+
+   ECO, second try (ECO_ESTIMATE placement, as at the top): the incremental
+   global route stopped on GRT-0703 (no segment reaches a pin position),
+   as the top's did in run R9. The third try takes the touched nets'
+   guides from a whole global route (lookup_ECO_GRT = full).
