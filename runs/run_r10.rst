@@ -165,3 +165,24 @@ Lookup (grid to GDS on the new grid, inputs of run R5 otherwise)
    global route stopped on GRT-0703 (no segment reaches a pin position),
    as the top's did in run R9. The third try takes the touched nets'
    guides from a whole global route (lookup_ECO_GRT = full).
+
+   ECO, third try (placement estimate, whole global route): the repair
+   reached +5.5 ps on its estimate with 4 buffers removed, 11 inserted, 50
+   swaps, 4 larger cells and 4 clones, and 2 hold buffers; its router took
+   76 changed nets and 1,371 under new or resized cells, 18,217 violations
+   after its first pass and 0 after its ninth. The final stage read setup
+   -52.8 ps at SS (25 endpoints): the estimate did not bring the repair's
+   figure nearer to the routed one.
+
+   ``signoff run signoff/lookup.toml --record``: SIGNOFF OPEN, 25 passed;
+   open: slack (setup -52.8 ps at SS, 27 endpoints, worst from a
+   scoreboard entry's eligible register to iss_slot_q[6]), electrical (5
+   pins at FF only, up to 328.2 ps). IR drop 0.197% against its 0.5%
+   share (0.531% on the 5.4 um grid in run R9): the IR row is removed.
+   Hold +5.6 ps at FF; power 14.1 mW. A first run to a scratch folder had
+   ended SIGNOFF FAIL on the IR row that no longer failed and on the two
+   misses without rows.
+
+   The lookup's misses run through the gain repair's chains of BUFx24, as
+   the slice's did before its fanout trees; the lookup is not yet built
+   with them (lookup_FANOUT_TREE is unset).

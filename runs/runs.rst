@@ -348,3 +348,15 @@ from the clock tree on include clock and hold buffers.
      - 11 after the cap of 32 passes (2 h 52 at 8 threads), all M6 shorts
      - 14,247
      - run_r10
+   * - R10-lookup
+     - lookup
+     - 16
+     - rebuilt from the power grid with straps every 2.7 um, ECO with the placement's estimate on new nets and guides from a whole global route, GDS, views, whole sign-off run (SIGNOFF OPEN)
+     - 23,515 / 30,071 (final report)
+     - -52.8 (sign-off, SS)
+     - -398.6
+     - +5.6 (FF)
+     - 0
+     - 0 (route 1 h 28 and ECO route at 7 threads)
+     - 9,197
+     - run_r10

@@ -17,11 +17,12 @@ straps every 2.7 um, is SIGNOFF OPEN: setup -19.8 ps at SS on one endpoint
 (-268.9 ps in run R8), hold -18.3 ps at FF on 19 endpoints, 63 pins over
 the slew limit (up to 469.8 ps), IR 0.598% and 0.580% against its 0.5%
 share (1.25% and 1.35%), and 11 M6 shorts left by its capped route over
-one register file's pin edge, which LVS counts too. The lookup's record
-is run R9's: SIGNOFF OPEN on IR drop alone (0.531% against 0.5%), with
-setup (+6.7 ps at SS), hold (+6.0 ps at FF), slew, DRC, LVS, clocks,
-equivalence and gate-level simulation passing; its run R10 rebuild on the
-new grid is described in runs/run_r10.rst. The top's record is run R9's,
+one register file's pin edge, which LVS counts too. The lookup, rebuilt in
+run R10 on the same grid, is SIGNOFF OPEN: IR drop now passes (0.197%
+against 0.5%; 0.531% in run R9), hold passes (+5.6 ps at FF), and setup
+misses by 52.8 ps at SS on 27 endpoints (+6.7 ps in run R9), through the
+gain repair's chains of BUFx24 that the slice's fanout trees replaced;
+5 pins at FF are up to 8.2 ps over the slew limit. The top's record is run R9's,
 built on the partitions' earlier views: it misses setup by 99.6 ps at SS
 (41 endpoints) and output setup on scan_out by 140.6 ps, has nine pins
 over the slew limit and one port register 2.4 ps over its skew limit, and
@@ -36,7 +37,7 @@ on the R10 partitions.
 
 ![Routed top, run R9](runs/mbalen_rc_routed.png)
 
-![Routed lookup, run R9 (ECO)](runs/lookup_routed.png)
+![Routed lookup, run R10 (ECO)](runs/lookup_routed.png)
 
 ![Routed slice, run R10](runs/slice_routed.png)
 
@@ -44,14 +45,14 @@ on the R10 partitions.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +6.7 ps (R9); slice -19.8 ps (1 endpoint; output setup -6.8 ps on one port, R10); top -99.6 ps (41 endpoints, TNS -1.641 ns; scan_out output setup -140.6 ps), R9; all sign-off | R10, R9 |
-| hold WNS at SS and FF | 0 ps | lookup +6.0 ps (FF, R9); slice -18.3 ps (FF, 19 endpoints, R10); top +0.5 ps (FF, R9); all sign-off | R10, R9 |
+| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup -52.8 ps (27 endpoints, R10); slice -19.8 ps (1 endpoint; output setup -6.8 ps on one port, R10); top -99.6 ps (41 endpoints, TNS -1.641 ns; scan_out output setup -140.6 ps), R9; all sign-off | R10, R9 |
+| hold WNS at SS and FF | 0 ps | lookup +5.6 ps (FF, R10); slice -18.3 ps (FF, 19 endpoints, R10); top +0.5 ps (FF, R9); all sign-off | R10, R9 |
 | global route overflow | 0 | lookup 0, slice 0, top 0 | R5 |
-| detailed route violations | 0 | lookup 0 after its ECO's route (64 min at 7 threads, R9); top 0 after its route, 1,006 after its ECO's 64 passes (gated clock nets' double spacing against the rails; sign-off's routing check, at the LEF's spacing, passes), R9; slice 11 (all M6 shorts) after its cap of 32 passes (2 h 52 at 8 threads, R10) | R10, R9 |
-| DRC, LVS | clean | lookup clean (R9); slice DRC passes, LVS open on 10 shorts, routing check open on 11 M6 shorts (R10); top LVS and routing pass, DRC open on one V5 spacing inside the slice (R9); all sign-off | R10, R9 |
-| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.523% (VDD), 0.531% (VSS) (R9); slice 0.598% (VDD), 0.580% (VSS) (R10); top 0.945% (VDD), 1.377% (VSS) with the partitions' current along their pins (`make check-ir-spread`), 4.71% and 5.84% in sign-off's check, which draws it at their pins' middles (R9) | R10, R9 |
+| detailed route violations | 0 | lookup 0 after its ECO's route (R10); top 0 after its route, 1,006 after its ECO's 64 passes (gated clock nets' double spacing against the rails; sign-off's routing check, at the LEF's spacing, passes), R9; slice 11 (all M6 shorts) after its cap of 32 passes (2 h 52 at 8 threads, R10) | R10, R9 |
+| DRC, LVS | clean | lookup clean (R10); slice DRC passes, LVS open on 10 shorts, routing check open on 11 M6 shorts (R10); top LVS and routing pass, DRC open on one V5 spacing inside the slice (R9); all sign-off | R10, R9 |
+| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.197% (R10; 0.531% in R9 on straps every 5.4 um); slice 0.598% (VDD), 0.580% (VSS) (R10); top 0.945% (VDD), 1.377% (VSS) with the partitions' current along their pins (`make check-ir-spread`), 4.71% and 5.84% in sign-off's check, which draws it at their pins' middles (R9) | R10, R9 |
 | clock slew | at most 60 ps at typical | every level passes the sign-off clocks check (top 27.9 ps) | R8 |
-| power, workload at TT | none set | lookup 14.0 mW (R9), slice 102.9 mW (R10), top 437.5 mW (R9) with the partitions at their own runs' figures | R10, R9 |
+| power, workload at TT | none set | lookup 14.1 mW (R10), slice 102.9 mW (R10), top 437.5 mW (R9) with the partitions at their own runs' figures | R10, R9 |
 | hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles | bench `workload`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
@@ -93,16 +94,16 @@ with a fault each.
 
 Open:
 
-- The lookup's record (run R9, after its second ECO) has 0.523% (VDD) and
-  0.531% (VSS) of IR drop against its 0.5% share on a grid of M5 and M6
-  straps every 5.4 um. Its tag SRAM counts 7.85 mW in the drop (the
+- The lookup (run R10) misses setup by 52.8 ps at SS on 27 endpoints and
+  has 5 pins at FF up to 328.2 ps against the 320 ps slew limit. Its ECO's
+  repair read +5.2 ps (without a wire estimate on new nets) and +5.5 ps
+  (with the placement's) on its estimates, and -44.3 and -52.8 ps once
+  routed: the misses run through the gain repair's chains of BUFx24 and a
+  clone of one, which the fanout trees by location replace on the slice;
+  the lookup is not yet built with them. Its IR drop passes (0.197%) on
+  straps every 2.7 um; its tag SRAM counts 7.85 mW in the drop (the
   Liberty's 2.85 mW and the specification's 5 mW, which the check adds),
-  where the requirements take 5 mW. Rebuilt in run R10 on straps every
-  2.7 um, it routed clean, but its ECO read -44.3 ps at SS once routed
-  (+5.2 ps on the repair's estimate, with no wire estimate on new nets),
-  and with the placement's estimate its incremental global route stopped
-  on GRT-0703; its ECO now takes guides from a whole global route, as the
-  top's does (see runs/run_r10.rst for how far that went).
+  where the requirements take 5 mW.
 - The slice (run R10) misses setup by 19.8 ps at SS on one clock-gate
   enable (from the fwr_row[0] input) and output setup by 6.8 ps on one
   drain output, hold by 18.3 ps at FF on 19 endpoints, has 63 pins over
@@ -169,7 +170,7 @@ Open:
     make ci          # the test command (CI runs it through .ci/run)
     make place       # every level through detailed placement
     make gds         # both partitions, then the top, to GDS and views
-    make eco-LEVEL   # the timing ECO on a routed level (on for the lookup and the top)
+    make eco-LEVEL   # the timing ECO on a routed level (on at every level; the slice by threshold-voltage swaps alone)
     make repair-LEVEL  # the DRC repair of a routed level (off in the flow)
     make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC per level
     make signoff     # every level to GDS, the signoff command and own scripts
