@@ -117,8 +117,15 @@ Open:
   hold needs buffers and so an ECO route. The fanout trees (every net over
   24 loads, flow/fanout_tree.tcl) replaced run R7's scan-enable tree.
 - At the slice, sign-off's mutant check of run R10 reports one survivor,
-  u_issue.place_step_q[1] inverted (rtl/rc_slice_issue.v line 182); it has
-  not yet been examined and has no better test yet.
+  u_issue.place_step_q[1] inverted (rtl/rc_slice_issue.v line 182), which
+  no test can kill. Each place start loads the step count with 0, and the
+  mutant then counts 0, 3, 2, 1 where the design counts 0, 1, 2, 3, so
+  both reach the last step on the same cycle and place_more, the count's
+  only reader, never differs. A model check of the issue unit against this
+  mutant (sby with abc pdr, outside the repository, from zeros and from
+  any step count after reset) found every output equal; the same set-up
+  with bit 0 inverted found a difference at step 8. Sign-off's own proof
+  leaves it undecided, so it stays a survivor.
 - The DRC repair stage (flow/drc_repair.tcl) stopped on the slice each time
   on a drain register's pin without an access point (DRT-1231), and is off;
   it now shares the ECO's restart on that error, which has not been tried
