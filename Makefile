@@ -34,11 +34,12 @@ floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
 gpl-$(1): build/$(1)/4_gpl.odb
 place-$(1): build/$(1)/5_place.odb build/$(1)/reports/place.txt
-.PHONY: cts-$(1) grt-$(1) route-$(1) repair-$(1) eco-$(1) final-$(1) gds-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) repair-$(1) eco-$(1) swap-$(1) final-$(1) gds-$(1)
 cts-$(1): build/$(1)/6_cts.odb
 grt-$(1): build/$(1)/7_grt.odb
 route-$(1): build/$(1)/8_route.odb
 eco-$(1): build/$(1)/9_eco.odb
+swap-$(1): build/$(1)/9_swap.odb
 repair-$(1): build/$(1)/10_repair.odb
 final-$(1): build/$(1)/final.odb build/$(1)/reports/final_func.txt build/$(1)/reports/final_shift.txt build/$(1)/routed.png
 gds-$(1): build/$(1)/final.gds
@@ -163,9 +164,17 @@ build/%/eco.key: build/%/8_route.odb $$(call block_views,$$*) FORCE
 build/%/9_eco.odb: build/%/eco.key
 	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(call eco_threads,$*) BLOCKS='$($*_BLOCKS)' LAYER_ADJUST='$($*_LAYER_ADJUST)' ROUTE_END_ITER=$($*_ECO_END_ITER) ECO_GRT=$($*_ECO_GRT) ECO_ESTIMATE=$($*_ECO_ESTIMATE) ECO_MOVES=$($*_ECO_MOVES))
 
+# threshold-voltage swaps on the routed ECO database against its own
+# extraction, for a level that sets POST_SWAP; no wire changes
+build/%/swap.key: build/%/9_eco.odb $$(call block_views,$$*) FORCE
+	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/post_swap.tcl flow/apply_swaps.tcl flow/extract.tcl,$(call eco_threads,$*))
+
+build/%/9_swap.odb: build/%/swap.key
+	$(call run,$*,9_swap,$(OPENROAD) flow/post_swap.tcl,THREADS=$(call eco_threads,$*) BLOCKS='$($*_BLOCKS)')
+
 # DRC repair, for a level that sets DRC_REPAIR: the wires at the violations
 # that the router left, in the detailed route or in the ECO, are routed again
-eco_db = $(if $(filter 1,$($(1)_ECO)),9_eco,8_route)
+eco_db = $(if $(filter 1,$($(1)_ECO)),$(if $(filter 1,$($(1)_POST_SWAP)),9_swap,9_eco),8_route)
 eco_drc = $(if $(filter 1,$($(1)_ECO)),eco_drc.rpt,route_drc.rpt)
 build/%/repair.key: build/%/$$(call eco_db,$$*).odb FORCE
 	$(call update_key,$< build/$*/reports/$(call eco_drc,$*) flow/common.tcl flow/drc_repair.tcl flow/route_again.tcl,$(call route_threads,$*))

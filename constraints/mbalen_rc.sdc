@@ -101,6 +101,14 @@ if {$mode eq "flow"} {
   # its hold to the tester.
   set_max_delay 10000 -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
+
+  # scan_out[0] to [3] are slice 3's chain ends, which the top gates with
+  # scan_en: they stay low while scan_en is low (the top testbench fails
+  # on any other value after reset), so they change only in shift, on the
+  # 10 ns shift clock, which the shift mode times. The flow times them as
+  # shift does, ten core periods, with hold at the usual edge.
+  set_multicycle_path 10 -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+  set_multicycle_path 9 -hold -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 } else {
   set_input_delay {*}$core_edge -max $core_scan [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]

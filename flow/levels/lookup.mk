@@ -24,6 +24,13 @@ lookup_CLOCK_TUNE = 1
 lookup_DENSITY = 0.60
 lookup_SCAN_CHAINS = core_clk {0 1 2 3}
 lookup_SPARES = u_scoreboard 40
+# Nets with more than 24 loads get a fanout tree by location
+# (flow/fanout_tree.tcl) before the gain repair, as in the slice. In run
+# R10 the ECO's setup misses (-52.8 ps at SS at sign-off, 27 endpoints)
+# ran through the gain repair's chains of BUFx24 from the scoreboard's
+# eligible registers; with the trees (run R11, 353 nets) the ECO's
+# extraction read -22.5 ps on 10 endpoints.
+lookup_FANOUT_TREE = 24
 
 # Routing. Capacity is kept free on M2 and M3, where detailed routing
 # failed at 55% and 51% usage (run R1). With the tag SRAM at the middle of
@@ -51,6 +58,11 @@ lookup_ECO = 1
 # buffer whose 19 loads took 141.6 ps. With the estimate, the incremental
 # global route stopped on GRT-0703 (a pin without a segment; run R10, as at
 # the top in run R9), so the touched nets' guides come from a whole global
-# route, as at the top; not yet run on the lookup.
+# route, as at the top.
 lookup_ECO_ESTIMATE = placement
 lookup_ECO_GRT = full
+# Threshold-voltage swaps after the ECO, on its own extraction
+# (flow/post_swap.tcl): the ECO's repair met setup on its estimate (+5.1 ps
+# at SS) and its extraction read -22.5 ps, on deep paths from the
+# scoreboard into the issue registers (run R11).
+lookup_POST_SWAP = 1

@@ -50,10 +50,11 @@ mbalen_rc_ECO = 1
 # once they were routed.
 mbalen_rc_ECO_ESTIMATE = placement
 
-# The top is built after its partitions, on the whole machine.
+# Eight threads in every stage, so that the top can be built beside a
+# partition's route at seven (runs up to R9 routed the top at twelve).
 mbalen_rc_THREADS = 8
-mbalen_rc_ROUTE_THREADS = 12
-mbalen_rc_ECO_THREADS = 12
+mbalen_rc_ROUTE_THREADS = 8
+mbalen_rc_ECO_THREADS = 8
 # With the incremental global route open, the ECO's setup repair stopped on
 # GRT-0703 (no routed segment at a pin) in run R9, once new nets had the
 # placement's estimate; the touched nets' guides come from a route of the

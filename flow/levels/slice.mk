@@ -73,16 +73,22 @@ slice_ROUTE_END_ITER = 32
 # 14 minutes each at 8 threads) and was stopped. The stage stays off, and
 # the slice waits for a rebuild with the drain's gain buffering and grid
 # mended before its route.
-# Run R10 takes the ECO again with threshold-voltage swaps alone
-# (ECO_MOVES swap), which move no cell and route nothing: global route left
-# the drain's output ports 39.7 ps short at SS, on an SDFHx1 at RVT, an
-# inverter and the port buffer, where swaps took such paths from -13.5 to
-# +5.0 ps on run R6's tree stage.
+# Run R10 took the ECO with threshold-voltage swaps alone (ECO_MOVES
+# swap), which move no cell and route nothing, and left hold 18.3 ps short
+# at FF on 19 endpoints. Run R11 adds hold buffers (ECO_MOVES swap_hold):
+# 103 buffers, 319 nets changed and 2,369 more under the new cells, routed
+# from guides of the incremental global route, since with a whole global
+# route the swaps stopped in the router's callback (Signal 11, as in run
+# R10). Its router ended at 13 violations after 16 passes, and hold at FF
+# read +0.2 ps.
 slice_ECO = 1
-slice_ECO_MOVES = swap
-slice_ECO_GRT = full
-# eight threads, beside the lookup's ECO at seven
-slice_ECO_THREADS = 8
+slice_ECO_MOVES = swap_hold
+# four threads, beside the lookup's route and the top's
+slice_ECO_THREADS = 4
+# threshold-voltage swaps after the ECO, on its own extraction
+# (flow/post_swap.tcl), for the ports' paths that the ECO left up to
+# 19.1 ps short at SS (run R11)
+slice_POST_SWAP = 1
 # The ECO's router also takes the seven violations that the capped route
 # left, where that route stood still from its 32nd pass on: capped at 16
 # passes.
