@@ -163,12 +163,19 @@ check-scan-shift-fault: $(OWN_NETLISTS)
 	  echo "scan_shift passed a flop whose scan enable is tied low"; exit 1; \
 	fi
 	@grep -q '^FAIL  rc_slice/chain[0-3] ' $(FAULTS)/scan_shift/fault.log || { echo "no chain failure seen"; exit 1; }
+	$(PYTHON) tests/faults/scan_gate_fault.py $(call own_netlist,mbalen_rc) $(FAULTS)/scan_shift/top.v
+	@if $(PYTHON) scripts/scan_shift.py --top mbalen_rc --netlist $(FAULTS)/scan_shift/top.v \
+	    --block $(call own_netlist,lookup) --block $(call own_netlist,slice) \
+	    $(addprefix --model ,$(MACRO_MODELS)) --out $(FAULTS)/scan_shift/top > $(FAULTS)/scan_shift/top.log 2>&1; then \
+	  echo "scan_shift passed a chain end whose gate scan_en does not open"; exit 1; \
+	fi
+	@grep -q '^FAIL  mbalen_rc/trace .*chain 0: ' $(FAULTS)/scan_shift/top.log || { echo "no trace failure seen"; exit 1; }
 	@if $(PYTHON) scripts/scan_shift.py --top rc_slice --netlist $(FAULTS)/missing.v \
 	    --out $(FAULTS)/scan_shift/missing > $(FAULTS)/scan_shift/missing.log 2>&1; then \
 	  echo "scan_shift passed without its netlist"; exit 1; \
 	fi
 	@grep -q '^FAIL  inputs  no file' $(FAULTS)/scan_shift/missing.log || { echo "no missing-file failure seen"; exit 1; }
-	@echo "scan_shift failed on both faults, as it must"
+	@echo "scan_shift failed on all three faults, as it must"
 
 check-four-state-fault:
 	@mkdir -p $(FAULTS)/four_state

@@ -19,6 +19,7 @@ WINDOW = 32
 MARKER = 9
 BUFFERS = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)")
 INVERTERS = re.compile(r"^(INV|CKINV)")
+AND_GATES = re.compile(r"^AND2x")
 
 passed = 0
 failed = 0
@@ -77,6 +78,11 @@ class Graph:
             elif BUFFERS.match(instance.cell) and pin == "A" and "Y" in instance.pins:
                 flip = inverted ^ bool(INVERTERS.match(instance.cell))
                 found.extend(self.scan_sinks(instance.pins["Y"][0], flip, depth + 1))
+            elif AND_GATES.match(instance.cell) and pin in ("A", "B") and "Y" in instance.pins:
+                # the top's chain ends are gated by scan_en, which is high in shift
+                other = instance.pins["B" if pin == "A" else "A"][0]
+                if self.clock_of(other) == "scan_en":
+                    found.extend(self.scan_sinks(instance.pins["Y"][0], inverted, depth + 1))
         return found
 
     def clock_of(self, net, depth=0):
