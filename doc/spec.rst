@@ -684,8 +684,8 @@ function is unchanged), since synthesis merged the four equal copies and
 sign-off's RTL-to-netlist check of run R6 found 256 registers apart; the
 check passes in run R7. A second change holds the top's ``scan_out[3:0]``
 low while ``scan_en`` is low (see Scan), since sign-off of run R9 found them
-140.6 ps short of output setup at SS in func mode; the top has not yet
-been built on it. The die outlines that the floorplan gives on the frozen
+140.6 ps short of output setup at SS in func mode; the top is built on
+it from run R11. The die outlines that the floorplan gives on the frozen
 RTL, unchanged by these changes:
 
 =========== ===================== ============

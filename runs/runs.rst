@@ -360,3 +360,39 @@ from the clock tree on include clock and hold buffers.
      - 0 (route 1 h 28 and ECO route at 7 threads)
      - 9,197
      - run_r10
+   * - R11-lookup
+     - lookup
+     - 16
+     - rebuilt from placement with fanout trees by location, ECO, threshold-voltage swaps on the ECO's extraction, GDS, views, whole sign-off run (SIGNOFF PASS)
+     - 23,515 / 30,791 (final report)
+     - +5.0 (sign-off, SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 (route 1 h 41 and ECO route at 7 threads)
+     - 9,197
+     - run_r11
+   * - R11-slice
+     - slice
+     - 16
+     - ECO with threshold-voltage swaps and 103 hold buffers on run R10's route, swaps on the ECO's extraction, GDS, views, whole sign-off run (SIGNOFF OPEN)
+     - 18,668 / 26,852 (final report)
+     - -20.3 (sign-off, SS)
+     - -29.6
+     - +0.2 (FF)
+     - 0
+     - 13 at the ECO router's cap of 16 passes (11 M6 shorts, 2 M4 spacings)
+     - 14,247
+     - run_r11
+   * - R11-top
+     - mbalen_rc
+     - 16
+     - synthesis to GDS on the current RTL and the partitions' run R10 views, ECO, whole sign-off run (SIGNOFF OPEN)
+     - 12,102 / 20,798 (final report)
+     - -35.0 (sign-off, SS)
+     - -339
+     - -6.5 (FF)
+     - 0
+     - 0 in the route and in the ECO's route
+     - 110,321
+     - run_r11

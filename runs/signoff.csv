@@ -2,48 +2,48 @@ name,figure,value
 lookup,bench_hit_cycles_per_instance,4
 lookup,bench_hit_latency_cycles,14
 lookup,bench_slice_pixels_per_cycle,16
-lookup,cell_area_um2,4848.02
+lookup,cell_area_um2,4632.12
 lookup,core_area_um2,9196.83
 lookup,die_area_um2,9615.8
 lookup,excepted_endpoints,0
 lookup,exceptions,2
-lookup,hold_slack_ns,0.005608
+lookup,hold_slack_ns,0.007526
 lookup,period_ns,1
-lookup,power_mw,14.121
-lookup,setup_slack_ns,-0.052802
+lookup,power_mw,13.9009
+lookup,setup_slack_ns,0.005044
 lookup,synth_cells,23515
 lookup,timed_endpoints,20140
-lookup,wire_length_um,293848
+lookup,wire_length_um,254432
 mbalen_rc,bench_hit_cycles_per_instance,4
 mbalen_rc,bench_hit_latency_cycles,14
 mbalen_rc,bench_slice_pixels_per_cycle,16
-mbalen_rc,cell_area_um2,3767.19
+mbalen_rc,cell_area_um2,3775.83
 mbalen_rc,core_area_um2,110321
 mbalen_rc,die_area_um2,112287
 mbalen_rc,excepted_endpoints,472
 mbalen_rc,exceptions,10
 mbalen_rc,hit_rate_vs_planned,1
-mbalen_rc,hold_slack_ns,0.000472
+mbalen_rc,hold_slack_ns,-0.006548
 mbalen_rc,max_delays_ns,1
 mbalen_rc,period_ns,1
-mbalen_rc,power_mw,437.468
-mbalen_rc,setup_slack_ns,-0.140558
-mbalen_rc,synth_cells,12231
-mbalen_rc,timed_endpoints,19764
-mbalen_rc,wire_length_um,537757
+mbalen_rc,power_mw,436.876
+mbalen_rc,setup_slack_ns,-0.034973
+mbalen_rc,synth_cells,12102
+mbalen_rc,timed_endpoints,19760
+mbalen_rc,wire_length_um,537674
 slice,bench_hit_cycles_per_instance,4
 slice,bench_hit_latency_cycles,14
 slice,bench_slice_pixels_per_cycle,16
-slice,cell_area_um2,4165.01
+slice,cell_area_um2,4172.52
 slice,core_area_um2,14246.9
 slice,die_area_um2,14780.6
 slice,excepted_endpoints,24
 slice,exceptions,4
-slice,hold_slack_ns,-0.018312
+slice,hold_slack_ns,0.000216
 slice,max_delays_ns,1
 slice,period_ns,1
-slice,power_mw,102.931
-slice,setup_slack_ns,-0.019818
+slice,power_mw,102.938
+slice,setup_slack_ns,-0.020324
 slice,synth_cells,18668
 slice,timed_endpoints,20382
-slice,wire_length_um,283584
+slice,wire_length_um,284359

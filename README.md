@@ -10,49 +10,44 @@ hardened partition: the lookup and four copies of the slice.
 
 ![Placed top level](runs/mbalen_rc_placed.png)
 
-Status: not signed off. Every level has a routed database, a GDS and a
-whole sign-off run on record (runs R9 and R10, runs/run_r10.rst). The
-slice, rebuilt in run R10 with fanout trees by location and a grid of
-straps every 2.7 um, is SIGNOFF OPEN: setup -19.8 ps at SS on one endpoint
-(-268.9 ps in run R8), hold -18.3 ps at FF on 19 endpoints, 63 pins over
-the slew limit (up to 469.8 ps), IR 0.598% and 0.580% against its 0.5%
-share (1.25% and 1.35%), and 11 M6 shorts left by its capped route over
-one register file's pin edge, which LVS counts too. The lookup, rebuilt in
-run R10 on the same grid, is SIGNOFF OPEN: IR drop now passes (0.197%
-against 0.5%; 0.531% in run R9), hold passes (+5.6 ps at FF), and setup
-misses by 52.8 ps at SS on 27 endpoints (+6.7 ps in run R9), through the
-gain repair's chains of BUFx24 that the slice's fanout trees replaced;
-5 pins at FF are up to 8.2 ps over the slew limit. The top's record is run R9's,
-built on the partitions' earlier views: it misses setup by 99.6 ps at SS
-(41 endpoints) and output setup on scan_out by 140.6 ps, has nine pins
-over the slew limit and one port register 2.4 ps over its skew limit, and
-keeps the V5 spacing inside the slice; hold (+0.5 ps at FF), equivalence,
-RTL, crossings, abstracts, LVS and routing pass. Sign-off's IR check reads
-4.71% and 5.84% at the partitions' middles, where it draws each
-partition's whole current (the same again with signoff 1.6d in run R10);
-the own check that draws it along the partitions' pins reads 0.945% and
-1.377% against the top's 2.5% (a 'tool:' row). The top's RTL now holds
-scan_out[3:0] low outside shift, and the top has not been built on it or
-on the R10 partitions.
+Status: not signed off. The lookup is signed off: run R11 gives SIGNOFF
+PASS (setup +5.0 ps at SS, hold +7.5 ps at FF, IR drop 0.299%), built with
+fanout trees by location and threshold-voltage swaps after its ECO. Every
+level has a routed database, a GDS and a whole sign-off run on record
+(run R11, runs/run_r11.rst). The slice (run R10's route, run R11's ECO) is
+SIGNOFF OPEN: hold now passes with 103 hold buffers routed in its ECO,
+and it misses setup by 20.3 ps at SS on one clock-gate enable and output
+setup by 9.3 ps on one port, has 62 pins over the slew limit (up to
+469.6 ps), 0.598% and 0.580% of IR drop against its 0.5% share, and 11 M6
+shorts and two M4 spacings over one register file's pin edge, which LVS
+counts too (9 shorts). The top, rebuilt in run R11 on the current RTL and
+the partitions' run R10 views, is SIGNOFF OPEN: setup -35.0 ps at SS on 27
+endpoints (-99.6 ps in run R9), hold -6.5 ps at FF on 4 endpoints, 9 pins
+over the slew limit (up to 0.728 ns), port skew 58.3 ps against 50 ps,
+and sign-off's IR check reads 2.80% and 3.45% against 2.5% with each
+partition's current drawn at its pins' middles (a 'tool:' row); DRC, LVS,
+routing, equivalence, RTL, crossings, gate-level simulation and mutants
+pass. Both partitions have changed since the top was built on their
+views, so the top is built again in a later run.
 
-![Routed top, run R9](runs/mbalen_rc_routed.png)
+![Routed top, run R11](runs/mbalen_rc_routed.png)
 
-![Routed lookup, run R10 (ECO)](runs/lookup_routed.png)
+![Routed lookup, run R11 (signed off)](runs/lookup_routed.png)
 
-![Routed slice, run R10](runs/slice_routed.png)
+![Routed slice, run R11 (ECO on run R10's route)](runs/slice_routed.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup -52.8 ps (27 endpoints, R10); slice -19.8 ps (1 endpoint; output setup -6.8 ps on one port, R10); top -99.6 ps (41 endpoints, TNS -1.641 ns; scan_out output setup -140.6 ps), R9; all sign-off | R10, R9 |
-| hold WNS at SS and FF | 0 ps | lookup +5.6 ps (FF, R10); slice -18.3 ps (FF, 19 endpoints, R10); top +0.5 ps (FF, R9); all sign-off | R10, R9 |
+| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +5.0 ps (R11); slice -20.3 ps (1 endpoint; output setup -9.3 ps on one port, R11); top -35.0 ps (27 endpoints, TNS -0.339 ns, R11); all sign-off | R11 |
+| hold WNS at SS and FF | 0 ps | lookup +7.5 ps (FF); slice +0.2 ps (FF, flow's final report; sign-off's slack check passes); top -6.5 ps (FF, 4 endpoints); all R11 | R11 |
 | global route overflow | 0 | lookup 0, slice 0, top 0 | R5 |
-| detailed route violations | 0 | lookup 0 after its ECO's route (R10); top 0 after its route, 1,006 after its ECO's 64 passes (gated clock nets' double spacing against the rails; sign-off's routing check, at the LEF's spacing, passes), R9; slice 11 (all M6 shorts) after its cap of 32 passes (2 h 52 at 8 threads, R10) | R10, R9 |
-| DRC, LVS | clean | lookup clean (R10); slice DRC passes, LVS open on 10 shorts, routing check open on 11 M6 shorts (R10); top LVS and routing pass, DRC open on one V5 spacing inside the slice (R9); all sign-off | R10, R9 |
-| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.197% (R10; 0.531% in R9 on straps every 5.4 um); slice 0.598% (VDD), 0.580% (VSS) (R10); top 0.945% (VDD), 1.377% (VSS) with the partitions' current along their pins (`make check-ir-spread`), 4.71% and 5.84% in sign-off's check, which draws it at their pins' middles (R9) | R10, R9 |
-| clock slew | at most 60 ps at typical | every level passes the sign-off clocks check (top 27.9 ps) | R8 |
-| power, workload at TT | none set | lookup 14.1 mW (R10), slice 102.9 mW (R10), top 437.5 mW (R9) with the partitions at their own runs' figures | R10, R9 |
+| detailed route violations | 0 | lookup 0 after its route and its ECO's route; top 0 after its route and its ECO's route; slice 13 (11 M6 shorts, 2 M4 spacings) at its ECO router's cap of 16 passes, over one register file's pin edge, where its route had left 11 (R10) | R11 |
+| DRC, LVS | clean | lookup clean; slice DRC passes, LVS open on 9 shorts, routing check open on 13 violations; top DRC (234 of 1,168 windows), LVS and routing pass; all sign-off | R11 |
+| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.210% (VDD), 0.299% (VSS) (R11); slice 0.598% (VDD), 0.580% (VSS) (R10 grid, R11); top 2.799% (VDD), 3.451% (VSS) in sign-off's check, which draws each partition's current at its pins' middles (R11) | R11 |
+| clock slew | at most 60 ps at typical | every level passes the sign-off clocks check (lookup 40.8 ps, R11) | R11 |
+| power, workload at TT | none set | lookup 13.9 mW (R11), slice 102.9 mW (R10), top 436.9 mW (R11, with the partitions at their own runs' figures) | R11, R10 |
 | hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles | bench `workload`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
@@ -76,7 +71,8 @@ RTL-to-netlist check found 256 registers apart (run R6); the check passes
 in run R7. A second change holds the top's scan_out[3:0] low while scan_en
 is low, since sign-off of run R9 found them 140.6 ps short of output setup
 at SS in func mode, where they cross the band from slice 3 to the west
-edge; the top has not yet been built on it. Die outlines from the floorplan
+edge; the top is built on it from run R11, where scan_out no longer
+appears among the misses. Die outlines from the floorplan
 of the frozen RTL: slice 152.064 x 97.200 um (14,780.6 um2), lookup 98.928 x
 97.200 um (9,615.8 um2), top 727.056 x 154.440 um (112,286.5 um2). The
 specification gives the same under RTL freeze.
@@ -94,28 +90,20 @@ with a fault each.
 
 Open:
 
-- The lookup (run R10) misses setup by 52.8 ps at SS on 27 endpoints and
-  has 5 pins at FF up to 328.2 ps against the 320 ps slew limit. Its ECO's
-  repair read +5.2 ps (without a wire estimate on new nets) and +5.5 ps
-  (with the placement's) on its estimates, and -44.3 and -52.8 ps once
-  routed: the misses run through the gain repair's chains of BUFx24 and a
-  clone of one, which the fanout trees by location replace on the slice;
-  the lookup is not yet built with them. Its IR drop passes (0.197%) on
-  straps every 2.7 um; its tag SRAM counts 7.85 mW in the drop (the
-  Liberty's 2.85 mW and the specification's 5 mW, which the check adds),
-  where the requirements take 5 mW.
-- The slice (run R10) misses setup by 19.8 ps at SS on one clock-gate
-  enable (from the fwr_row[0] input) and output setup by 6.8 ps on one
-  drain output, hold by 18.3 ps at FF on 19 endpoints, has 63 pins over
-  the slew limit (up to 469.8 ps; among them leaf buffers of the fanout
-  trees, whose root nets span their leaves), 0.598% and 0.580% of IR drop
-  against its 0.5% share (worst at the east band register file), and 11
-  M6 shorts between signal nets that its detailed route left after its cap
-  of 32 passes, all over the east pin edge of band register file group 1
-  bank 0 (LVS counts 10). Its ECO makes threshold-voltage swaps alone
-  (118), since its ECOs with every move did not route in runs R8 and R9;
-  hold needs buffers and so an ECO route. The fanout trees (every net over
-  24 loads, flow/fanout_tree.tcl) replaced run R7's scan-enable tree.
+- The slice (run R10's route, run R11's ECO) misses setup by 20.3 ps at
+  SS on one clock-gate enable (from the fwr_row[0] input) and output setup
+  by 9.3 ps on one drain output, has 62 pins over the slew limit (up to
+  469.6 ps; among them leaf buffers of the fanout trees, whose root nets
+  span their leaves), 0.598% and 0.580% of IR drop against its 0.5% share
+  (worst at the east band register file), and 11 M6 shorts and two M4
+  spacings between signal nets over the east pin edge of band register
+  file group 1 bank 0, where its route (run R10) and its ECO's router
+  (run R11, cap of 16 passes) both stopped (LVS counts 9). Its ECO makes
+  threshold-voltage swaps and hold buffers (ECO_MOVES swap_hold); hold
+  passes. Slew is not repaired there, since its ECOs with every move did
+  not route in runs R8 and R9. The lookup's tag SRAM counts 7.85 mW in the
+  drop (the Liberty's 2.85 mW and the specification's 5 mW, which the
+  check adds), where the requirements take 5 mW; it passes all the same.
 - At the slice, sign-off's mutant check of run R10 reports one survivor,
   u_issue.place_step_q[1] inverted (rtl/rc_slice_issue.v line 182), which
   no test can kill. Each place start loads the step count with 0, and the
@@ -130,39 +118,38 @@ Open:
   on a drain register's pin without an access point (DRT-1231), and is off;
   it now shares the ECO's restart on that error, which has not been tried
   on it.
-- The top (run R9) misses setup by 99.6 ps at SS (41 endpoints, from
-  slice 2's drn_out_valid into the drain chain) and output setup on
-  scan_out[0] to [3] by up to 140.6 ps at SS and 40.4 ps at TT, in func
-  mode, where those ports carry the chain ends of slice 3 across the band.
-  Nine pins are over the slew limit (up to 1.0 ns): the ECO moved single
-  loads of wire repeaters to copies placed at the loads, which left the
-  copies at the end of the long wires. One port register (port_open_reg)
-  is 2.4 ps over its 50 ps of port skew. The ECO's router ended at 1,006
-  violations, spacings of gated clock nets with a double-spacing rule that
-  the ECO's global route did not see; sign-off's routing check, at the
-  LEF's spacing, passes. The global route no longer weighs resistance
-  (GRT-0183 in run R9). Sign-off's IR check reads 4.71% (VDD) and 5.84%
-  (VSS) at the partitions' middles; `make check-ir-spread` stands in and
-  reads 0.945% and 1.377%. Grid trials in run R9 brought the check's model
-  to 1.9% and 3.0% at best.
-- The V5 spacing (32 nm against 33 nm) lies between two cuts of the
-  slice's own routing on adjacent M6 tracks, in every slice copy. Sign-off's
-  drc reads sampled windows and has reported it only in slice 0 at the top,
-  not in the slice's own run.
+- The top (run R11, on the partitions' run R10 views) misses setup by
+  35.0 ps at SS on 27 endpoints, worst from u_rotation.select[2] through
+  seven BUFx24 of the gain repair in a row (the top has no fanout trees by
+  location yet), and hold by 6.5 ps at FF on 4 endpoints from the lookup's
+  iss_y[5] into the drain. Nine pins are over the slew limit (up to 0.728
+  ns): where a driver keeps other loads, the ECO's copy for its slow loads
+  stands at those loads, at the end of the long wire. Four port registers
+  are up to 8.3 ps over their 50 ps of port skew (u_out_buffer's
+  output_last_reg worst); the cause is not yet read from the tree. The
+  global route no longer weighs resistance (GRT-0183 in run R9). Sign-off's
+  IR check reads 2.80% (VDD) and 3.45% (VSS) at the partitions' pins'
+  middles, now that their pins stand every 2.7 um (4.71% and 5.84% in run
+  R9); `make check-ir-spread` stands in for it. Sign-off's drc reads 234
+  of the die's 1,168 windows and passes; the V5 pair that it met in run
+  R9 lay in the slice's earlier layout.
 - The partitions' SRAMs count their Liberty's power with the
   specification's figure added by the sign-off configuration's locked
   limits (a 256x128 8.8 mW, a 64x64 register file 7.5 mW, the 64x256 tag
   SRAM 7.85 mW), where the requirements take 6, 2 and 5 mW for the drop.
   The locked figures are kept as they are; the difference is listed here.
-- Of the project's own checks on the final data of every level (run R9;
-  not run again in run R10, whose slice the top is not yet built on),
-  flat timing fails (func setup -262.1 ps at SS, -138.4 ps through a
-  partition pin on slice 3's scan_out[3]; func hold -5.5 ps at FF through
-  a partition pin) and the IR shares fail on the partitions (slice 1.354%,
-  lookup 0.531% against 0.5%; the top 1.377% and the top with the slice
-  2.731% pass); scan shift, four-state, SLVT share, utilization and the
-  top's IR drop (check-ir-spread) pass. The misses stand in
-  signoff/pending.
+- Of the project's own checks on the final data of every level (run R11:
+  the top built on the partitions' run R10 views, with the run R11
+  partitions' netlists and parasitics), flat timing fails (func setup
+  -35.0 ps at SS inside the top, -21.0 ps through a partition pin from
+  slice 2's drn_out_valid; func hold -9.0 ps at FF through a partition pin
+  from the lookup's iss_y_q[5]) and the IR shares fail on the slice
+  (0.598% against 0.5%; the lookup 0.299%, the top 1.060% and the top with
+  the slice 1.658% pass); scan shift through every chain, four-state,
+  SLVT share, utilization and the top's IR drop (check-ir-spread, 0.639%
+  and 1.060%) pass. The scan shift's trace now passes the top's scan_en
+  gate after slice 3's chain ends, and fails when that gate's other input
+  is not scan_en. The misses stand in signoff/pending.
 - Mutant survivors that no test kills, with the reason in the run logs of
   the mutant check: at the lookup, bit 12 of the cycle-1 tile-row (no legal
   stream puts a waiting entry at tile-row 4095 while a probe is at tile-row
@@ -177,7 +164,8 @@ Open:
     make ci          # the test command (CI runs it through .ci/run)
     make place       # every level through detailed placement
     make gds         # both partitions, then the top, to GDS and views
-    make eco-LEVEL   # the timing ECO on a routed level (on at every level; the slice by threshold-voltage swaps alone)
+    make eco-LEVEL   # the timing ECO on a routed level (on at every level; the slice by swaps and hold buffers)
+    make swap-LEVEL  # threshold-voltage swaps after the ECO, on its extraction (lookup and slice)
     make repair-LEVEL  # the DRC repair of a routed level (off in the flow)
     make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC per level
     make signoff     # every level to GDS, the signoff command and own scripts
