@@ -126,7 +126,9 @@ Open:
   ns): where a driver keeps other loads, the ECO's copy for its slow loads
   stands at those loads, at the end of the long wire. Four port registers
   are up to 8.3 ps over their 50 ps of port skew (u_out_buffer's
-  output_last_reg worst); the cause is not yet read from the tree. The
+  output_last_reg worst), whose clock passes one of the split buffers by
+  which the tree's tuning takes far sinks off a leaf, a stage more than
+  the other port registers. The
   global route no longer weighs resistance (GRT-0183 in run R9). Sign-off's
   IR check reads 2.80% (VDD) and 3.45% (VSS) at the partitions' pins'
   middles, now that their pins stand every 2.7 um (4.71% and 5.84% in run
