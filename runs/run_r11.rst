@@ -188,3 +188,7 @@ Own checks (this run's final data of every level)
    (tests/faults/scan_gate_fault.py, in make check-scan-shift-fault) moves
    that gate's other input onto the chain, and the trace then fails on
    chain 0, as it must; the fault target passes on all three faults.
+
+CI
+   ``.ci/run`` in a fresh clone with an empty HOME passed 11 of 11 steps
+   at commit 7f1ec31 (15 minutes).

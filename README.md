@@ -51,7 +51,7 @@ views, so the top is built again in a later run.
 | hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles | bench `workload`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
-| SLVT share | at most 28% of cells | lookup 1.9% routed (`make check-slvt`); at most 1.7% placed | R5, P3 |
+| SLVT share | at most 28% of cells | slice 2.2%, lookup 2.2%, top 1.8% of the final cells (`make check-slvt`) | R11 |
 | starting utilization | 46% slice, 48% lookup | 46.2%, 47.8% (floorplan check) | R3 floorplans, R5 |
 | channels between partitions | at most 10 um | 4.32 um | P3 |
 | coverage | 90% of lines and branches | 100% at every level (one drain wait left out with its reason) | CI |
