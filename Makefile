@@ -130,9 +130,10 @@ build/%/reports/place.txt: build/%/report.key
 block_views = $(foreach block,$($(1)_BLOCKS),$(block).lef $(block)_SS.lib $(block)_FF.lib)
 flow_views = $(foreach block,$(call flow_blocks,$(1)),$(block).lef $(block)_SS.lib $(block)_FF.lib)
 
-# clock tree, and setup and hold repair at ss and ff
+# clock tree, and setup and hold repair at ss and ff; the top's own tree
+# steps (flow/cts_top.tcl) count for the top alone
 build/%/cts.key: build/%/5_place.odb $$(call flow_views,$$*) FORCE
-	$(call update_key,$< $(call flow_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/cts.tcl flow/clock_tune.tcl flow/cts_top.tcl,$(call level_threads,$*) $($*_CLOCK_TUNE))
+	$(call update_key,$< $(call flow_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/cts.tcl flow/clock_tune.tcl$(if $(filter mbalen_rc,$*), flow/cts_top.tcl),$(call level_threads,$*) $($*_CLOCK_TUNE))
 
 build/%/6_cts.odb: build/%/cts.key
 	$(call run,$*,6_cts,$(OPENROAD) flow/cts.tcl)

@@ -93,6 +93,23 @@ set_output_delay {*}$dec_edge -max $dec_scan [get_ports {scan_out[6]}]
 set_output_delay {*}$dec_edge -min 0 [get_ports {scan_out[6]}]
 
 if {$mode eq "flow"} {
+  # Hold from the partitions' outputs read 10.8 ps better at FF in the
+  # flow's extraction than at sign-off (run R11: the lookup's iss_y[5] into
+  # u_drain.close_row[1], +4.3 ps after the ECO and -6.5 ps at sign-off), so
+  # the flow repairs the registers that take them to 8 ps more uncertainty.
+  # On every register the tree stage's hold repair ran out of buffers.
+  set block_outputs [get_pins -of_objects [get_cells {u_lookup u_slice*}] -filter "direction == output"]
+  set block_captures {}
+  foreach pin [get_fanout -from $block_outputs -flat -endpoints_only] {
+    if {![$pin is_top_level_port]} {
+      set clock_pin [get_pins -quiet "[get_full_name [$pin instance]]/CLK"]
+      if {$clock_pin ne ""} {
+        lappend block_captures $clock_pin
+      }
+    }
+  }
+  set_clock_uncertainty -hold 16 [lsort -unique $block_captures]
+
   set_input_delay {*}$core_edge -max 4000 [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 

@@ -162,6 +162,71 @@ report_block_skews core_clk $report
 split_clock_leaves 25 25 1
 estimate_parasitics -placement
 
+# Sign-off holds the registers on the ports' paths within 5% of the period
+# of the registers' mean at every corner. In run R11 the top's
+# u_out_buffer.output_last_reg passed one of the split buffers above behind
+# a leaf on a long wire, and arrived 58.3 ps after the port registers' mean
+# at ss. Port registers of the clock later than the mean by more than the
+# limit at ss are hung like the late registers above. The scan enable is
+# left out: it is held in every mode that sign-off times.
+proc port_register_names {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend inputs $port
+    }
+  }
+  set names {}
+  foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+    if {![$pin is_top_level_port]} {
+      dict set names [get_full_name [$pin instance]] 1
+    }
+  }
+  return $names
+}
+
+proc hang_late_port_registers {clock limit} {
+  global memory_iterms
+  set block [ord::get_db_block]
+  set ports [port_register_names]
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean_ss [expr {[dict get $means ss] * 1e12}]
+  set groups {}
+  set count 0
+  dict for {pin corners} $pins {
+    if {[dict get $corners ss] * 1e12 < $mean_ss + $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    if {![dict exists $ports [get_full_name [$pin instance]]]} {
+      continue
+    }
+    dict lappend groups [[$iterm getNet] getName] $iterm
+    incr count
+  }
+  puts "cts: [dict size $ports] port registers, $count of $clock later than the mean by $limit ps or more at ss"
+  set candidates [tree_nets [$block findNet $clock]]
+  set ::chain_kind port
+  dict for {net iterms} $groups {
+    set inst [[lindex $iterms 0] getInst]
+    set memory_iterms($inst) $iterms
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    if {[catch {hang_on_tree $inst $clock $candidates $mean_ss "mean of the registers, [llength $iterms] late port registers on $net"} message]} {
+      puts "cts: $message, [llength $iterms] registers left on $net"
+      foreach iterm $iterms {
+        $iterm connect [$block findNet $net]
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
+hang_late_port_registers core_clk 20
+
 # Timing repair after the tree buffered the top's drain control leaf as a
 # data net (max_length and wire buffers, 172 ps of clock slew at ss, run
 # R4 on scratch views): every net of the clock network is held from repair.

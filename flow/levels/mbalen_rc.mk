@@ -27,6 +27,11 @@ mbalen_rc_CLOCK_TUNE = 1
 mbalen_rc_DENSITY = 0.60
 mbalen_rc_SCAN_CHAINS = core_clk {4 5} dec_clk {6}
 mbalen_rc_SPARES = u_config 20 u_drain 20
+# Nets with more than 24 loads get a fanout tree by location
+# (flow/fanout_tree.tcl) before the gain repair, as in the partitions. Run
+# R11's top missed setup by 35.0 ps at SS from u_rotation.select[2]
+# through seven BUFx24 of the gain repair in a row.
+mbalen_rc_FANOUT_TREE = 24
 
 # routing
 mbalen_rc_SIGNOFF_SDC = constraints/mbalen_rc.sdc
@@ -60,3 +65,6 @@ mbalen_rc_ECO_THREADS = 8
 # placement's estimate; the touched nets' guides come from a route of the
 # nets without wires after the repair instead.
 mbalen_rc_ECO_GRT = full
+# threshold-voltage swaps after the ECO, on its own extraction
+# (flow/post_swap.tcl), as at the lookup
+mbalen_rc_POST_SWAP = 1
