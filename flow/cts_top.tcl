@@ -93,10 +93,13 @@ proc set_block_chain {name clock stages} {
 # east end behind four buffers, and the drain's and output buffer's control
 # registers there arrived 100 ps after the mean at ff (hold -120 ps at ff
 # after repair, run R5 at the tree stage). Registers later than the mean by
-# more than the limit at ff are taken off their leaf, a group a leaf, and
-# hung like the memories on a chain from the earlier tree net within reach
-# that brings them nearest the mean at ss.
-proc hang_late_registers {clock limit} {
+# more than the limit at ff, or the slow limit at ss, are taken off their
+# leaf, a group a leaf, and hung like the memories on a chain from the
+# earlier tree net within reach that brings them nearest the mean at ss.
+# Behind a split buffer at the end of a long wire, core_reset_reg came
+# 70 ps late at ss and less than 30 ps at ff, and launched the worst setup
+# miss at global route (run R12's second tree).
+proc hang_late_registers {clock limit slow_limit} {
   global memory_iterms
   set block [ord::get_db_block]
   lassign [::clock_arrival::measure $clock] name pins means
@@ -104,7 +107,7 @@ proc hang_late_registers {clock limit} {
   set mean_ff [expr {[dict get $means ff] * 1e12}]
   set groups {}
   dict for {pin corners} $pins {
-    if {[dict get $corners ff] * 1e12 < $mean_ff + $limit} {
+    if {[dict get $corners ff] * 1e12 < $mean_ff + $limit && [dict get $corners ss] * 1e12 < $mean_ss + $slow_limit} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
@@ -130,7 +133,14 @@ proc hang_late_registers {clock limit} {
   }
   estimate_parasitics -placement
 }
-hang_late_registers core_clk 30
+
+# Leaves that the builder's wire repair made are split like the others,
+# ahead of the late registers' chains: split after them (run R12's first
+# tree), the last net of a chain to 18 registers got split buffers of its
+# own, and its registers arrived 90 ps after the mean at ss at global route.
+split_clock_leaves 25 25 1
+estimate_parasitics -placement
+hang_late_registers core_clk 30 40
 
 set report $::env(BUILD)/reports/cts_partitions.rpt
 file delete $report
@@ -157,10 +167,6 @@ foreach round {1 2} {
   estimate_parasitics -placement
 }
 report_block_skews core_clk $report
-
-# leaves that the builder's wire repair made, split like the others
-split_clock_leaves 25 25 1
-estimate_parasitics -placement
 
 # Sign-off holds the registers on the ports' paths within 5% of the period
 # of the registers' mean at every corner. In run R11 the top's
