@@ -50,21 +50,30 @@ mbalen_rc_GRT_RES_AWARE = 0
 # over the slew limit at sign-off, against -17.0 ps and +2.9 ps at global
 # route.
 mbalen_rc_ECO = 1
-# The nets that the ECO's repair makes keep the placement's wire estimate:
-# run R8's repair met setup on nets without one, and read -99.9 ps at SS
-# once they were routed.
-mbalen_rc_ECO_ESTIMATE = placement
+# Threshold-voltage swaps and hold buffers alone (ECO_MOVES swap_hold), as
+# at the slice. In run R12 the ECO with every move (121 new or resized
+# cells, 251 nets changed) stopped twice on a register pin without an
+# access point beside its new cells (DRT-1231), and after the router had
+# removed the wires around them it stood at 1,305 violations, on clock nets
+# over the whole die, for the rest of its passes. Its extraction before the
+# repair read +18.8 ps at SS and -7.0 ps of hold at FF.
+mbalen_rc_ECO_MOVES = swap_hold
+# With swaps, the router's callback crashed on a whole global route at the
+# slice (Signal 11, run R10), so the swaps and hold buffers take the
+# incremental global route and the extracted parasitics alone, as there.
+# (With every move, new nets needed the placement's estimate, since the
+# R8 top's repair met setup on nets without one and read -99.9 ps once
+# they were routed, and a whole global route for their guides, since the
+# incremental one stopped on GRT-0703 in run R9.)
+mbalen_rc_ECO_GRT =
+mbalen_rc_ECO_ESTIMATE =
 
 # Eight threads in every stage, so that the top can be built beside a
 # partition's route at seven (runs up to R9 routed the top at twelve).
 mbalen_rc_THREADS = 8
 mbalen_rc_ROUTE_THREADS = 8
 mbalen_rc_ECO_THREADS = 8
-# With the incremental global route open, the ECO's setup repair stopped on
-# GRT-0703 (no routed segment at a pin) in run R9, once new nets had the
-# placement's estimate; the touched nets' guides come from a route of the
-# nets without wires after the repair instead.
-mbalen_rc_ECO_GRT = full
+
 # threshold-voltage swaps after the ECO, on its own extraction
 # (flow/post_swap.tcl), as at the lookup
 mbalen_rc_POST_SWAP = 1
