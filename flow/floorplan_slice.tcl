@@ -11,13 +11,26 @@ read_constraints
 
 source flow/scan_swap.tcl
 
-# every partition in the row has this height, and the width gives 46% of the
-# free core to the synthesized cells after the scan swap
+# macro sizes and the channels between them
+set sram_width 16.72
+set column 8.64
+set file_width 8.36
+set file_height 28.0
+set file_column 12.96
+set pair_gap 2.16
+set corridor 4.32
+set row_width [expr {4 * $file_width + 2 * $file_column + $pair_gap}]
+
+# Every partition in the row has this height, and the width gives 46% of the
+# free core to the synthesized cells after the scan swap, or fits the
+# macros' rows if that is wider.
 lassign [design_areas] cell_area macro_area
 set margin 1.08
 set height 97.2
 set core_height [expr {$height - 2 * $margin}]
 set width [expr {ceil(($cell_area / 0.46 + $macro_area) / $core_height / 0.432) * 0.432 + 2 * $margin}]
+set macro_row [expr {4 * $sram_width + 2 * $column + 0.864 + 4.32 + $row_width + 1.08}]
+set width [expr {max($width, ceil($macro_row / 0.432) * 0.432 + 2 * $margin)}]
 initialize_floorplan -site $site -die_area "0 0 $width $height" \
   -core_area "$margin $margin [expr {$width - $margin}] [expr {$height - $margin}]"
 source $platform/openRoad/make_tracks.tcl
@@ -27,8 +40,6 @@ puts [format "floorplan: %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utiliz
 # tile srams along the south, pin edges of 0 and 2, and of 1 and 3, facing a
 # column that holds their output select and hold buffers
 set srams [find_macros fakeram_256x128]
-set sram_width 16.72
-set column 8.64
 set x $margin
 foreach {name orientation step} [list \
     [lindex $srams 0] MY [expr {$sram_width + $column}] \
@@ -45,14 +56,12 @@ set sram_east [expr {$x + $sram_width}]
 # four files. With 6.48 um columns global route overflowed at their south
 # mouths (run R1), and with no way in from the north the nets from the tile
 # SRAMs crossed bank 0 on M6 alone (run R3). So the columns are 9.72 um, and
-# a 4.32 um corridor runs above the rows and another between them.
+# a 4.32 um corridor runs above the rows and another between them. With
+# 9.72 um columns the router left 11 M6 shorts at the east pin edge of
+# group 1 bank 0 (runs R10 and R11), where the column that takes the pins
+# of banks 0 and 1 also carries group 0's nets to the south, so the columns
+# are 12.96 um.
 set files [find_macros fakeregfile_64x64]
-set file_width 8.36
-set file_height 28.0
-set file_column 9.72
-set pair_gap 2.16
-set corridor 4.32
-set row_width [expr {4 * $file_width + 2 * $file_column + $pair_gap}]
 set west [expr {$width - $margin - 1.08 - $row_width}]
 if {$west < $sram_east + 4.32} {
   error "floorplan: [format %.2f $width] um is too narrow for the macros"

@@ -47,10 +47,10 @@ slice_GRT_REPAIR = 0
 # the router weighs resistance (see flow/global_route.tcl)
 slice_GRT_RES_AWARE = 1
 
-# The slice's detailed route, the longest stage, runs at 8 threads beside
-# the lookup's at 7: at 8 (run R5) its 32 passes took 218 minutes, at 14
+# The slice's detailed route, the longest stage, runs at 7 threads beside
+# the top's 8: at 8 (run R5) its 32 passes took 218 minutes, at 14
 # (run R6, alone) 183.
-slice_ROUTE_THREADS = 8
+slice_ROUTE_THREADS = 7
 # passes of the detailed router, capped: in run R5 the route stood at 7
 # violations after its 32nd pass (218 minutes at 8 threads) and at 6 from
 # its 36th to its 46th; the violations left are repaired by the DRC repair
@@ -83,8 +83,8 @@ slice_ROUTE_END_ITER = 32
 # read +0.2 ps.
 slice_ECO = 1
 slice_ECO_MOVES = swap_hold
-# four threads, beside the lookup's route and the top's
-slice_ECO_THREADS = 4
+# seven threads, beside the top's eight
+slice_ECO_THREADS = 7
 # threshold-voltage swaps after the ECO, on its own extraction
 # (flow/post_swap.tcl), for the ports' paths that the ECO left up to
 # 19.1 ps short at SS (run R11)
