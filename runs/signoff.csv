@@ -34,16 +34,16 @@ mbalen_rc,wire_length_um,537674
 slice,bench_hit_cycles_per_instance,4
 slice,bench_hit_latency_cycles,14
 slice,bench_slice_pixels_per_cycle,16
-slice,cell_area_um2,4172.52
-slice,core_area_um2,14246.9
-slice,die_area_um2,14780.6
+slice,cell_area_um2,4136.59
+slice,core_area_um2,14452.2
+slice,die_area_um2,14990.6
 slice,excepted_endpoints,24
 slice,exceptions,4
-slice,hold_slack_ns,0.000216
+slice,hold_slack_ns,0.004478
 slice,max_delays_ns,1
 slice,period_ns,1
-slice,power_mw,102.938
-slice,setup_slack_ns,-0.020324
+slice,power_mw,102.868
+slice,setup_slack_ns,-0.020909
 slice,synth_cells,18668
 slice,timed_endpoints,20382
-slice,wire_length_um,284359
+slice,wire_length_um,272130

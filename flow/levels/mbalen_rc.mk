@@ -49,7 +49,13 @@ mbalen_rc_GRT_RES_AWARE = 0
 # without it, read setup -139.0 ps at SS, hold -24.1 ps at FF and 119 pins
 # over the slew limit at sign-off, against -17.0 ps and +2.9 ps at global
 # route.
-mbalen_rc_ECO = 1
+# Off in run R12: with swaps and hold buffers alone (13 buffers) as with
+# every move, the ECO's router stopped on the same register pin without an
+# access point (u_out_buffer.g_entry[1].entry[47]_reg/D, DRT-1231), and
+# with every move it then stood at 1,305 violations after the wires around
+# it were removed. The routed database, whose extraction read +18.8 ps at
+# SS and -7.0 ps of hold at FF, goes to the final stage as it is.
+mbalen_rc_ECO = 0
 # Threshold-voltage swaps and hold buffers alone (ECO_MOVES swap_hold), as
 # at the slice. In run R12 the ECO with every move (121 new or resized
 # cells, 251 nets changed) stopped twice on a register pin without an
