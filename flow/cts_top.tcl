@@ -89,6 +89,37 @@ proc set_block_chain {name clock stages} {
   $iterm connect $source
 }
 
+# The clock gate, or the clock port, that a clock net comes from through
+# buffers. A register hung on another net keeps its gate: in run R12 the
+# hangs took 11 rotation registers from behind their destination's clock
+# gate onto the free tree, and sign-off's RTL check found their next
+# states changed.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "port [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "cts: no clock source found"
+}
+
+proc same_source {candidates net} {
+  set source [clock_source $net]
+  set kept {}
+  foreach {candidate driver} $candidates {
+    if {[clock_source $candidate] eq $source} {
+      lappend kept $candidate $driver
+    }
+  }
+  return $kept
+}
+
 # The builder's wire repair put a long branch of the register tree to the
 # east end behind four buffers, and the drain's and output buffer's control
 # registers there arrived 100 ps after the mean at ff (hold -120 ps at ff
@@ -121,10 +152,11 @@ proc hang_late_registers {clock limit slow_limit} {
   dict for {net iterms} $groups {
     set inst [[lindex $iterms 0] getInst]
     set memory_iterms($inst) $iterms
+    set nets [same_source $candidates [$block findNet $net]]
     foreach iterm $iterms {
       $iterm disconnect
     }
-    if {[catch {hang_on_tree $inst $clock $candidates $mean_ss "mean of the registers, [llength $iterms] late on $net"} message]} {
+    if {[catch {hang_on_tree $inst $clock $nets $mean_ss "mean of the registers, [llength $iterms] late on $net"} message]} {
       puts "cts: $message, [llength $iterms] registers left on $net"
       foreach iterm $iterms {
         $iterm connect [$block findNet $net]
@@ -219,10 +251,11 @@ proc hang_late_port_registers {clock limit} {
   dict for {net iterms} $groups {
     set inst [[lindex $iterms 0] getInst]
     set memory_iterms($inst) $iterms
+    set nets [same_source $candidates [$block findNet $net]]
     foreach iterm $iterms {
       $iterm disconnect
     }
-    if {[catch {hang_on_tree $inst $clock $candidates $mean_ss "mean of the registers, [llength $iterms] late port registers on $net"} message]} {
+    if {[catch {hang_on_tree $inst $clock $nets $mean_ss "mean of the registers, [llength $iterms] late port registers on $net"} message]} {
       puts "cts: $message, [llength $iterms] registers left on $net"
       foreach iterm $iterms {
         $iterm connect [$block findNet $net]
