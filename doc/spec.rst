@@ -686,12 +686,16 @@ check passes in run R7. A second change holds the top's ``scan_out[3:0]``
 low while ``scan_en`` is low (see Scan), since sign-off of run R9 found them
 140.6 ps short of output setup at SS in func mode; the top is built on
 it from run R11. The die outlines that the floorplan gives on the frozen
-RTL, unchanged by these changes:
+RTL are below. Since run R12 the slice's band register file columns are
+12.96 um wide (9.72 um before), since the router left shorts at one
+register file's pin edge, and the slice's width is then set by its macro
+rows (152.064 um before). The top's outline follows once the top is built
+on that slice; the top of run R12 stands on the 152.064 um slice.
 
 =========== ===================== ============
 Level       Die (um)              Area (um2)
 =========== ===================== ============
-slice       152.064 x 97.200      14,780.6
+slice       154.224 x 97.200      14,990.6
 lookup      98.928 x 97.200       9,615.8
 top         727.056 x 154.440     112,286.5
 =========== ===================== ============
@@ -743,15 +747,17 @@ the macros) of 46% in a slice and 48% in the lookup:
 ``width = (cell_area / utilization + macro_area) / core_height``, rounded up
 to the 0.432 um grid. This gave 152.1 um for a slice and 99.4 um for the
 lookup from the first synthesis at 16 pixels, and 152.064 um and 98.928 um
-from the synthesis of the frozen RTL. Placement, repair and the scan
-swap then raise the utilization to about 55% (run records).
+from the synthesis of the frozen RTL. The slice's macro rows need
+154.224 um since run R12, which is wider, so its width is that and its
+starting utilization 44.8%. Placement, repair and the scan swap then
+raise the utilization to about 55% (run records).
 
 In a slice the four tile SRAMs (16.72 x 84 um, all pins on the west edge on
 M4) stand along the south in two mirrored pairs, SRAM 0 and 2 mirrored so
 that each pair's pin edges face an 8.64 um logic column for their output
 select and hold buffers. The eight band register files (8.36 x 28 um) stand
 in two rows 4.32 um apart at the north east, row group 0 above row group 1,
-each pair of banks facing a 9.72 um column, near the north edge where
+each pair of banks facing a 12.96 um column, near the north edge where
 rotated rows arrive. The tag SRAM of the lookup (33.25 x 46.8 um) stands at
 the middle of its west edge with its pin edge facing east into the lookup
 logic, behind a 5.4 um halo on that side, so that its 512 data nets fan out

@@ -396,3 +396,27 @@ from the clock tree on include clock and hold buffers.
      - 0 in the route and in the ECO's route
      - 110,321
      - run_r11
+   * - R12-slice
+     - slice
+     - 16
+     - rebuilt from the floorplan with 12.96 um register file columns, ECO with threshold-voltage swaps and 76 hold buffers, swaps on the ECO's extraction, GDS, views, whole sign-off run (SIGNOFF OPEN)
+     - 18,668 / 26,874 (final report)
+     - -20.9 (sign-off, SS)
+     - -34.7
+     - +4.5 (FF)
+     - 0
+     - 0 (route 1 h 43 and ECO route at 7 threads)
+     - 14,452
+     - run_r12
+   * - R12-top
+     - mbalen_rc
+     - 16
+     - floorplan to GDS on the partitions' run R11 views, with fanout trees and the tree's late and port registers hung; no ECO; whole sign-off run (SIGNOFF FAIL: rtl and equiv on 11 registers hung outside their clock gate)
+     - 12,102 / 21,354 (final report)
+     - -19.4 (sign-off, SS)
+     - -38.7
+     - -7.0 (FF)
+     - 0
+     - 0 in the route (33 minutes at 8 threads)
+     - 110,321
+     - run_r12
