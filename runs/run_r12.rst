@@ -143,9 +143,11 @@ Top (floorplan to GDS on the partitions' run R11 views, no ECO)
    A first ``signoff run --only slack,clocks,electrical`` to a scratch
    folder ended SIGNOFF FAIL on the clocks row, which no longer failed
    (port skew 32.2 ps); the row was removed and the others given this
-   run's figures. ``signoff run signoff/mbalen_rc.toml --record``:
-   SIGNOFF FAIL, 23 passed; failed: rtl and equiv (11 registers, below); open: slack,
-   electrical, ir and levels. Setup -19.4 ps at SS on 2 endpoints (TNS
+   run's figures. ``signoff run signoff/mbalen_rc.toml --record``, first
+   run: SIGNOFF FAIL, 23 passed; failed: rtl and equiv (11 registers,
+   below). With those two rows written, the second run: SIGNOFF OPEN, 23
+   passed; open: rtl, equiv, slack, electrical, ir and levels, with the
+   same figures. Setup -19.4 ps at SS on 2 endpoints (TNS
    -38.7 ps), from slice 0's rot_out_data[24] and [95] into
    u_rotation.g_destination[0]; hold -7.0 ps at FF on 7 endpoints (TNS
    -22.3 ps), worst into u_drain.credit[2]'s scan input, and -0.3 ps at
@@ -185,6 +187,11 @@ Own checks
    check-ir-spread reads 0.639% (VDD) and 1.060% (VSS) on this top, and
    the lookup, the top and the sum (1.658%) pass.
 
+CI
+   ``.ci/run`` in a fresh clone with an empty HOME passed 11 of 11 steps
+   at commits daf75bb, 324470e (with the slice's floorplan change) and
+   e58637e.
+
 Not run or left open
 --------------------
    The top of this run fails sign-off's RTL and equivalence checks on 11
@@ -197,6 +204,6 @@ Not run or left open
    pins) wait for that ECO. At the slice, the rot_in_data paths need
    their registers' gated clock earlier or the hold buffers placed after
    the input buffer, and its drop is unchanged at 0.600% with the grid.
-   The rtl and equiv rows were written after the top's record run, which
-   therefore stands at SIGNOFF FAIL; a second run with them in place was
-   not made for want of time.
+   The rtl and equiv rows were written after the top's first record run
+   (SIGNOFF FAIL); the second, with them in place, stands at SIGNOFF
+   OPEN.

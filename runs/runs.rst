@@ -411,7 +411,7 @@ from the clock tree on include clock and hold buffers.
    * - R12-top
      - mbalen_rc
      - 16
-     - floorplan to GDS on the partitions' run R11 views, with fanout trees and the tree's late and port registers hung; no ECO; whole sign-off run (SIGNOFF FAIL: rtl and equiv on 11 registers hung outside their clock gate)
+     - floorplan to GDS on the partitions' run R11 views, with fanout trees and the tree's late and port registers hung; no ECO; whole sign-off run (SIGNOFF OPEN; rtl and equiv open on 11 registers hung outside their clock gate)
      - 12,102 / 21,354 (final report)
      - -19.4 (sign-off, SS)
      - -38.7
