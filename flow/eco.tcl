@@ -309,6 +309,28 @@ proc failed_placements {log} {
   }
   return $names
 }
+# ECO_PAD sites of padding on each side of the new and resized cells, so
+# that none of them is legalized against a kept cell's edge: in run R12 the
+# top's router stopped on a register pin without an access point beside the
+# ECO's new cells (DRT-1231). Levels without it pad nothing.
+set pad [expr {[info exists ::env(ECO_PAD)] && $::env(ECO_PAD) ne "" ? $::env(ECO_PAD) : 0}]
+if {$pad > 0 && !$swap_only} {
+  set padded {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      set cell [sta::find_instance $name]
+      if {$cell eq "NULL" || $cell eq ""} {
+        error "eco: new cell $name is not found for padding"
+      }
+      lappend padded $cell
+    }
+  }
+  if {[llength $padded] > 0} {
+    set_placement_padding -instances $padded -left $pad -right $pad
+  }
+  puts "eco: [llength $padded] new and resized cells padded by $pad sites on each side"
+}
 if {$swap_only} {
   puts "eco: threshold-voltage swaps alone, no cell legalized"
 } elseif {[catch {detailed_placement} message]} {

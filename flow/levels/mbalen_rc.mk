@@ -49,30 +49,25 @@ mbalen_rc_GRT_RES_AWARE = 0
 # without it, read setup -139.0 ps at SS, hold -24.1 ps at FF and 119 pins
 # over the slew limit at sign-off, against -17.0 ps and +2.9 ps at global
 # route.
-# Off in run R12: with swaps and hold buffers alone (13 buffers) as with
-# every move, the ECO's router stopped on the same register pin without an
-# access point (u_out_buffer.g_entry[1].entry[47]_reg/D, DRT-1231), and
-# with every move it then stood at 1,305 violations after the wires around
-# it were removed. The routed database, whose extraction read +18.8 ps at
-# SS and -7.0 ps of hold at FF, goes to the final stage as it is.
-mbalen_rc_ECO = 0
-# Threshold-voltage swaps and hold buffers alone (ECO_MOVES swap_hold), as
-# at the slice. In run R12 the ECO with every move (121 new or resized
-# cells, 251 nets changed) stopped twice on a register pin without an
-# access point beside its new cells (DRT-1231), and after the router had
-# removed the wires around them it stood at 1,305 violations, on clock nets
-# over the whole die, for the rest of its passes. Its extraction before the
-# repair read +18.8 ps at SS and -7.0 ps of hold at FF.
-mbalen_rc_ECO_MOVES = swap_hold
-# With swaps, the router's callback crashed on a whole global route at the
-# slice (Signal 11, run R10), so the swaps and hold buffers take the
-# incremental global route and the extracted parasitics alone, as there.
-# (With every move, new nets needed the placement's estimate, since the
-# R8 top's repair met setup on nets without one and read -99.9 ps once
-# they were routed, and a whole global route for their guides, since the
-# incremental one stopped on GRT-0703 in run R9.)
-mbalen_rc_ECO_GRT =
-mbalen_rc_ECO_ESTIMATE =
+# In run R12, with swaps and hold buffers alone (13 buffers) as with every
+# move (121 new or resized cells, 251 nets changed), the ECO's router
+# stopped on a register pin without an access point
+# (u_out_buffer.g_entry[1].entry[47]_reg/D, DRT-1231), and with the wires
+# around the register removed it stood at 1,305 violations on clock nets;
+# the top of run R12 went to the final stage unrepaired and missed hold by
+# 7.0 ps at FF with 71 pins over the slew limit. After such a stop the
+# router now routes the whole top again with the guides kept
+# (flow/route_again.tcl), and the ECO takes every move again.
+mbalen_rc_ECO = 1
+mbalen_rc_ECO_MOVES =
+# New nets need the placement's estimate, since the R8 top's repair met
+# setup on nets without one and read -99.9 ps once they were routed, and a
+# whole global route for their guides, since the incremental one stopped on
+# GRT-0703 in run R9.
+mbalen_rc_ECO_GRT = full
+mbalen_rc_ECO_ESTIMATE = placement
+# new and resized cells legalized one site clear of kept cells (flow/eco.tcl)
+mbalen_rc_ECO_PAD = 1
 
 # Eight threads in every stage, so that the top can be built beside a
 # partition's route at seven (runs up to R9 routed the top at twelve).
