@@ -160,10 +160,10 @@ build/%/8_route.odb: build/%/route.key
 # route's threads unless a level sets its own
 eco_threads = $(or $($(1)_ECO_THREADS),$(call route_threads,$(1)))
 build/%/eco.key: build/%/8_route.odb $$(call block_views,$$*) FORCE
-	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl flow/apply_swaps.tcl flow/extract.tcl flow/route_again.tcl,$(call eco_threads,$*) $($*_LAYER_ADJUST) $($*_GRT_RES_AWARE)$(if $($*_ECO_END_ITER), $($*_ECO_END_ITER))$(if $($*_ECO_GRT), $($*_ECO_GRT))$(if $($*_ECO_ESTIMATE), $($*_ECO_ESTIMATE))$(if $($*_ECO_MOVES), $($*_ECO_MOVES))$(if $($*_ECO_PAD), pad-$($*_ECO_PAD)))
+	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl flow/apply_swaps.tcl flow/extract.tcl flow/route_again.tcl flow/reroute.tcl,$(call eco_threads,$*) $($*_LAYER_ADJUST) $($*_GRT_RES_AWARE)$(if $($*_ECO_END_ITER), $($*_ECO_END_ITER))$(if $($*_ECO_GRT), $($*_ECO_GRT))$(if $($*_ECO_ESTIMATE), $($*_ECO_ESTIMATE))$(if $($*_ECO_MOVES), $($*_ECO_MOVES))$(if $($*_ECO_ROUTE), route-$($*_ECO_ROUTE)))
 
 build/%/9_eco.odb: build/%/eco.key
-	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(call eco_threads,$*) BLOCKS='$($*_BLOCKS)' LAYER_ADJUST='$($*_LAYER_ADJUST)' ROUTE_END_ITER=$($*_ECO_END_ITER) ECO_GRT=$($*_ECO_GRT) ECO_ESTIMATE=$($*_ECO_ESTIMATE) ECO_MOVES=$($*_ECO_MOVES) ECO_PAD=$($*_ECO_PAD))
+	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(call eco_threads,$*) BLOCKS='$($*_BLOCKS)' LAYER_ADJUST='$($*_LAYER_ADJUST)' ROUTE_END_ITER=$($*_ECO_END_ITER) ECO_GRT=$($*_ECO_GRT) ECO_ESTIMATE=$($*_ECO_ESTIMATE) ECO_MOVES=$($*_ECO_MOVES) ECO_ROUTE=$($*_ECO_ROUTE))
 
 # threshold-voltage swaps on the routed ECO database against its own
 # extraction, for a level that sets POST_SWAP; no wire changes
@@ -178,7 +178,7 @@ build/%/9_swap.odb: build/%/swap.key
 eco_db = $(if $(filter 1,$($(1)_ECO)),$(if $(filter 1,$($(1)_POST_SWAP)),9_swap,9_eco),8_route)
 eco_drc = $(if $(filter 1,$($(1)_ECO)),eco_drc.rpt,route_drc.rpt)
 build/%/repair.key: build/%/$$(call eco_db,$$*).odb FORCE
-	$(call update_key,$< build/$*/reports/$(call eco_drc,$*) flow/common.tcl flow/drc_repair.tcl flow/route_again.tcl,$(call route_threads,$*))
+	$(call update_key,$< build/$*/reports/$(call eco_drc,$*) flow/common.tcl flow/drc_repair.tcl flow/route_again.tcl flow/reroute.tcl,$(call route_threads,$*))
 
 build/%/10_repair.odb: build/%/repair.key
 	$(call run,$*,10_repair,$(OPENROAD) flow/drc_repair.tcl,THREADS=$(call route_threads,$*) REPAIR_IN=$(call eco_db,$*) REPAIR_DRC=$(call eco_drc,$*))

@@ -151,7 +151,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   puts "drc_repair: round $round: [llength $names] nets to route again: [lsort $names]"
   set report $reports/repair_drc_$round.rpt
-  route_again $build/10_repair.log -output_drc $report -output_maze $build/repair_maze.log -verbose 1
+  if {[route_again $build/10_repair.log $build/10_repair.odb -output_drc $report -output_maze $build/repair_maze.log -verbose 1]} {
+    # routed whole in a session of its own, which wrote the database
+    puts "drc_repair: round $round: the whole level routed again after DRT-1231; its report is $report"
+    exit
+  }
 }
 if {$round > $rounds} {
   set left [llength [read_violations $report]]

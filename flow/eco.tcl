@@ -309,28 +309,6 @@ proc failed_placements {log} {
   }
   return $names
 }
-# ECO_PAD sites of padding on each side of the new and resized cells, so
-# that none of them is legalized against a kept cell's edge: in run R12 the
-# top's router stopped on a register pin without an access point beside the
-# ECO's new cells (DRT-1231). Levels without it pad nothing.
-set pad [expr {[info exists ::env(ECO_PAD)] && $::env(ECO_PAD) ne "" ? $::env(ECO_PAD) : 0}]
-if {$pad > 0 && !$swap_only} {
-  set padded {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      set cell [sta::find_instance $name]
-      if {$cell eq "NULL" || $cell eq ""} {
-        error "eco: new cell $name is not found for padding"
-      }
-      lappend padded $cell
-    }
-  }
-  if {[llength $padded] > 0} {
-    set_placement_padding -instances $padded -left $pad -right $pad
-  }
-  puts "eco: [llength $padded] new and resized cells padded by $pad sites on each side"
-}
 if {$swap_only} {
   puts "eco: threshold-voltage swaps alone, no cell legalized"
 } elseif {[catch {detailed_placement} message]} {
@@ -511,15 +489,33 @@ set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $build/eco_ma
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
   lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
 }
+# ECO_ROUTE whole: every signal wire is removed and the whole level is
+# routed again in a session of its own, guides kept (flow/route_again.tcl).
+# In run R13 the top's incremental route stopped on a register pin without
+# an access point (DRT-1231) in its third pass, as in run R12.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) ne "" ? $::env(ECO_ROUTE) : "incremental"}]
+if {[lsearch -exact {incremental whole} $eco_route] < 0} {
+  error "eco: ECO_ROUTE is '$eco_route', not incremental or whole"
+}
+set rerouted 0
 if {!$swap_only} {
-  route_again $build/9_eco.log {*}$route_args
+  if {$eco_route eq "whole"} {
+    route_whole $build/9_eco.odb {*}$route_args
+    set rerouted 1
+  } else {
+    set rerouted [route_again $build/9_eco.log $build/9_eco.odb {*}$route_args]
+  }
 }
 
-write_db $build/9_eco.odb
-
-# the repaired design with its routed wires, extracted again
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_out.spef
+# the repaired design with its routed wires, extracted again (in a session
+# of its own where another session routed it)
+if {$rerouted} {
+  exec env ODB=$build/9_eco.odb SPEF=$build/eco_out.spef openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+} else {
+  write_db $build/9_eco.odb
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/eco_out.spef
+}
 read_spef -corner ss $build/eco_out.spef
 read_spef -corner ff $build/eco_out.spef
 write_summary eco_after

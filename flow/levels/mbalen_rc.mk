@@ -66,8 +66,12 @@ mbalen_rc_ECO_MOVES =
 # GRT-0703 in run R9.
 mbalen_rc_ECO_GRT = full
 mbalen_rc_ECO_ESTIMATE = placement
-# new and resized cells legalized one site clear of kept cells (flow/eco.tcl)
-mbalen_rc_ECO_PAD = 1
+# In run R13 the ECO's router stopped on a pin without an access point
+# (DRT-1231) in its third pass, as in run R12, and a trial on the R12 top,
+# routed again whole in the same session after that stop, stood at 645
+# violations after 64 passes. The ECO's wires are all removed and the top
+# is routed whole in a session of its own (about 35 minutes at 8 threads).
+mbalen_rc_ECO_ROUTE = whole
 
 # Eight threads in every stage, so that the top can be built beside a
 # partition's route at seven (runs up to R9 routed the top at twelve).
