@@ -161,6 +161,56 @@ if {$eco_grt eq "incremental" || $swap_only} {
   global_route -start_incremental
 }
 
+# ECO_CLOCK_SLEW (ps at SS): a clock buffer whose registers' clock pins
+# see more is given the next larger buffer of its threshold voltage, up to
+# three times. In run R13 the top's clkbuf_leaf_14_core_clk_regs (BUFx8),
+# which drives 17 rotation registers and two long wires of the tree, gave
+# their clock pins 87.1 ps at SS and 64.8 ps at TT, over the 60 ps limit
+# at TT, and launched u_rotation.select late enough to miss setup by 24.4
+# ps. The new sizes are legalized and routed with the ECO's other cells.
+set clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne "" ? $::env(ECO_CLOCK_SLEW) : ""}]
+if {$clock_slew ne ""} {
+  set sizes {BUFx8 BUFx12 BUFx16f BUFx24}
+  for {set round 1} {$round <= 3} {incr round} {
+    set worst {}
+    foreach pin [all_registers -clock_pins] {
+      # in the libraries' unit, ps
+      set slew [get_property $pin slew_max]
+      if {$slew <= $clock_slew} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set inst [get_cells -of_objects $driver]
+      set name [get_full_name $inst]
+      if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+        dict set worst $name $slew
+      }
+    }
+    if {[dict size $worst] == 0} {
+      break
+    }
+    dict for {name slew} $worst {
+      set cell [get_cells $name]
+      set master [get_property [get_lib_cells -of_objects $cell] name]
+      if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
+        puts "eco: clock driver $name ($master) gives [format %.1f $slew] ps at SS, not a buffer, left"
+        continue
+      }
+      set index [lsearch -exact $sizes $size]
+      if {$index < 0 || $index + 1 >= [llength $sizes]} {
+        puts "eco: clock driver $name ($master) gives [format %.1f $slew] ps at SS, no larger size, left"
+        continue
+      }
+      set larger [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$vt
+      replace_cell $cell $larger
+      puts "eco: clock driver $name gives [format %.1f $slew] ps at SS: $master to $larger"
+    }
+  }
+}
+
 if {$eco_moves ne "all"} {
   repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -max_passes 10 -repair_tns 100
   if {$eco_moves eq "swap_hold"} {
@@ -269,7 +319,15 @@ proc split_slow_loads {block reports} {
   }
   return $split
 }
-set split [split_slow_loads $block $reports]
+# ECO_SPLIT 0 leaves the loads over the slew limit where they are. In run
+# R13 the top's two were partition pins, which the split placed at the
+# partition's origin on a long input net (0.97 ns at sign-off).
+if {[info exists ::env(ECO_SPLIT)] && $::env(ECO_SPLIT) eq "0"} {
+  set split 0
+  puts "eco: loads over the slew limit not split (ECO_SPLIT 0)"
+} else {
+  set split [split_slow_loads $block $reports]
+}
 if {$split > 0} {
   repair_design -slew_margin 10 -cap_margin 10
 }

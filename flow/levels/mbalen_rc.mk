@@ -72,6 +72,14 @@ mbalen_rc_ECO_ESTIMATE = placement
 # violations after 64 passes. The ECO's wires are all removed and the top
 # is routed whole in a session of its own (about 35 minutes at 8 threads).
 mbalen_rc_ECO_ROUTE = whole
+# Clock buffers whose registers see more than 70 ps at SS (about 52 ps at
+# TT, against the 60 ps limit there) take the next larger size in the ECO;
+# in run R13 one leaf gave 64.8 ps at TT (flow/eco.tcl).
+mbalen_rc_ECO_CLOCK_SLEW = 70
+# No load copies: in run R13 both loads over the limit were slice 3's
+# fill pins, and their copies stood at the partition's origin on a long
+# input net, 0.97 ns at sign-off where the loads had read 330 ps.
+mbalen_rc_ECO_SPLIT = 0
 
 # Eight threads in every stage, so that the top can be built beside a
 # partition's route at seven (runs up to R9 routed the top at twelve).
