@@ -171,6 +171,7 @@ if {$eco_grt eq "incremental" || $swap_only} {
 set clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne "" ? $::env(ECO_CLOCK_SLEW) : ""}]
 if {$clock_slew ne ""} {
   set sizes {BUFx8 BUFx12 BUFx16f BUFx24}
+  set resized {}
   for {set round 1} {$round <= 3} {incr round} {
     set worst {}
     foreach pin [all_registers -clock_pins] {
@@ -206,8 +207,19 @@ if {$clock_slew ne ""} {
       }
       set larger [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$vt
       replace_cell $cell $larger
+      dict set resized $name $larger
       puts "eco: clock driver $name gives [format %.1f $slew] ps at SS: $master to $larger"
     }
+  }
+  # The new sizes leave the parasitics half updated (EST-0104 in the
+  # repair that follows), so the placement's estimate and the extraction
+  # are read again, as above.
+  if {[dict size $resized] > 0} {
+    if {$estimate eq "placement"} {
+      estimate_parasitics -placement
+    }
+    read_spef -corner ss $build/eco_in.spef
+    read_spef -corner ff $build/eco_in.spef
   }
 }
 
