@@ -689,15 +689,15 @@ it from run R11. The die outlines that the floorplan gives on the frozen
 RTL are below. Since run R12 the slice's band register file columns are
 12.96 um wide (9.72 um before), since the router left shorts at one
 register file's pin edge, and the slice's width is then set by its macro
-rows (152.064 um before). The top's outline follows once the top is built
-on that slice; the top of run R12 stands on the 152.064 um slice.
+rows (152.064 um before). The top follows that slice from run R13
+(727.056 um wide on the 152.064 um slice before).
 
 =========== ===================== ============
 Level       Die (um)              Area (um2)
 =========== ===================== ============
 slice       154.224 x 97.200      14,990.6
 lookup      98.928 x 97.200       9,615.8
-top         727.056 x 154.440     112,286.5
+top         735.696 x 154.440     113,620.9
 =========== ===================== ============
 
 Size
@@ -728,7 +728,7 @@ The run records give the runs behind each count.
 Floorplan
 ---------
 
-The block is a strip of 727.056 x 154.440 um (4.7:1, 112,286.5 um2). The partitions stand in
+The block is a strip of 735.696 x 154.440 um (4.8:1, 113,620.9 um2). The partitions stand in
 one row along the south edge, west to east the lookup, slice0, slice1,
 slice2 and slice3, with channels of 4.32 um between them (the limit is
 10 um). A top-level band of 55.08 um runs the full width along the north.

@@ -420,3 +420,15 @@ from the clock tree on include clock and hold buffers.
      - 0 in the route (33 minutes at 8 threads)
      - 110,321
      - run_r12
+   * - R13-top
+     - mbalen_rc
+     - 16
+     - floorplan to GDS on the lookup's run R11 and the slice's run R12 views, the tree keeping registers behind their own clock gate; ECO with every move, a larger leaf clock buffer and the whole top routed again; whole sign-off run (SIGNOFF OPEN: slack, electrical, ir, levels)
+     - 12,102 / 21,450 (final report)
+     - -24.6 (sign-off, SS)
+     - -32.3
+     - +2.6 (FF)
+     - 0
+     - 0 in the route (29 minutes) and in the ECO's whole route (33 minutes), at 8 threads
+     - 111,637
+     - run_r13

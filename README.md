@@ -40,25 +40,25 @@ is built again in a later run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +5.0 ps (R11); slice -20.9 ps (2 endpoints, TNS -34.7 ps, R12); top -19.4 ps (2 endpoints, TNS -38.7 ps, R12); all sign-off | R11, R12 |
-| hold WNS at SS and FF | 0 ps | lookup +7.5 ps (FF, R11); slice +4.5 ps (FF, R12); top -7.0 ps (FF, 7 endpoints, R12); all sign-off | R11, R12 |
-| global route overflow | 0 | lookup 0 (R11), slice 0, top 0 (R12) | R11, R12 |
-| detailed route violations | 0 | lookup 0 after its route and its ECO's route (R11); slice 0 after its route and its ECO's route (R12); top 0 after its route, with no ECO (R12) | R11, R12 |
-| DRC, LVS | clean | lookup clean (R11); slice DRC, LVS and routing pass (R12); top DRC (234 of 1,168 windows), LVS and routing pass (R12); all sign-off | R11, R12 |
-| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.210% (VDD), 0.299% (VSS) (R11); slice 0.600% (VDD), 0.581% (VSS) (R12); top 2.800% (VDD) and 3.451% (VSS) in sign-off's check, which draws each partition's current at its pins' middles (R12) | R11, R12 |
-| clock slew | at most 60 ps at typical | every level passes the sign-off clocks check (lookup 40.8 ps, R11; slice 37.1 ps, top 29.2 ps, R12) | R11, R12 |
-| power, workload at TT | none set | lookup 13.9 mW (R11), slice 102.9 mW (R12), top 436.5 mW (R12, with the partitions at their own runs' figures) | R11, R12 |
+| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +5.0 ps (R11); slice -20.9 ps (2 endpoints, TNS -34.7 ps, R12); top -24.6 ps (3 endpoints, TNS -32.3 ps, R13); all sign-off | R11, R12, R13 |
+| hold WNS at SS and FF | 0 ps | lookup +7.5 ps (FF, R11); slice +4.5 ps (FF, R12); top +2.6 ps (FF, R13); all sign-off | R11, R12, R13 |
+| global route overflow | 0 | lookup 0 (R11), slice 0 (R12), top 0 (R13) | R11, R12, R13 |
+| detailed route violations | 0 | lookup 0 after its route and its ECO's route (R11); slice 0 after its route and its ECO's route (R12); top 0 after its route and after its ECO's whole route (R13) | R11, R12, R13 |
+| DRC, LVS | clean | lookup clean (R11); slice DRC, LVS and routing pass (R12); top DRC (237 of 1,184 windows), LVS and routing pass (R13); all sign-off | R11, R12, R13 |
+| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.210% (VDD), 0.299% (VSS) (R11); slice 0.600% (VDD), 0.581% (VSS) (R12); top 2.815% (VDD) and 3.477% (VSS) in sign-off's check, which draws each partition's current at its pins' middles, and 0.717% and 0.958% in `make check-ir-spread` (R13) | R11, R12, R13 |
+| clock slew | at most 60 ps at typical | every level passes the sign-off clocks check (lookup 40.8 ps, R11; slice 37.1 ps, R12; top 46.1 ps, R13, after the ECO's larger leaf buffer; 64.8 ps before it) | R11, R12, R13 |
+| power, workload at TT | none set | lookup 13.9 mW (R11), slice 102.9 mW (R12), top 436.5 mW (R13, with the partitions at their own runs' figures) | R11, R12, R13 |
 | hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles | bench `workload`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
-| SLVT share | at most 28% of cells | slice 2.9% (R12), lookup 2.2% (R11), top 0.9% (R12) of the final cells (`make check-slvt`) | R11, R12 |
+| SLVT share | at most 28% of cells | slice 2.9% (R12), lookup 2.2% (R11), top 0.9% (R13) of the final cells (`make check-slvt`) | R11, R12, R13 |
 | starting utilization | 46% slice, 48% lookup | 44.8% (slice, whose width is set by its macro rows, R12; `make check-utilization`), 47.8% (lookup), within the floorplan check's 2 points | R12, R5 |
 | channels between partitions | at most 10 um | 4.32 um | P3 |
 | coverage | 90% of lines and branches | 100% at every level (one drain wait left out with its reason) | CI |
 
 The bench and coverage figures come from `signoff run signoff/<level>.toml
 --only bench,coverage`. Runs are described in runs/runs.rst and the run
-records beside it (run R12 in runs/run_r12.rst); the sign-off figures of every
+records beside it (run R13 in runs/run_r13.rst); the sign-off figures of every
 level are in runs/signoff.csv.
 
 ## RTL freeze
@@ -75,8 +75,8 @@ edge; the top is built on it from run R11, where scan_out no longer
 appears among the misses. Die outlines from the floorplan
 of the frozen RTL: slice 154.224 x 97.200 um (14,990.6 um2; 152.064 um
 before run R12 widened its register file columns), lookup 98.928 x
-97.200 um (9,615.8 um2), top 727.056 x 154.440 um (112,286.5 um2, on the
-152.064 um slice; it follows the slice when built again). The
+97.200 um (9,615.8 um2), top 735.696 x 154.440 um (113,620.9 um2, run
+R13 on that slice; 727.056 um on the 152.064 um slice). The
 specification gives the same under RTL freeze.
 
 ## What is closed and what is open
@@ -122,45 +122,48 @@ Open:
   on a drain register's pin without an access point (DRT-1231), and is off;
   it now shares the ECO's restart on that error, which has not been tried
   on it.
-- The top (run R12, on the partitions' run R11 views) misses setup by
-  19.4 ps at SS on 2 endpoints from slice 0's rotation outputs into
-  u_rotation, and hold by 7.0 ps at FF on 7 endpoints (scan inputs, and
-  out_ready into u_out_buffer by 0.3 ps at TT), and has 71 pins over the
-  slew limit at SS (up to 370.3 ps). Its ECO stage is off: with every
-  move and with swaps and hold buffers alone, the ECO's router stopped on
-  the same register pin in u_out_buffer without an access point
-  (DRT-1231), and with every move it then stood at 1,305 violations after
-  the wires around it had been removed. Run R11's ECO had taken the top's
-  slews to 9 pins. Its tree now hangs late registers and port registers
-  on earlier tree nets, and port skew passes (32.2 ps). The global route
-  no longer weighs resistance (GRT-0183 in run R9). Sign-off's IR check
-  reads 2.800% (VDD) and 3.451% (VSS) at the partitions' pins' middles
-  (4.71% and 5.84% in run R9, 2.80% and 3.45% in run R11); `make
-  check-ir-spread` stands in for it.
-  The top is built on the slice's run R11 views, 2.16 um narrower than the
-  slice of run R12, so it is built again in a later run.
+- The top (run R13, on the lookup's run R11 and the slice's run R12
+  views) misses setup by 24.6 ps at SS on 3 endpoints, inside the input
+  FIFO (u_input_fifo.read_count[2] into read_gray[2], two registers that
+  the tree hung on late chains, the launch 95 ps after the capture), and
+  has 16 pins over the slew limit at SS (up to 368.4 ps; twelve are the
+  rotation loads of three slice outputs driven from the partition's pin).
+  Hold passes (+2.6 ps at FF), as do clocks (46.1 ps of clock slew at TT,
+  port skew 19.3 ps at SS), DRC, LVS and routing. Its ECO repairs with
+  every move, gives a clock buffer whose registers see more than 70 ps at
+  SS a larger size, and then routes the whole top again in a session of
+  its own (its incremental route stopped on a pin without an access
+  point, DRT-1231, in runs R12 and R13). The flow's extraction read +5.4
+  ps at SS on the same database where sign-off reads -24.6 ps; the cause
+  of that gap is not found. Sign-off's IR check reads 2.815% (VDD) and
+  3.477% (VSS) at the partitions' pins' middles (2.80% and 3.45% in runs
+  R11 and R12); `make check-ir-spread` stands in for it (0.717% and
+  0.958%).
 - The partitions' SRAMs count their Liberty's power with the
   specification's figure added by the sign-off configuration's locked
   limits (a 256x128 8.8 mW, a 64x64 register file 7.5 mW, the 64x256 tag
   SRAM 7.85 mW), where the requirements take 6, 2 and 5 mW for the drop.
   The locked figures are kept as they are; the difference is listed here.
-- Of the project's own checks on the final data of every level (run R12:
-  the top of run R12 with the lookup and the slice of run R11 on which it
-  is built), flat timing fails (func setup -26.9 ps at SS through a
-  partition pin from slice 0's rot_out_q[24]; func hold -7.0 ps at FF
-  inside the top and -5.1 ps through a partition pin into the lookup's
-  drain_base_q[5], and the same pin at -5.1 ps in shift), and the IR
-  shares fail on the slice (0.598% in run R11 and 0.600% in run R12
-  against 0.5%; the lookup 0.299%, the top 1.060% with check-ir-spread's
-  0.639% and 1.060%, and the top with the slice 1.658% pass). Scan shift
-  through every chain, four-state, SLVT share and utilization pass, the
-  slice of run R12 included. The misses stand in
+- Of the project's own checks on the final data of every level (run R13:
+  the top of run R13 with the lookup of run R11 and the slice of run R12
+  on which it is built), flat timing fails (func setup -24.6 ps at SS
+  inside the top, as in sign-off, and -11.4 ps through a partition pin
+  from slice 0's rot_out_q[93]; func hold -1.9 ps at FF from the lookup's
+  iss_y_q into the top's u_drain.close_row, which the top's timing on the
+  lookup's view passes), and the IR shares fail on the slice (0.600%
+  against 0.5%; the lookup 0.299%, the top 0.958% in check-ir-spread, and
+  the top with the slice 1.558% pass). Scan shift through every chain,
+  four-state, SLVT share and utilization pass. The misses stand in
   signoff/pending.
-- The top of run R12 fails sign-off's RTL and equivalence checks on 11
-  rotation registers
-  that its tree stage hung on a tree net outside their clock gate, which
-  the gate-level simulation did not show. The tree now keeps each
-  register behind its own gate; the top's next build takes that.
+- `make signoff` (every level from a clean checkout to GDS, the signoff
+  command at every level and the own scripts) has not been run end to
+  end: the records come from make's stages run level by level (the
+  lookup's run R11, the slice's run R12, the top's run R13) and from
+  `signoff run --record` and the own checks run one by one on them. The
+  partitions' ECO stage keys were renewed by hand after the ECO's
+  DRT-1231 restart and the top's ECO settings changed, since neither
+  partition met that error or sets those settings; a build from a clean
+  checkout runs their ECO again.
 - Mutant survivors that no test kills, with the reason in the run logs of
   the mutant check: at the lookup, bit 12 of the cycle-1 tile-row (no legal
   stream puts a waiting entry at tile-row 4095 while a probe is at tile-row
