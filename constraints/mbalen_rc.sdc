@@ -108,7 +108,28 @@ if {$mode eq "flow"} {
       }
     }
   }
-  set_clock_uncertainty -hold 16 [lsort -unique $block_captures]
+  set block_captures [lsort -unique $block_captures]
+  set_clock_uncertainty -hold 16 $block_captures
+  # A pin's uncertainty takes the place of its clock's, setup included, so
+  # these pins get their clock's setup uncertainty back. Without it, the
+  # flow of runs R12 and R13 timed them with none: the R13 ECO's extraction
+  # read +5.4 ps on u_input_fifo.read_gray[2] where sign-off read -24.6 ps.
+  set dec_pins [all_registers -clock dec_clk -clock_pins]
+  set core_captures {}
+  set dec_captures {}
+  foreach pin $block_captures {
+    if {[lsearch -exact $dec_pins $pin] >= 0} {
+      lappend dec_captures $pin
+    } else {
+      lappend core_captures $pin
+    }
+  }
+  if {[llength $core_captures] > 0} {
+    set_clock_uncertainty -setup 30 $core_captures
+  }
+  if {[llength $dec_captures] > 0} {
+    set_clock_uncertainty -setup 40 $dec_captures
+  }
 
   set_input_delay {*}$core_edge -max 4000 [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]

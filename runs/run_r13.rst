@@ -114,8 +114,16 @@ R13c (ECO with the leaf resized, no copies)
    read_gray[2]: both registers hang on the tree's late chains
    (clkbuf_late_6 and clkbuf_late_7), and the launch stands 95 ps after
    the capture, through two fanout trees and three gain buffers. The
-   flow's extraction read +5.4 ps on the same database; the cause of
-   that difference was not found in this run. Setup at TT +178.8 ps,
+   flow's extraction read +5.4 ps on the same database. After this run
+   the cause was found: the flow mode of the top's SDC gives the 1,063
+   registers that take a partition output 16 ps of hold uncertainty on
+   their clock pins, and a pin's uncertainty takes the place of its
+   clock's, setup included, so the flow timed those registers with no
+   setup uncertainty (30 ps in the SDC) from run R12 on. The flow's
+   reports show the clock uncertainty line on other endpoints and none on
+   read_gray[2]. With the setup uncertainty given back on those pins, an
+   OpenROAD session on this run's final database and extraction read
+   -24.6 ps on read_gray[2], as sign-off does. Setup at TT +178.8 ps,
    at FF +244.3 ps; shift setup passes at every corner (+277.7 ps at SS).
    Hold +18.6 ps at SS, +12.4 ps at TT and +2.6 ps at FF, in both modes.
    16 pins over the slew limit at SS (5 at TT, 1 at FF), worst 368.4 ps;
@@ -165,9 +173,10 @@ CI
 Not run or left open
 --------------------
    The top's setup (-24.6 ps at SS, in the input FIFO between two late
-   registers) and 16 slew pins stay open, and the flow reads about 25 ps
-   more setup slack than sign-off on the same database in both ECOs of
-   this run; finding that difference comes before the next repair. The
+   registers) and 16 slew pins stay open. The SDC fix for the flow's
+   missing setup uncertainty (above) is committed after this run and not
+   built; it changes the top's constraints, so the top's next build starts
+   again from its floorplan. The
    rotation loads of the slices' outputs want a buffer at the top's side
    of the partition pin. The top's flat hold from the lookup's iss_y_q
    (-1.9 ps) is passed by the top's timing on the lookup's view. The

@@ -134,8 +134,12 @@ Open:
   SS a larger size, and then routes the whole top again in a session of
   its own (its incremental route stopped on a pin without an access
   point, DRT-1231, in runs R12 and R13). The flow's extraction read +5.4
-  ps at SS on the same database where sign-off reads -24.6 ps; the cause
-  of that gap is not found. Sign-off's IR check reads 2.815% (VDD) and
+  ps at SS on the same database where sign-off reads -24.6 ps: the flow's
+  SDC gave the 1,063 registers that take a partition output a pin
+  uncertainty for hold alone, which took their clock's 30 ps of setup
+  uncertainty away in every stage of the flow since run R12. With it
+  given back (committed after run R13), the flow reads -24.6 ps on that
+  path; the top's next build takes it. Sign-off's IR check reads 2.815% (VDD) and
   3.477% (VSS) at the partitions' pins' middles (2.80% and 3.45% in runs
   R11 and R12); `make check-ir-spread` stands in for it (0.717% and
   0.958%).
