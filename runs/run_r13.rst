@@ -167,8 +167,9 @@ Own checks
 
 CI
    ``.ci/run`` in a fresh clone with an empty HOME passed 11 of 11 steps at
-   commit 183f913 (the flow changes of this run), and again at the commit
-   of these records.
+   commit 183f913 (the flow changes of this run) and at 00a1457, which
+   holds these records and the top's SDC fix. A run at f445954 was
+   stopped unfinished when the SDC fix followed.
 
 Not run or left open
 --------------------
