@@ -160,18 +160,18 @@ build/%/8_route.odb: build/%/route.key
 # route's threads unless a level sets its own
 eco_threads = $(or $($(1)_ECO_THREADS),$(call route_threads,$(1)))
 build/%/eco.key: build/%/8_route.odb $$(call block_views,$$*) FORCE
-	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl flow/apply_swaps.tcl flow/extract.tcl flow/route_again.tcl flow/reroute.tcl,$(call eco_threads,$*) $($*_LAYER_ADJUST) $($*_GRT_RES_AWARE)$(if $($*_ECO_END_ITER), $($*_ECO_END_ITER))$(if $($*_ECO_GRT), $($*_ECO_GRT))$(if $($*_ECO_ESTIMATE), $($*_ECO_ESTIMATE))$(if $($*_ECO_MOVES), $($*_ECO_MOVES))$(if $($*_ECO_ROUTE), route-$($*_ECO_ROUTE))$(if $($*_ECO_CLOCK_SLEW), clock-slew-$($*_ECO_CLOCK_SLEW))$(if $($*_ECO_SPLIT), split-$($*_ECO_SPLIT)))
+	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl flow/hold_trim.tcl flow/apply_swaps.tcl flow/extract.tcl flow/route_again.tcl flow/reroute.tcl,$(call eco_threads,$*) $($*_LAYER_ADJUST) $($*_GRT_RES_AWARE)$(if $($*_ECO_END_ITER), $($*_ECO_END_ITER))$(if $($*_ECO_GRT), $($*_ECO_GRT))$(if $($*_ECO_ESTIMATE), $($*_ECO_ESTIMATE))$(if $($*_ECO_MOVES), $($*_ECO_MOVES))$(if $($*_ECO_ROUTE), route-$($*_ECO_ROUTE))$(if $($*_ECO_CLOCK_SLEW), clock-slew-$($*_ECO_CLOCK_SLEW))$(if $($*_ECO_SPLIT), split-$($*_ECO_SPLIT))$(if $($*_ECO_SLEW), slew-$($*_ECO_SLEW))$(if $($*_ECO_TRIM_HOLD), trim-hold-$($*_ECO_TRIM_HOLD))$(if $($*_ECO_SLEW_MARGIN), slew-margin-$($*_ECO_SLEW_MARGIN)))
 
 build/%/9_eco.odb: build/%/eco.key
-	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(call eco_threads,$*) BLOCKS='$($*_BLOCKS)' LAYER_ADJUST='$($*_LAYER_ADJUST)' ROUTE_END_ITER=$($*_ECO_END_ITER) ECO_GRT=$($*_ECO_GRT) ECO_ESTIMATE=$($*_ECO_ESTIMATE) ECO_MOVES=$($*_ECO_MOVES) ECO_ROUTE=$($*_ECO_ROUTE) ECO_CLOCK_SLEW=$($*_ECO_CLOCK_SLEW) ECO_SPLIT=$($*_ECO_SPLIT))
+	$(call run,$*,9_eco,$(OPENROAD) flow/eco.tcl,THREADS=$(call eco_threads,$*) BLOCKS='$($*_BLOCKS)' LAYER_ADJUST='$($*_LAYER_ADJUST)' ROUTE_END_ITER=$($*_ECO_END_ITER) ECO_GRT=$($*_ECO_GRT) ECO_ESTIMATE=$($*_ECO_ESTIMATE) ECO_MOVES=$($*_ECO_MOVES) ECO_ROUTE=$($*_ECO_ROUTE) ECO_CLOCK_SLEW=$($*_ECO_CLOCK_SLEW) ECO_SPLIT=$($*_ECO_SPLIT) ECO_SLEW=$($*_ECO_SLEW) ECO_TRIM_HOLD=$($*_ECO_TRIM_HOLD) ECO_SLEW_MARGIN=$($*_ECO_SLEW_MARGIN))
 
 # threshold-voltage swaps on the routed ECO database against its own
 # extraction, for a level that sets POST_SWAP; no wire changes
 build/%/swap.key: build/%/9_eco.odb $$(call block_views,$$*) FORCE
-	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/post_swap.tcl flow/apply_swaps.tcl flow/extract.tcl,$(call eco_threads,$*))
+	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/post_swap.tcl flow/apply_swaps.tcl flow/extract.tcl,$(call eco_threads,$*)$(if $($*_SWAP_HOLD_GUARD), hold-guard-$($*_SWAP_HOLD_GUARD)))
 
 build/%/9_swap.odb: build/%/swap.key
-	$(call run,$*,9_swap,$(OPENROAD) flow/post_swap.tcl,THREADS=$(call eco_threads,$*) BLOCKS='$($*_BLOCKS)')
+	$(call run,$*,9_swap,$(OPENROAD) flow/post_swap.tcl,THREADS=$(call eco_threads,$*) BLOCKS='$($*_BLOCKS)' SWAP_HOLD_GUARD=$($*_SWAP_HOLD_GUARD))
 
 # DRC repair, for a level that sets DRC_REPAIR: the wires at the violations
 # that the router left, in the detailed route or in the ECO, are routed again

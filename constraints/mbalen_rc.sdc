@@ -130,6 +130,14 @@ if {$mode eq "flow"} {
   if {[llength $dec_captures] > 0} {
     set_clock_uncertainty -setup 40 $dec_captures
   }
+  # Hold into the partitions' inputs, checked at their clock pins, is
+  # repaired to 8 ps more as well: the ECO of run R14 repaired it to +5 ps
+  # over the 8 ps of uncertainty, and after the top's whole route again it
+  # read -0.8 ps at FF from u_rotation.g_destination[2].data[1] into slice
+  # 2. Setup keeps its clock's uncertainty there too.
+  set block_clocks [get_pins {u_lookup/core_clk u_slice*/core_clk}]
+  set_clock_uncertainty -hold 16 $block_clocks
+  set_clock_uncertainty -setup 30 $block_clocks
 
   set_input_delay {*}$core_edge -max 4000 [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]

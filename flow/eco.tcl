@@ -39,6 +39,17 @@ if {$estimate eq ""} {
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 write_summary eco_before
 
+# After cells are resized or removed outside the repair commands, the
+# parasitics are half updated (EST-0104 in the next repair): the
+# placement's estimate and the extraction are read again, as above.
+proc reread_parasitics {} {
+  if {$::estimate eq "placement"} {
+    estimate_parasitics -placement
+  }
+  read_spef -corner ss $::build/eco_in.spef
+  read_spef -corner ff $::build/eco_in.spef
+}
+
 set block [ord::get_db_block]
 
 # each net's pins and their places, to find what the repair touched
@@ -150,95 +161,16 @@ if {[lsearch -exact {all swap swap_hold} $eco_moves] < 0} {
   error "eco: ECO_MOVES is '$eco_moves', not all, swap or swap_hold"
 }
 set swap_only [expr {$eco_moves eq "swap"}]
-# The swaps too start the incremental global route: without it, the R10
-# slice's first swap crashed in the router's callback on the changed cell
-# (Signal 11 in grt::GlobalRouter::addDirtyNet from dbInst::swapMaster),
-# with or without the nets' guides. With it, the swaps took the wires off
-# the swapped cells' nets (283 nets that sign-off found open, run R10), so
-# this session only chooses the swaps, and flow/apply_swaps.tcl makes them
-# on the routed database in a session of its own.
-if {$eco_grt eq "incremental" || $swap_only} {
-  global_route -start_incremental
-}
-
-# ECO_CLOCK_SLEW (ps at SS): a clock buffer whose registers' clock pins
-# see more is given the next larger buffer of its threshold voltage, up to
-# three times. In run R13 the top's clkbuf_leaf_14_core_clk_regs (BUFx8),
-# which drives 17 rotation registers and two long wires of the tree, gave
-# their clock pins 87.1 ps at SS and 64.8 ps at TT, over the 60 ps limit
-# at TT, and launched u_rotation.select late enough to miss setup by 24.4
-# ps. The new sizes are legalized and routed with the ECO's other cells.
-set clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne "" ? $::env(ECO_CLOCK_SLEW) : ""}]
-if {$clock_slew ne ""} {
-  set sizes {BUFx8 BUFx12 BUFx16f BUFx24}
-  set resized {}
-  for {set round 1} {$round <= 3} {incr round} {
-    set worst {}
-    foreach pin [all_registers -clock_pins] {
-      # in the libraries' unit, ps
-      set slew [get_property $pin slew_max]
-      if {$slew <= $clock_slew} {
-        continue
-      }
-      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-      if {[llength $driver] != 1} {
-        continue
-      }
-      set inst [get_cells -of_objects $driver]
-      set name [get_full_name $inst]
-      if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
-        dict set worst $name $slew
-      }
-    }
-    if {[dict size $worst] == 0} {
-      break
-    }
-    dict for {name slew} $worst {
-      set cell [get_cells $name]
-      set master [get_property [get_lib_cells -of_objects $cell] name]
-      if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
-        puts "eco: clock driver $name ($master) gives [format %.1f $slew] ps at SS, not a buffer, left"
-        continue
-      }
-      set index [lsearch -exact $sizes $size]
-      if {$index < 0 || $index + 1 >= [llength $sizes]} {
-        puts "eco: clock driver $name ($master) gives [format %.1f $slew] ps at SS, no larger size, left"
-        continue
-      }
-      set larger [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$vt
-      replace_cell $cell $larger
-      dict set resized $name $larger
-      puts "eco: clock driver $name gives [format %.1f $slew] ps at SS: $master to $larger"
-    }
-  }
-  # The new sizes leave the parasitics half updated (EST-0104 in the
-  # repair that follows), so the placement's estimate and the extraction
-  # are read again, as above.
-  if {[dict size $resized] > 0} {
-    if {$estimate eq "placement"} {
-      estimate_parasitics -placement
-    }
-    read_spef -corner ss $build/eco_in.spef
-    read_spef -corner ff $build/eco_in.spef
-  }
-}
-
-if {$eco_moves ne "all"} {
-  repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -max_passes 10 -repair_tns 100
-  if {$eco_moves eq "swap_hold"} {
-    repair_timing -hold -hold_margin 5 -skip_pin_swap
-  }
-} else {
-repair_design -slew_margin 10 -cap_margin 10
-
 # Nets that repair_design leaves over the slew limit: on the R8 lookup it
 # found five and left them, among them one BUFx24 of the pre-placement gain
 # buffering with 44 loads over 50 um (11 pins up to 368 ps at sign-off). The
 # loads over the limit move to a copy of the driver, a buffer or an
 # inverter, placed at their centre; the other drivers are reported.
-proc split_slow_loads {block reports} {
-  report_check_types -max_slew -violators > $reports/eco_slew_before_split.rpt
-  set f [open $reports/eco_slew_before_split.rpt]
+# {net {load pin names}}: the loads over the slew limit by net, from the
+# violators' report written to the named file
+proc slow_loads {block report} {
+  report_check_types -max_slew -violators > $report
+  set f [open $report]
   set lines [split [read $f] \n]
   close $f
   set loads {}
@@ -262,6 +194,62 @@ proc split_slow_loads {block reports} {
       }
     }
   }
+  return $loads
+}
+
+# Buffers and inverters that still drive loads over the slew limit take the
+# next size of their threshold voltage, up to three rounds. repair_design
+# leaves nets whose loads are partition pins: in run R13 the top's wire
+# repeater wire9611 gave slice 3's fwr_data[1] 335.4 ps at sign-off, and a
+# repair_design on the routed top of run R13 left that pin and
+# fwr_data[5] and [6] over the limit while it buffered every other net.
+proc upsize_slow_drivers {block reports} {
+  set ladders {
+    BUF {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+    INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  }
+  set upsized 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set count 0
+    dict for {net_name names} [slow_loads $block $reports/eco_slew_upsize_$round.rpt] {
+      set net [$block findNet $net_name]
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^((BUF|INV)x[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size kind vt]} {
+        continue
+      }
+      set ladder [dict get $ladders $kind]
+      set index [lsearch -exact $ladder $size]
+      if {$index < 0 || $index + 1 >= [llength $ladder]} {
+        puts "eco: $net_name over the slew limit, driven by [$inst getName] ($master), has no larger size, left"
+        continue
+      }
+      set larger [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$vt
+      replace_cell [get_cells [$inst getName]] $larger
+      puts "eco: round $round, [$inst getName] drives [llength $names] loads over the slew limit: $master to $larger"
+      incr count
+    }
+    incr upsized $count
+    if {$count == 0} {
+      break
+    }
+    reread_parasitics
+  }
+  puts "eco: $upsized drivers of loads over the slew limit upsized"
+  return $upsized
+}
+
+proc split_slow_loads {block reports} {
+  set loads [slow_loads $block $reports/eco_slew_before_split.rpt]
   set split 0
   dict for {net_name names} $loads {
     set net [$block findNet $net_name]
@@ -331,6 +319,122 @@ proc split_slow_loads {block reports} {
   }
   return $split
 }
+
+# ECO_SLEW 1 (with ECO_MOVES swap_hold): slew and capacitance are
+# repaired first, by buffers and larger drivers. The slice of run R12 left
+# 15 pins over the 320 ps limit at SS, most on the drain's OAI21x1 output
+# multiplexers over long wires, which have no larger size.
+set eco_slew [expr {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW) eq "1"}]
+if {$eco_slew && $eco_moves ne "swap_hold"} {
+  error "eco: ECO_SLEW 1 is for ECO_MOVES swap_hold, not '$eco_moves'"
+}
+# ECO_SLEW_MARGIN: repair_design's slew margin in percent (10 unless set).
+# The top's whole route after its ECO gave some nets longer wires than
+# those extracted before it: in run R13 the four rotation loads of slice
+# 3's rot_out_data[119] read 368.4 ps at sign-off, which the ECO's
+# repair_design had left alone at a 10% margin.
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne "" ? $::env(ECO_SLEW_MARGIN) : 10}]
+if {![string is integer -strict $slew_margin] || $slew_margin < 0 || $slew_margin > 50} {
+  error "eco: ECO_SLEW_MARGIN is '$slew_margin', not a percentage from 0 to 50"
+}
+# ECO_TRIM_HOLD 1: hold buffers on paths that miss setup by the margin are
+# taken out where hold keeps its margin without them (flow/hold_trim.tcl),
+# ahead of the repairs. It runs before the incremental global route starts:
+# within it, the first removal on the slice stopped the router's callback
+# with GRT-0703 (no segment connects to the pin position). The incremental
+# route's own whole route then takes the merged nets as they are.
+set trim_hold [expr {[info exists ::env(ECO_TRIM_HOLD)] && $::env(ECO_TRIM_HOLD) eq "1"}]
+if {$trim_hold && $swap_only} {
+  error "eco: ECO_TRIM_HOLD 1 moves nets, which ECO_MOVES swap does not route"
+}
+if {$trim_hold} {
+  source flow/hold_trim.tcl
+  if {[llength [trim_hold_buffers 5 5]] > 0} {
+    reread_parasitics
+  }
+}
+
+# The swaps too start the incremental global route: without it, the R10
+# slice's first swap crashed in the router's callback on the changed cell
+# (Signal 11 in grt::GlobalRouter::addDirtyNet from dbInst::swapMaster),
+# with or without the nets' guides. With it, the swaps took the wires off
+# the swapped cells' nets (283 nets that sign-off found open, run R10), so
+# this session only chooses the swaps, and flow/apply_swaps.tcl makes them
+# on the routed database in a session of its own.
+if {$eco_grt eq "incremental" || $swap_only} {
+  global_route -start_incremental
+}
+
+# ECO_CLOCK_SLEW (ps at SS): a clock buffer whose registers' clock pins
+# see more is given the next larger buffer of its threshold voltage, up to
+# three times. In run R13 the top's clkbuf_leaf_14_core_clk_regs (BUFx8),
+# which drives 17 rotation registers and two long wires of the tree, gave
+# their clock pins 87.1 ps at SS and 64.8 ps at TT, over the 60 ps limit
+# at TT, and launched u_rotation.select late enough to miss setup by 24.4
+# ps. The new sizes are legalized and routed with the ECO's other cells.
+set clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne "" ? $::env(ECO_CLOCK_SLEW) : ""}]
+if {$clock_slew ne ""} {
+  set sizes {BUFx8 BUFx12 BUFx16f BUFx24}
+  set resized {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set worst {}
+    foreach pin [all_registers -clock_pins] {
+      # in the libraries' unit, ps
+      set slew [get_property $pin slew_max]
+      if {$slew <= $clock_slew} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set inst [get_cells -of_objects $driver]
+      set name [get_full_name $inst]
+      if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+        dict set worst $name $slew
+      }
+    }
+    if {[dict size $worst] == 0} {
+      break
+    }
+    dict for {name slew} $worst {
+      set cell [get_cells $name]
+      set master [get_property [get_lib_cells -of_objects $cell] name]
+      if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
+        puts "eco: clock driver $name ($master) gives [format %.1f $slew] ps at SS, not a buffer, left"
+        continue
+      }
+      set index [lsearch -exact $sizes $size]
+      if {$index < 0 || $index + 1 >= [llength $sizes]} {
+        puts "eco: clock driver $name ($master) gives [format %.1f $slew] ps at SS, no larger size, left"
+        continue
+      }
+      set larger [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$vt
+      replace_cell $cell $larger
+      dict set resized $name $larger
+      puts "eco: clock driver $name gives [format %.1f $slew] ps at SS: $master to $larger"
+    }
+  }
+  # The new sizes leave the parasitics half updated (EST-0104 in the
+  # repair that follows), so the placement's estimate and the extraction
+  # are read again, as above.
+  if {[dict size $resized] > 0} {
+    reread_parasitics
+  }
+}
+
+if {$eco_slew} {
+  repair_design -slew_margin $slew_margin -cap_margin 10
+  upsize_slow_drivers $block $reports
+}
+if {$eco_moves ne "all"} {
+  repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -max_passes 10 -repair_tns 100
+  if {$eco_moves eq "swap_hold"} {
+    repair_timing -hold -hold_margin 5 -skip_pin_swap
+  }
+} else {
+repair_design -slew_margin $slew_margin -cap_margin 10
+
 # ECO_SPLIT 0 leaves the loads over the slew limit where they are. In run
 # R13 the top's two were partition pins, which the split placed at the
 # partition's origin on a long input net (0.97 ns at sign-off).
@@ -341,8 +445,9 @@ if {[info exists ::env(ECO_SPLIT)] && $::env(ECO_SPLIT) eq "0"} {
   set split [split_slow_loads $block $reports]
 }
 if {$split > 0} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $slew_margin -cap_margin 10
 }
+upsize_slow_drivers $block $reports
 repair_timing -setup -setup_margin 5 -skip_pin_swap -max_passes 10 -repair_tns 100
 # Hold is repaired to 5 ps beyond the constraint's 8 ps of uncertainty:
 # with 10 ps the R6 slice took 528 hold buffers for a worst miss of 5.1 ps

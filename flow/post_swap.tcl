@@ -29,6 +29,72 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 # the last gasp sizes cells up, which changes footprints
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_last_gasp -max_passes 10 -repair_tns 100
+
+# SWAP_HOLD_GUARD (ps): a swap speeds a register's clock-to-output and a
+# gate's delay on its hold paths too. In run R13 the slice's swaps took
+# u_drain.out_data_q[101]_reg to SLVT for setup, and hold at FF from its QN
+# into a drain register's scan input fell from +3.9 to -0.6 ps. Swapped
+# cells on the worst hold path of an endpoint under the guard's slack go
+# back to their old master, one at a time, where setup stays met.
+proc hold_guard {masters margin} {
+  set reverted 0
+  set kept {}
+  for {set round 1} {$round <= 5} {incr round} {
+    # Path objects do not survive a timing update, so the instances come
+    # first. Names are the database's, with its escaped brackets, as in
+    # the masters' list.
+    set cells {}
+    foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {$db_inst eq "NULL"} {
+          continue
+        }
+        set name [$db_inst getName]
+        if {![dict exists $cells $name] && [lsearch -exact $kept $name] < 0} {
+          dict set cells $name $inst
+        }
+      }
+    }
+    set count 0
+    dict for {name cell} $cells {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL" || ![dict exists $masters $name]} {
+        continue
+      }
+      set old [dict get $masters $name]
+      set new [[$inst getMaster] getName]
+      if {$old eq $new} {
+        continue
+      }
+      replace_cell $cell $old
+      set setup [sta::worst_slack_cmd max]
+      if {$setup < 0} {
+        replace_cell $cell $new
+        lappend kept $name
+        puts "post_swap: $name kept at $new, since setup would read [format %.1f [expr {$setup * 1e12}]] ps at $old"
+      } else {
+        puts "post_swap: $name back from $new to $old for hold"
+        incr count
+      }
+    }
+    incr reverted $count
+    if {$count == 0} {
+      break
+    }
+  }
+  puts "post_swap: $reverted swaps taken back for hold"
+}
+if {[info exists ::env(SWAP_HOLD_GUARD)] && $::env(SWAP_HOLD_GUARD) ne ""} {
+  if {![string is double -strict $::env(SWAP_HOLD_GUARD)]} {
+    error "post_swap: SWAP_HOLD_GUARD is '$::env(SWAP_HOLD_GUARD)', not a slack in ps"
+  }
+  hold_guard $masters $::env(SWAP_HOLD_GUARD)
+}
 write_summary swap_estimate
 
 set f [open $build/post_swaps.txt w]

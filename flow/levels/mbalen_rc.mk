@@ -80,6 +80,17 @@ mbalen_rc_ECO_CLOCK_SLEW = 70
 # fill pins, and their copies stood at the partition's origin on a long
 # input net, 0.97 ns at sign-off where the loads had read 330 ps.
 mbalen_rc_ECO_SPLIT = 0
+# repair_design in the ECO aims 20% under the slew limit: the whole route
+# after it gave run R13's rotation loads of slice 3's rot_out_data[119]
+# and [114] 355 to 368 ps at sign-off, which the ECO had left alone at 10%;
+# on run R13's routed top a repair_design buffered those nets. Buffers and
+# inverters that still drive loads over the limit, such as the wire
+# repeaters into slice 3's fwr_data[1], [5] and [6] (up to 335.4 ps),
+# are then upsized (flow/eco.tcl).
+mbalen_rc_ECO_SLEW_MARGIN = 20
+# Hold buffers on paths short of setup come out where hold keeps its
+# margin without them (flow/hold_trim.tcl), as at the slice.
+mbalen_rc_ECO_TRIM_HOLD = 1
 
 # Eight threads in every stage, so that the top can be built beside a
 # partition's route at seven (runs up to R9 routed the top at twelve).
@@ -90,3 +101,5 @@ mbalen_rc_ECO_THREADS = 8
 # threshold-voltage swaps after the ECO, on its own extraction
 # (flow/post_swap.tcl), as at the lookup
 mbalen_rc_POST_SWAP = 1
+# and swaps that cost hold taken back, as at the slice
+mbalen_rc_SWAP_HOLD_GUARD = 3

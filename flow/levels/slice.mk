@@ -83,12 +83,28 @@ slice_ROUTE_END_ITER = 32
 # read +0.2 ps.
 slice_ECO = 1
 slice_ECO_MOVES = swap_hold
+# Run R12's ECO (swaps and hold buffers) left setup 20.9 ps short at SS on
+# rot_in_data[79] and [80], where the tree's hold repair had put four hold
+# buffers on each input with 69.9 ps of hold to spare at FF, and 15 pins
+# over the slew limit. The ECO now takes out such hold buffers first
+# (ECO_TRIM_HOLD; on run R12's final database three went and setup read
+# +25.6 ps at SS with hold +43.6 ps at FF on the same inputs) and repairs
+# slew (ECO_SLEW), the new nets with the placement's wire estimate until
+# they are routed (ECO_ESTIMATE).
+slice_ECO_TRIM_HOLD = 1
+slice_ECO_SLEW = 1
+slice_ECO_ESTIMATE = placement
 # seven threads, beside the top's eight
 slice_ECO_THREADS = 7
 # threshold-voltage swaps after the ECO, on its own extraction
 # (flow/post_swap.tcl), for the ports' paths that the ECO left up to
 # 19.1 ps short at SS (run R11)
 slice_POST_SWAP = 1
+# Swaps on the worst hold path of an endpoint under 3 ps of hold slack go
+# back where setup stays met (flow/post_swap.tcl): in run R13 one register
+# taken to SLVT for setup left hold at FF 0.6 ps short on a scan input,
+# and with it back setup read +2.8 ps and hold +3.9 ps in the flow.
+slice_SWAP_HOLD_GUARD = 3
 # The ECO's router also takes the seven violations that the capped route
 # left, where that route stood still from its 32nd pass on: capped at 16
 # passes.
