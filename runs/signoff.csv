@@ -34,16 +34,16 @@ mbalen_rc,wire_length_um,494071
 slice,bench_hit_cycles_per_instance,4
 slice,bench_hit_latency_cycles,14
 slice,bench_slice_pixels_per_cycle,16
-slice,cell_area_um2,4136.59
+slice,cell_area_um2,4138.29
 slice,core_area_um2,14452.2
 slice,die_area_um2,14990.6
 slice,excepted_endpoints,24
 slice,exceptions,4
-slice,hold_slack_ns,0.004478
+slice,hold_slack_ns,0.003913
 slice,max_delays_ns,1
 slice,period_ns,1
-slice,power_mw,102.868
-slice,setup_slack_ns,-0.020909
+slice,power_mw,102.852
+slice,setup_slack_ns,0.000375
 slice,synth_cells,18668
 slice,timed_endpoints,20382
-slice,wire_length_um,272130
+slice,wire_length_um,271524

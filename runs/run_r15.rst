@@ -1,0 +1,105 @@
+Runs R14 and R15: the top with its SDC mended, and the slice's ECO again
+=======================================================================
+
+Run R14 builds the top again from its floorplan on the lookup's run R11
+and the slice's run R12 views, with the flow's SDC mended after run R13
+(the registers that take a partition output keep their clock's setup
+uncertainty beside their 16 ps of hold uncertainty). It ran to GDS and the
+flow's final reports; its sign-off run was left out, since run R15 builds
+the top again on a new slice.
+
+Run R15 takes the slice's ECO again on run R12's routed slice, with new
+moves, and builds the top again from its floorplan on that slice's views.
+The lookup is run R11's: its swap stage ran again under the changed swap
+script and gave the same database (the same content of 9_swap.odb,
+final.odb, its LEF and its three Liberty views). Every stage ran at 7
+threads at the slice and 8 at the top. Extracted figures come from the
+flow's final reports (the sign-off SDC on the flow's extraction) and from
+``signoff run``.
+
+Run R14: the top with the SDC mended
+------------------------------------
+
+Global route read -14.6 ps of setup at SS and -28.1 ps of hold at FF (24
+endpoints) after its repair. The detailed route went 7,258, 729, 381, 9, 0
+violations. The ECO read -31.7 ps of setup (4 endpoints) and -20.2 ps of
+hold at FF (22 endpoints) on the routed extraction; it gave
+clkbuf_leaf_14_core_clk_regs three sizes (BUFx8 to BUFx24, 109.8, 93.0 and
+84.2 ps at SS before each), put 75 buffers on 82 nets over the slew limit,
+swapped 6 cells (+6.7 ps in its own view) and added 49 hold buffers (+5.1
+ps). Its whole route went 6,946, 749, 456, 2, 0 violations (34 minutes).
+After that route the flow read -6.6 ps of setup at SS on 3 endpoints, -0.8
+ps of hold at FF on 3 and 15 pins over the slew limit, up to 381.4 ps at
+slice 3's fwr_data[93]; the swaps after it (3) took setup to +5.5 ps. The
+final report (func) reads setup +5.5 ps at SS and hold -0.8 ps at FF, from
+u_rotation.g_destination[2].data[1], [71] and [72] into slice 2's
+rot_in_data pins. The SDC's mend thus took the input FIFO's -24.6 ps of run
+R13 away; the hold into the slice and the slew after the ECO's whole route
+are mended for run R15 (below). The flow's shift report reads -7.2 ps of
+hold at FF from the out_ready and fill_valid ports: the flow times no
+register behind a clock gate whose test enable is held at 1, so its port
+budgets in shift mode count from another mean than sign-off's, and this
+figure was not checked by a sign-off run.
+
+Run R15: the slice
+------------------
+
+Changes and what they gained
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold buffers off the paths short of setup (flow/hold_trim.tcl, ECO_TRIM_HOLD)
+   Run R12's slice missed setup by 20.9 ps at SS from rot_in_data[79] and
+   [80] into u_band.rot_in_q[79] and [80]. Each input had four hold
+   buffers (hold9170, hold6399, hold9171 and hold6400 on [79]), all from
+   the tree stage's hold repair (3,949 hold buffers there), and the flow
+   and sign-off both read +69.9 ps of hold at FF on that path at the end:
+   a BUFx2 gives about 50 ps at SS and 25 ps at FF. The ECO now first
+   takes out a hold buffer on a path short of setup by 5 ps where the worst
+   hold slack through its output, less its largest delay, stays at 5 ps or
+   more. A probe on run R12's final database took out three and read +25.6
+   ps of setup at SS and +43.6 ps of hold at FF on those inputs. Within
+   the incremental global route the first removal stopped the router's
+   callback (GRT-0703); the trim now runs before that route starts. In
+   this run's ECO it took out 47 hold buffers.
+
+Slew in the ECO (ECO_SLEW, ECO_ESTIMATE placement)
+   repair_design now runs in the slice's ECO, the new nets on the
+   placement's estimate until they are routed: 34 buffers on 20 nets, most
+   at the drain's OAI21x1 output multiplexers, which have no larger size.
+   Buffers and inverters still driving loads over the limit would be
+   upsized; none were left.
+
+Swaps that cost hold taken back (flow/post_swap.tcl, SWAP_HOLD_GUARD 3)
+   The swaps after the ECO took u_drain.out_data_q[101]_reg to SLVT for
+   its output's setup, and the flow then read -0.6 ps of hold at FF from
+   its QN into a drain register's scan input (+3.9 ps before). A swapped
+   cell on the worst hold path of an endpoint under 3 ps of hold now goes
+   back to its old master where setup stays met: that register went back,
+   and the flow read setup +2.8 ps at SS and hold +3.9 ps at FF.
+
+Figures
+~~~~~~~
+
+The ECO: 71 endpoints short of setup at its start, 58 threshold-voltage
+swaps, 73 hold buffers, 272 nets changed and 2,401 more under the new
+cells routed again; the router went 10,276, 1,685, 1,204, 178, 38, 17, 17,
+0 violations (its cap is 16 passes). The swap stage made 31 swaps.
+
+Sign-off (``signoff run signoff/slice.toml --record``): SIGNOFF OPEN, 26
+passed, open: ir.
+
+- setup +0.4 ps at SS (output setup, u_drain.out_data_q[101] into
+  drn_out_data[101]; +5.9 ps inside the slice), +56.0 ps at TT, +84.2 ps
+  at FF; shift +679.2 ps at SS
+- hold +21.9 ps at SS, +12.1 ps at TT, +3.9 ps at FF (a drain register's
+  scan input)
+- slew: no pin over the limit (worst 306.6 ps at SS at
+  u_drain.out_data_q[58]_reg/D); clock slew 36.6 ps at TT; port skew
+  36.9 ps at SS
+- DRC 0 (36 of 160 windows), LVS, routing (0 router violations), equiv,
+  rtl, gatesim, bench, coverage and mutants pass
+- static drop 0.600% on VDD and 0.581% on VSS at band register file
+  u_band.g_group[1].g_bank[1] (116.0, 44.4 um), against its 0.5% share,
+  as in run R12 (pending, with the locked register file power)
+- power 102.9 mW at TT on the workload; wire 271,524 um; 26,342 cells in
+  the final report; cell area 4,138.3 um2
