@@ -7,4 +7,7 @@ model:
 	cc -O2 -mcx16 -o build/murphi/lookup_pipeline build/murphi/lookup_pipeline.c -lpthread
 	build/murphi/lookup_pipeline > build/murphi/lookup_pipeline.log
 
-.PHONY: model
+mutant-proofs:
+	python3 model/proofs/mutant_proofs.py build/mutant_proofs
+
+.PHONY: model mutant-proofs

@@ -83,12 +83,13 @@ specification gives the same under RTL freeze.
 
 Closed: specification, interface and design review documents (DR-1 to
 DR-16); Murphi models of the miss/fill protocol and the lookup pipeline
-(`make model`); the RTL of every level at full size, frozen; the reference
-model and the self-checking testbench (12 runs, all passing on RTL at every
-level); mutants and coverage in CI; constraints by level and mode; sign-off
-configurations; the flow through detailed routing, fill, GDS and views,
-with scan chains stitched by location; the project's own sign-off scripts
-with a fault each.
+(`make model`); model checks of the slice's mutant survivors (`make
+mutant-proofs`); the RTL of every level at full size, frozen; the
+reference model and the self-checking testbench (12 runs, all passing on
+RTL at every level); mutants and coverage in CI; constraints by level and
+mode; sign-off configurations; the flow through detailed routing, fill,
+GDS and views, with scan chains stitched by location; the project's own
+sign-off scripts with a fault each.
 
 Open:
 
@@ -108,16 +109,56 @@ Open:
   lookup's tag SRAM counts 7.85 mW in the drop (the Liberty's 2.85 mW and
   the specification's 5 mW, which the check adds), where the requirements
   take 5 mW; it passes all the same.
-- At the slice, sign-off's mutant check of run R10 reports one survivor,
-  u_issue.place_step_q[1] inverted (rtl/rc_slice_issue.v line 182), which
-  no test can kill. Each place start loads the step count with 0, and the
-  mutant then counts 0, 3, 2, 1 where the design counts 0, 1, 2, 3, so
-  both reach the last step on the same cycle and place_more, the count's
-  only reader, never differs. A model check of the issue unit against this
-  mutant (sby with abc pdr, outside the repository, from zeros and from
-  any step count after reset) found every output equal; the same set-up
-  with bit 0 inverted found a difference at step 8. Sign-off's own proof
-  leaves it undecided, so it stays a survivor.
+- At the slice, sign-off's mutant check reports six survivors, which no
+  test can kill, and passes its bars with them. Sign-off's own proof,
+  which leaves every input of the slice free, does not decide them.
+  `make mutant-proofs` (model/proofs, outside CI, about 8 minutes) checks
+  five of them with sby from zeros, with each clock gate taken as the
+  enable of its registers. Each set-up is also run once with another
+  mutant or without the condition that its reason rests on, and must then
+  find a difference.
+  - u_issue.place_step_q[1] inverted (survivor 1, rtl/rc_slice_issue.v
+    line 182). Each place start loads the step count with 0, and the
+    mutant then counts 0, 3, 2, 1 where the design counts 0, 1, 2, 3, so
+    both reach the last step on the same cycle and place_more, the count's
+    only reader, never differs. A model check of the issue unit against
+    this mutant (sby with abc pdr, outside the repository, from zeros and
+    from any step count after reset) found every output equal, and the
+    same set-up with bit 0 inverted found a difference at step 8.
+  - The test enable of lane g0b1's coverage clock gate stuck at 1
+    (survivor 23, rtl/rc_clock_gate.v line 8). The coverage register then
+    loads in every cycle, but only the write of the next cycle reads it,
+    and that write follows a compositing read at whose edge both designs
+    load it. The lane's proof, with the register file's requests compared
+    and its read data shared, finds the outputs and requests equal under
+    any inputs, scan_en included.
+  - The reset of write_q in lane g0b2 lost (survivor 91,
+    rtl/rc_slice_lane.v line 39). A reset that arrives while the lane
+    composites then leaves write_q high for one more cycle, and the
+    register file takes one more write in the reset's second cycle. The
+    reset clears that word's valid bit at the same edge, and a word whose
+    valid bit is clear reads as zero until a compositing write sets the
+    bit and rewrites the word. The slice's reset lasts two cycles or more
+    whatever core_rst_n does, because the reset synchronizer holds its
+    output until two edges after the pin rises. The proof (k-induction on
+    the lane and its register file) holds under such resets and finds a
+    difference when a reset may last one cycle.
+  - Slot 7 of bank 3's drain queue loading every word of its bank
+    (survivor 94, rtl/rc_slice_drain.v line 89). Only beat 15 reads the
+    slot, and it waits for all eight words of the bank, after which the
+    bank asks for no more until the row's last beat. The drain's proof,
+    with the band granting any request and returning the word a cycle
+    later, finds every output equal with scan_en low, and finds a
+    difference for slot 6.
+  - place_polarity_q and place_offset_q loaded in every cycle instead of
+    at a place start (survivors 99 and 107, rtl/rc_slice_issue.v line
+    189). The lookup's issue register changes only at an issue, at most
+    once an issue interval, so the delayed command still carries the
+    instance's offset and polarity in the four cycles in which the band
+    reads for it, and no lane takes them in other cycles. The issue
+    unit's proof, fed by such an issue register, finds the outputs equal
+    and the offset and polarity equal whenever a lane reads, and finds a
+    difference for each when the issue bus may change in any cycle.
 - The DRC repair stage (flow/drc_repair.tcl) stopped on the slice each time
   on a drain register's pin without an access point (DRT-1231), and is off;
   it now shares the ECO's restart on that error, which has not been tried
@@ -189,6 +230,7 @@ Open:
     make signoff     # every level to GDS, the signoff command and own scripts
     make own-checks  # the project's own scripts on existing results
     make model       # Murphi models (outside CI)
+    make mutant-proofs  # model checks of the slice's mutant survivors (outside CI)
 
 `make ci` runs `signoff run --only lock,design,bench,mutants,coverage` at
 every level, the slice through global placement, the floorplan and scan
