@@ -12,13 +12,24 @@ source flow/route_again.tcl
 set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
+
+# ECO_IN, ECO_OUT and ECO_TAG name the routed database that the stage
+# starts from, the one it writes and the prefix of its parasitics and
+# reports: 8_route, 9_eco and eco unless set. A second ECO on the level's
+# last routed database (FIX at a level) runs the same script.
+set eco_in [expr {[info exists ::env(ECO_IN)] && $::env(ECO_IN) ne "" ? $::env(ECO_IN) : "8_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] && $::env(ECO_OUT) ne "" ? $::env(ECO_OUT) : "9_eco"}]
+set tag [expr {[info exists ::env(ECO_TAG)] && $::env(ECO_TAG) ne "" ? $::env(ECO_TAG) : "eco"}]
+# ECO_HOLD_MARGIN (ps): hold is repaired to this much beyond the
+# constraint's uncertainty, 5 unless set
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" ? $::env(ECO_HOLD_MARGIN) : 5}]
 read_corner_libraries
 # The routed wires are extracted in a session of their own: extraction
 # drops the router's patches from the wires it reads, and the R6 lookup's
 # first ECO, extracted here, lost them on every net, so that the router took
 # untouched nets again and read 565,136 violations at 30% of its first pass.
-exec env ODB=$build/8_route.odb SPEF=$build/eco_in.spef openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
-read_db $build/8_route.odb
+exec env ODB=$build/$eco_in.odb SPEF=$build/${tag}_in.spef openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+read_db $build/$eco_in.odb
 # ECO_ESTIMATE placement: every net is first given the placement's wire
 # estimate, which the extracted parasitics then replace, so that the nets
 # that the repair makes or changes keep an estimate of their wires. Without
@@ -31,13 +42,20 @@ if {$estimate eq "placement"} {
 } elseif {$estimate ne ""} {
   error "eco: ECO_ESTIMATE is '$estimate', not placement or empty"
 }
-read_spef -corner ss $build/eco_in.spef
-read_spef -corner ff $build/eco_in.spef
-if {$estimate eq ""} {
+read_spef -corner ss $build/${tag}_in.spef
+read_spef -corner ff $build/${tag}_in.spef
+# ECO_SDC_ON_SPEF 1: the constraints are read again on the extraction. With
+# the placement's estimate they were read before any parasitics, so the
+# port budgets counted from a register chosen as nearest the mean clock
+# arrival without the tree's wires: run R15's ECO repaired the top's
+# fill_valid input to -0.3 ps of hold at FF from such a register, and the
+# final report, reading the constraints on the extraction, counted from
+# another (u_out_buffer.skid[26]_reg) and read -6.4 ps.
+if {$estimate eq "" || ([info exists ::env(ECO_SDC_ON_SPEF)] && $::env(ECO_SDC_ON_SPEF) eq "1")} {
   read_constraints 1
 }
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-write_summary eco_before
+write_summary ${tag}_before
 
 # After cells are resized or removed outside the repair commands, the
 # parasitics are half updated (EST-0104 in the next repair): the
@@ -46,8 +64,8 @@ proc reread_parasitics {} {
   if {$::estimate eq "placement"} {
     estimate_parasitics -placement
   }
-  read_spef -corner ss $::build/eco_in.spef
-  read_spef -corner ff $::build/eco_in.spef
+  read_spef -corner ss $::build/${::tag}_in.spef
+  read_spef -corner ff $::build/${::tag}_in.spef
 }
 
 set block [ord::get_db_block]
@@ -211,7 +229,7 @@ proc upsize_slow_drivers {block reports} {
   set upsized 0
   for {set round 1} {$round <= 3} {incr round} {
     set count 0
-    dict for {net_name names} [slow_loads $block $reports/eco_slew_upsize_$round.rpt] {
+    dict for {net_name names} [slow_loads $block $reports/${tag}_slew_upsize_$round.rpt] {
       set net [$block findNet $net_name]
       set driver NULL
       foreach iterm [$net getITerms] {
@@ -249,7 +267,7 @@ proc upsize_slow_drivers {block reports} {
 }
 
 proc split_slow_loads {block reports} {
-  set loads [slow_loads $block $reports/eco_slew_before_split.rpt]
+  set loads [slow_loads $block $reports/${tag}_slew_before_split.rpt]
   set split 0
   dict for {net_name names} $loads {
     set net [$block findNet $net_name]
@@ -430,7 +448,7 @@ if {$eco_slew} {
 if {$eco_moves ne "all"} {
   repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -max_passes 10 -repair_tns 100
   if {$eco_moves eq "swap_hold"} {
-    repair_timing -hold -hold_margin 5 -skip_pin_swap
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
   }
 } else {
 repair_design -slew_margin $slew_margin -cap_margin 10
@@ -452,7 +470,7 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap -max_passes 10 -repair_tns 1
 # Hold is repaired to 5 ps beyond the constraint's 8 ps of uncertainty:
 # with 10 ps the R6 slice took 528 hold buffers for a worst miss of 5.1 ps
 # at FF, and three cells then found no place among the locked ones.
-repair_timing -hold -hold_margin 5 -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 }
 
 # Cells that kept their master hold their place; new and resized cells are
@@ -491,7 +509,7 @@ if {$swap_only} {
   set placed 0
   foreach reach {5 20} {
     set failed {}
-    foreach name [failed_placements $build/9_eco.log] {
+    foreach name [failed_placements $build/$eco_out.log] {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
         error "eco: the placer named $name, which is not found"
@@ -499,7 +517,7 @@ if {$swap_only} {
       lappend failed $inst
     }
     if {[llength $failed] == 0} {
-      error "eco: detailed placement failed, and $build/9_eco.log names no cell"
+      error "eco: detailed placement failed, and $build/$eco_out.log names no cell"
     }
     set grow [expr {$reach * [$block getDbUnitsPerMicron]}]
     set freed 0
@@ -614,7 +632,7 @@ if {$swap_only} {
   if {[llength $touched] > 0 || [llength $changed] > 0 || $under > 0} {
     error "eco: threshold-voltage swaps changed [llength $touched] nets and [llength $changed] footprints"
   }
-  set f [open $build/eco_swaps.txt w]
+  set f [open $build/${tag}_swaps.txt w]
   set swaps 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -625,13 +643,13 @@ if {$swap_only} {
   }
   close $f
   puts "eco: $swaps threshold-voltage swaps, made on the routed database by flow/apply_swaps.tcl"
-  exec env IN=$build/8_route.odb SWAPS=$build/eco_swaps.txt OUT=$build/9_eco.odb \
+  exec env IN=$build/$eco_in.odb SWAPS=$build/${tag}_swaps.txt OUT=$build/$eco_out.odb \
     openroad -no_init -no_splash -exit flow/apply_swaps.tcl >@ stdout 2>@ stderr
   # this session's wires are no longer the routed ones: the final stage
   # extracts and reports the swapped database
   exit
 } elseif {$eco_grt eq "incremental"} {
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt {*}$route_args
+  global_route -end_incremental -congestion_report_file $reports/congestion_${tag}.rpt {*}$route_args
 } else {
   # The new cells stand where the placement was already full: on the R6
   # slice this route still had overflow after 65 passes, and began again
@@ -646,7 +664,7 @@ if {$swap_only} {
       $net setNonDefaultRule NULL
     }
   }
-  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion_eco.rpt -verbose {*}$route_args
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion_${tag}.rpt -verbose {*}$route_args
   foreach {net rule} $rules {
     $net setNonDefaultRule $rule
   }
@@ -660,7 +678,7 @@ puts "eco: guides put back on [guide_restore $block $guides_before $skip] nets t
 # A level may cap the router's passes (ROUTE_END_ITER), as in its
 # detailed route: the database is then written with what is left, which
 # the report lists.
-set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log -drc_report_iter_step 5 -verbose 1]
+set route_args [list -output_drc $reports/${tag}_drc.rpt -output_maze $build/${tag}_maze.log -drc_report_iter_step 5 -verbose 1]
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
   lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
 }
@@ -675,25 +693,25 @@ if {[lsearch -exact {incremental whole} $eco_route] < 0} {
 set rerouted 0
 if {!$swap_only} {
   if {$eco_route eq "whole"} {
-    route_whole $build/9_eco.odb {*}$route_args
+    route_whole $build/$eco_out.odb {*}$route_args
     set rerouted 1
   } else {
-    set rerouted [route_again $build/9_eco.log $build/9_eco.odb {*}$route_args]
+    set rerouted [route_again $build/$eco_out.log $build/$eco_out.odb {*}$route_args]
   }
 }
 
 # the repaired design with its routed wires, extracted again (in a session
 # of its own where another session routed it)
 if {$rerouted} {
-  exec env ODB=$build/9_eco.odb SPEF=$build/eco_out.spef openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+  exec env ODB=$build/$eco_out.odb SPEF=$build/${tag}_out.spef openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
 } else {
-  write_db $build/9_eco.odb
+  write_db $build/$eco_out.odb
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/eco_out.spef
+  write_spef $build/${tag}_out.spef
 }
-read_spef -corner ss $build/eco_out.spef
-read_spef -corner ff $build/eco_out.spef
-write_summary eco_after
-report_checks -path_delay max -scenes ss -group_path_count 10 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1 > $reports/eco_setup.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.rpt
-report_checks -path_delay min -scenes ff -group_path_count 10 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1 > $reports/eco_hold.rpt
+read_spef -corner ss $build/${tag}_out.spef
+read_spef -corner ff $build/${tag}_out.spef
+write_summary ${tag}_after
+report_checks -path_delay max -scenes ss -group_path_count 10 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1 > $reports/${tag}_setup.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/${tag}_electrical.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1 > $reports/${tag}_hold.rpt

@@ -103,3 +103,17 @@ mbalen_rc_ECO_THREADS = 8
 mbalen_rc_POST_SWAP = 1
 # and swaps that cost hold taken back, as at the slice
 mbalen_rc_SWAP_HOLD_GUARD = 3
+
+# A second ECO on the swapped database (flow/eco.tcl as 10_fix), with the
+# constraints read on its extraction: run R15's ECO read them before any
+# parasitics, repaired the fill ports' hold against another reference
+# register than the final report's, and the final report read -6.4 ps of
+# hold at FF on 32 endpoints at fill_valid and fill_data, with 9 pins over
+# the slew limit after the ECO's whole route (up to 359.9 ps at slice 3's
+# fwr_data[39]). Its route is incremental, routing the whole top again
+# only after a stop on DRT-1231, and hold is repaired to 8 ps beyond the
+# uncertainty against the drift of such a route.
+mbalen_rc_FIX = 1
+mbalen_rc_FIX_ROUTE = incremental
+mbalen_rc_FIX_SLEW_MARGIN = 20
+mbalen_rc_FIX_HOLD_MARGIN = 8
