@@ -185,14 +185,15 @@ build/%/10_repair.odb: build/%/repair.key
 	$(call run,$*,10_repair,$(OPENROAD) flow/drc_repair.tcl,THREADS=$(call route_threads,$*) REPAIR_IN=$(call eco_db,$*) REPAIR_DRC=$(call eco_drc,$*))
 
 # A second ECO, for a level that sets FIX: flow/eco.tcl again on the last
-# routed database, with the constraints read on its extraction, its own
-# route (FIX_ROUTE) and margins (FIX_SLEW_MARGIN, FIX_HOLD_MARGIN)
+# routed database, with the constraints read on its extraction, the
+# partitions' views derated as at sign-off, its own route (FIX_ROUTE) and
+# margins (FIX_SLEW_MARGIN, FIX_HOLD_MARGIN)
 fix_in = $(if $(filter 1,$($(1)_DRC_REPAIR)),10_repair,$(call eco_db,$(1)))
 build/%/fix.key: build/%/$$(call fix_in,$$*).odb $$(call block_views,$$*) FORCE
-	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl flow/hold_trim.tcl flow/apply_swaps.tcl flow/extract.tcl flow/route_again.tcl flow/reroute.tcl,$(call eco_threads,$*) $($*_LAYER_ADJUST) $($*_GRT_RES_AWARE) $($*_ECO_GRT) $($*_ECO_ESTIMATE) $($*_ECO_MOVES) $($*_ECO_CLOCK_SLEW) $($*_ECO_SPLIT) $($*_ECO_SLEW) $($*_ECO_TRIM_HOLD) $($*_ECO_END_ITER) route-$($*_FIX_ROUTE) slew-margin-$($*_FIX_SLEW_MARGIN) hold-margin-$($*_FIX_HOLD_MARGIN))
+	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl flow/hold_trim.tcl flow/apply_swaps.tcl flow/extract.tcl flow/route_again.tcl flow/reroute.tcl,$(call eco_threads,$*) $($*_LAYER_ADJUST) $($*_GRT_RES_AWARE) $($*_ECO_GRT) $($*_ECO_ESTIMATE) $($*_ECO_MOVES) $($*_ECO_CLOCK_SLEW) $($*_ECO_SPLIT) $($*_ECO_SLEW) $($*_ECO_TRIM_HOLD) $($*_ECO_END_ITER) route-$($*_FIX_ROUTE) slew-margin-$($*_FIX_SLEW_MARGIN) hold-margin-$($*_FIX_HOLD_MARGIN) block-derate)
 
 build/%/10_fix.odb: build/%/fix.key
-	$(call run,$*,10_fix,$(OPENROAD) flow/eco.tcl,THREADS=$(call eco_threads,$*) BLOCKS='$($*_BLOCKS)' LAYER_ADJUST='$($*_LAYER_ADJUST)' ROUTE_END_ITER=$($*_ECO_END_ITER) ECO_IN=$(call fix_in,$*) ECO_OUT=10_fix ECO_TAG=fix ECO_SDC_ON_SPEF=1 ECO_GRT=$($*_ECO_GRT) ECO_ESTIMATE=$($*_ECO_ESTIMATE) ECO_MOVES=$($*_ECO_MOVES) ECO_ROUTE=$($*_FIX_ROUTE) ECO_CLOCK_SLEW=$($*_ECO_CLOCK_SLEW) ECO_SPLIT=$($*_ECO_SPLIT) ECO_SLEW=$($*_ECO_SLEW) ECO_TRIM_HOLD=$($*_ECO_TRIM_HOLD) ECO_SLEW_MARGIN=$($*_FIX_SLEW_MARGIN) ECO_HOLD_MARGIN=$($*_FIX_HOLD_MARGIN))
+	$(call run,$*,10_fix,$(OPENROAD) flow/eco.tcl,THREADS=$(call eco_threads,$*) BLOCKS='$($*_BLOCKS)' LAYER_ADJUST='$($*_LAYER_ADJUST)' ROUTE_END_ITER=$($*_ECO_END_ITER) ECO_IN=$(call fix_in,$*) ECO_OUT=10_fix ECO_TAG=fix ECO_SDC_ON_SPEF=1 ECO_BLOCK_DERATE=1 ECO_GRT=$($*_ECO_GRT) ECO_ESTIMATE=$($*_ECO_ESTIMATE) ECO_MOVES=$($*_ECO_MOVES) ECO_ROUTE=$($*_FIX_ROUTE) ECO_CLOCK_SLEW=$($*_ECO_CLOCK_SLEW) ECO_SPLIT=$($*_ECO_SPLIT) ECO_SLEW=$($*_ECO_SLEW) ECO_TRIM_HOLD=$($*_ECO_TRIM_HOLD) ECO_SLEW_MARGIN=$($*_FIX_SLEW_MARGIN) ECO_HOLD_MARGIN=$($*_FIX_HOLD_MARGIN))
 
 # fill, extraction, netlists and DEF, from the last of the detailed route,
 # the ECO, the DRC repair and the second ECO that the level runs

@@ -54,6 +54,19 @@ read_spef -corner ff $build/${tag}_in.spef
 if {$estimate eq "" || ([info exists ::env(ECO_SDC_ON_SPEF)] && $::env(ECO_SDC_ON_SPEF) eq "1")} {
   read_constraints 1
 }
+# ECO_BLOCK_DERATE 1: the partitions' views take the 5% of on-chip
+# variation, as at sign-off. The views hold their arcs without it (slice
+# 0's rot_out_data[67] leaves 417.7 ps after the clock in the view, 438.6
+# ps in the slice with its derates), and the flow's constraints set the
+# partitions to 1.0, so the flow read +14.2 ps of setup at SS on run R15's
+# top where sign-off read -7.2 ps from that pin.
+if {[info exists ::env(ECO_BLOCK_DERATE)] && $::env(ECO_BLOCK_DERATE) eq "1"} {
+  foreach block $::env(BLOCKS) {
+    set cells [get_lib_cells */[file tail $block]]
+    set_timing_derate -cell_delay -early 0.95 $cells
+    set_timing_derate -cell_delay -late 1.05 $cells
+  }
+}
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 write_summary ${tag}_before
 
@@ -229,7 +242,7 @@ proc upsize_slow_drivers {block reports} {
   set upsized 0
   for {set round 1} {$round <= 3} {incr round} {
     set count 0
-    dict for {net_name names} [slow_loads $block $reports/${tag}_slew_upsize_$round.rpt] {
+    dict for {net_name names} [slow_loads $block $reports/${::tag}_slew_upsize_$round.rpt] {
       set net [$block findNet $net_name]
       set driver NULL
       foreach iterm [$net getITerms] {
@@ -267,7 +280,7 @@ proc upsize_slow_drivers {block reports} {
 }
 
 proc split_slow_loads {block reports} {
-  set loads [slow_loads $block $reports/${tag}_slew_before_split.rpt]
+  set loads [slow_loads $block $reports/${::tag}_slew_before_split.rpt]
   set split 0
   dict for {net_name names} $loads {
     set net [$block findNet $net_name]
