@@ -103,3 +103,126 @@ passed, open: ir.
   as in run R12 (pending, with the locked register file power)
 - power 102.9 mW at TT on the workload; wire 271,524 um; 26,342 cells in
   the final report; cell area 4,138.3 um2
+
+Run R15: the top
+----------------
+
+The top was built from its floorplan on the lookup's run R11 and the
+slice's run R15 views, with a 20% slew margin in the ECO, the hold trim and
+the swap guard on, and the flow's SDC repairing hold into the partitions'
+clock pins to 16 ps of uncertainty (commit b661a9a). Floorplan to global
+route took 20 minutes, the route 34 (7,629, 679, 410, 9, 0 violations), the
+ECO 35 with its whole route (7,610, 700, 350, 4, 0).
+
+Global route read -21.2 ps of setup at SS and -2.3 ps of hold at FF after
+its repair, the routed extraction +13.1 ps and -3.8 ps. The ECO removed no
+hold buffer, put 229 buffers on 211 nets over the slew limit, found no
+setup miss, and added 32 hold buffers. The flow's final report reads setup
++14.2 ps at SS and hold -6.4 ps at FF on 32 endpoints, from the fill_valid
+and fill_data inputs into u_fill_path.
+
+Sign-off (``signoff run signoff/mbalen_rc.toml``, once to a scratch folder
+and once with ``--record``, whose figures run R15b's record replaced):
+SIGNOFF OPEN, open: ir, slack, electrical, levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run R13
+     - Run R15
+   * - setup at SS
+     - -24.6 ps, 3 endpoints (input FIFO)
+     - -7.2 ps, 1 endpoint (slice 0's rot_out_data[67] into u_rotation)
+   * - hold at FF
+     - +2.6 ps
+     - -8.7 ps, 76 endpoints, TNS -162.2 ps (fill_valid into u_fill_path.port_valid_reg)
+   * - pins over the slew limit at SS
+     - 16, up to 368.4 ps
+     - 9, up to 359.9 ps (slice 3's fwr_data[39])
+   * - clock slew at TT, port skew at SS
+     - 46.1 ps, 30.0 ps
+     - 37.3 ps, 32.1 ps
+   * - IR drop in sign-off's check (VDD, VSS)
+     - 2.815%, 3.477%
+     - 2.815%, 3.477%
+   * - DRC, LVS, routing
+     - pass
+     - pass (0 router violations)
+   * - power at TT
+     - 436.5 mW
+     - 436.4 mW
+   * - cells in the final report
+     - 21,450
+     - 21,245 (102,003 at all levels in sign-off's count)
+
+Two causes lie behind the misses. The setup miss starts inside slice 0:
+the partitions' views hold their arcs without on-chip variation (slice 0's
+rot_out_data[67] leaves 417.7 ps after the clock in its view, 438.6 ps in
+the slice's own timing with its derates), sign-off derates them by 5%, and
+the flow's constraints set the partitions to 1.0, so the flow read +14.2 ps
+where sign-off reads -7.2 ps. The hold misses come from the port budgets:
+they count from the register whose clock arrival is nearest the mean, and
+the ECO read its constraints before any parasitics (the placement's
+estimate came after them), so it repaired the fill inputs against another
+register than the final report's and left -0.3 ps in its own view.
+
+Run R15b: the second ECO on the top
+-----------------------------------
+
+A second ECO stage (10_fix) now runs flow/eco.tcl again on the level's
+last routed database (9_swap), with the constraints read on the
+extraction and the partitions' views derated by 5% as at sign-off, an
+incremental route, a 20% slew margin and 8 ps of hold margin. Its first
+try stopped in the upsizing on a report name that a procedure could not
+see (fixed in commit b7400e5). On run R15's routed top it read -7.2 ps of
+setup at SS and -6.4 ps of hold at FF (33 endpoints), as sign-off's
+setup and within 2.3 ps of its hold.
+
+The stage put 66 buffers on 77 nets over the slew limit, gave two of its
+own repeaters the next size (wire16184 and wire16238, BUFx16f to BUFx24),
+swapped one cell for setup and added 154 hold buffers for 150 endpoints
+under the margin; 453 nets changed and 2,137 more under the new cells
+were routed again. The incremental route went 7,270, 814, 652, 2, 0
+violations without a stop on a pin without an access point, and the stage
+took 25 minutes at 8 threads. The flow read +9.9 ps of setup at SS and
++6.0 ps of hold at FF after it, with one pin over the slew limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run R15
+     - Run R15b
+   * - setup at SS
+     - -7.2 ps
+     - +9.9 ps (slice 0's rot_out_data[67] into u_rotation)
+   * - hold at FF
+     - -8.7 ps, 76 endpoints
+     - +6.8 ps (a scan input in u_input_fifo)
+   * - hold at TT and SS
+     - +8.1 ps, +29.8 ps
+     - +18.5 ps, +29.6 ps
+   * - pins over the slew limit at SS
+     - 9, up to 359.9 ps
+     - 1, 324.9 ps at slice 3's fwr_data[64]
+
+Sign-off of run R15b (``signoff run signoff/mbalen_rc.toml --record``):
+SIGNOFF OPEN, 26 passed, open: ir, electrical, levels. Slack passes in
+both modes at every corner. The one pin over the slew limit is slice 3's
+fwr_data[64], driven by wire16396 (BUFx16f), a repeater that this stage
+added, which also drives slice 2's pin nearby and reaches slice 3's over a
+long wire. Clock slew is 36.6 ps at TT and port skew 31.8 ps at SS. DRC (237
+of 1,184 windows), LVS and routing pass. Sign-off's IR check reads 2.815%
+(VDD) and 3.477% (VSS) at slice 0's middle, as before (a pending row of
+the tool's model). The power is 436.4 mW at TT. The levels check stays
+open on the slice's ir.
+
+The project's own checks on run R15b's top with the lookup of run R11 and
+the slice of run R15 (``make own-checks``): flat timing passes (func setup
++1.8 ps at SS and hold +3.3 ps at FF, both through a partition pin; shift
+hold +7.7 ps at FF), as do scan shift through every chain (the top's in
+539 s), four-state on RTL and netlists, the SLVT share (slice 2.6%,
+lookup 2.2%, top 1.0%), utilization and channels, and check-ir-spread
+(0.717% on VDD, 0.958% on VSS). The IR shares fail on the slice's
+0.600%.

@@ -432,3 +432,51 @@ from the clock tree on include clock and hold buffers.
      - 0 in the route (29 minutes) and in the ECO's whole route (33 minutes), at 8 threads
      - 111,637
      - run_r13
+   * - R14-top
+     - mbalen_rc
+     - 16
+     - floorplan to GDS on the lookup's run R11 and the slice's run R12 views with the flow's SDC mended (setup uncertainty on the partition captures); ECO with every move and the whole top routed again; flow reports only, no sign-off run
+     - 12,102 / 21,103 (final report)
+     - +5.5 (flow's final report, SS)
+     - 0
+     - -0.8 (FF, flow)
+     - 0
+     - 0 in the route and in the ECO's whole route (34 minutes), at 8 threads
+     - 111,637
+     - run_r15
+   * - R15-slice
+     - slice
+     - 16
+     - the ECO again on run R12's routed slice, with hold buffers trimmed off paths short of setup, slew repair and the swap guard; GDS, views, whole sign-off run (SIGNOFF OPEN: ir)
+     - 18,668 / 26,342 (final report)
+     - +0.4 (sign-off, SS)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 in the ECO's route at 7 threads
+     - 14,452
+     - run_r15
+   * - R15-top
+     - mbalen_rc
+     - 16
+     - floorplan to GDS on the lookup's run R11 and the slice's run R15 views; ECO with a 20% slew margin and the whole top routed again; whole sign-off run (SIGNOFF OPEN: ir, slack, electrical, levels)
+     - 12,102 / 21,245 (final report)
+     - -7.2 (sign-off, SS)
+     - -7.2
+     - -8.7 (FF)
+     - 0
+     - 0 in the route (34 minutes) and in the ECO's whole route (35 minutes), at 8 threads
+     - 111,637
+     - run_r15
+   * - R15b-top
+     - mbalen_rc
+     - 16
+     - the second ECO (10_fix) on run R15's routed top, with the constraints read on the extraction, the partitions derated and an incremental route; GDS, whole sign-off run (SIGNOFF OPEN: ir, electrical, levels)
+     - 12,102 / 21,471 (final report)
+     - +9.9 (sign-off, SS)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 in the second ECO's incremental route (25 minutes for the stage at 8 threads)
+     - 111,637
+     - run_r15

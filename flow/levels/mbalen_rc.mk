@@ -112,7 +112,10 @@ mbalen_rc_SWAP_HOLD_GUARD = 3
 # the slew limit after the ECO's whole route (up to 359.9 ps at slice 3's
 # fwr_data[39]). Its route is incremental, routing the whole top again
 # only after a stop on DRT-1231, and hold is repaired to 8 ps beyond the
-# uncertainty against the drift of such a route.
+# uncertainty against the drift of such a route. The stage also derates
+# the partitions' views as sign-off does. On run R15's top (run R15b) its
+# route went to 0 violations without a restart, and sign-off read setup
+# +9.9 ps at SS, hold +6.8 ps at FF and one pin over the slew limit.
 mbalen_rc_FIX = 1
 mbalen_rc_FIX_ROUTE = incremental
 mbalen_rc_FIX_SLEW_MARGIN = 20

@@ -12,53 +12,49 @@ hardened partition: the lookup and four copies of the slice.
 
 Status: not signed off. The lookup is signed off: run R11 gives SIGNOFF
 PASS (setup +5.0 ps at SS, hold +7.5 ps at FF, IR drop 0.299%). Every level
-has a routed database, a GDS and a whole sign-off run on record. The slice,
-rebuilt in run R12 with wider columns between its band register files,
-routes with no violation, and its routing, LVS and DRC checks pass. It is
-SIGNOFF OPEN on setup (-20.9 ps at SS on 2 endpoints from the rot_in_data
-inputs, whose registers take a gated clock), on 15 pins over the slew limit
-(up to 385.6 ps) and on IR drop (0.600% and 0.581% against its 0.5% share).
-The top, rebuilt in run R12 on the partitions' run R11 views, is SIGNOFF
-OPEN: sign-off's RTL and equivalence checks find 11 registers that its
-tree stage moved outside their clock gate (fixed in the flow since, not
-yet built; listed in signoff/pending). It misses setup by 19.4 ps at SS on 2 endpoints from slice
-0's rotation outputs and hold by 7.0 ps at FF on 7 endpoints, and has 71
-pins over the slew limit at SS (up to 370.3 ps), since its ECO stage did
-not route and is off. Sign-off's IR check reads 2.800% (VDD) and 3.451%
-(VSS) against 2.5% with each partition's current drawn at its pins'
-middles (a 'tool:' row). Port skew now passes (32.2 ps). The slice of run
-R12 is 2.16 um wider than the one that the top was built on, so the top
-is built again in a later run.
+has a routed database, a GDS and a whole sign-off run on record. The slice
+(run R15) passes every sign-off check but its IR drop, 0.600% on VDD and
+0.581% on VSS against its 0.5% share, which the locked limits count with
+each band register file at 7.5 mW where the requirements take 2 mW (setup
++0.4 ps at SS, hold +3.9 ps at FF). The top (run R15b, on those partitions)
+meets setup (+9.9 ps at SS) and hold (+6.8 ps at FF), passes clocks, DRC,
+LVS and routing, and is SIGNOFF OPEN on one pin over the slew limit (324.9
+ps against 320 ps at slice 3's fwr_data[64]), on sign-off's IR check,
+which reads 2.815% (VDD) and 3.477% (VSS) against 2.5% with each
+partition's current drawn at its pins' middles (a 'tool:' row; the own
+check-ir-spread reads 0.717% and 0.958%), and on the levels check while
+the slice is open. Every level was built by make's stages, level by level;
+`make signoff` from a clean checkout has not been run end to end.
 
-![Routed top, run R12](runs/mbalen_rc_routed.png)
+![Routed top, run R15b](runs/mbalen_rc_routed.png)
 
 ![Routed lookup, run R11 (signed off)](runs/lookup_routed.png)
 
-![Routed slice, run R12](runs/slice_routed.png)
+![Routed slice, run R15](runs/slice_routed.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +5.0 ps (R11); slice -20.9 ps (2 endpoints, TNS -34.7 ps, R12); top -24.6 ps (3 endpoints, TNS -32.3 ps, R13); all sign-off | R11, R12, R13 |
-| hold WNS at SS and FF | 0 ps | lookup +7.5 ps (FF, R11); slice +4.5 ps (FF, R12); top +2.6 ps (FF, R13); all sign-off | R11, R12, R13 |
-| global route overflow | 0 | lookup 0 (R11), slice 0 (R12), top 0 (R13) | R11, R12, R13 |
-| detailed route violations | 0 | lookup 0 after its route and its ECO's route (R11); slice 0 after its route and its ECO's route (R12); top 0 after its route and after its ECO's whole route (R13) | R11, R12, R13 |
-| DRC, LVS | clean | lookup clean (R11); slice DRC, LVS and routing pass (R12); top DRC (237 of 1,184 windows), LVS and routing pass (R13); all sign-off | R11, R12, R13 |
-| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.210% (VDD), 0.299% (VSS) (R11); slice 0.600% (VDD), 0.581% (VSS) (R12); top 2.815% (VDD) and 3.477% (VSS) in sign-off's check, which draws each partition's current at its pins' middles, and 0.717% and 0.958% in `make check-ir-spread` (R13) | R11, R12, R13 |
-| clock slew | at most 60 ps at typical | every level passes the sign-off clocks check (lookup 40.8 ps, R11; slice 37.1 ps, R12; top 46.1 ps, R13, after the ECO's larger leaf buffer; 64.8 ps before it) | R11, R12, R13 |
-| power, workload at TT | none set | lookup 13.9 mW (R11), slice 102.9 mW (R12), top 436.5 mW (R13, with the partitions at their own runs' figures) | R11, R12, R13 |
+| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +5.0 ps (R11); slice +0.4 ps (R15); top +9.9 ps (R15b); all sign-off | R11, R15, R15b |
+| hold WNS at SS and FF | 0 ps | lookup +7.5 ps (FF, R11); slice +3.9 ps (FF, R15); top +6.8 ps (FF, R15b); all sign-off | R11, R15, R15b |
+| global route overflow | 0 | lookup 0 (R11), slice 0 (R12, whose route R15 keeps), top 0 (R15) | R11, R12, R15 |
+| detailed route violations | 0 | lookup 0 after its route and its ECO's route (R11); slice 0 after its route (R12) and its ECO's route (R15); top 0 after its route, its ECO's whole route (R15) and its second ECO's incremental route (R15b) | R11, R12, R15, R15b |
+| DRC, LVS | clean | lookup clean (R11); slice DRC (36 of 160 windows), LVS and routing pass (R15); top DRC (237 of 1,184 windows), LVS and routing pass (R15b); all sign-off | R11, R15, R15b |
+| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.210% (VDD), 0.299% (VSS) (R11); slice 0.600% (VDD), 0.581% (VSS) (R15); top 2.815% (VDD) and 3.477% (VSS) in sign-off's check, which draws each partition's current at its pins' middles (R15b), and 0.717% and 0.958% in `make check-ir-spread` (R15b) | R11, R15, R15b |
+| clock slew | at most 60 ps at typical | every level passes the sign-off clocks check (lookup 40.8 ps, R11; slice 36.6 ps, R15; top 36.6 ps, R15b) | R11, R15, R15b |
+| power, workload at TT | none set | lookup 13.9 mW (R11), slice 102.9 mW (R15), top 436.4 mW (R15b, with the partitions at their own runs' figures) | R11, R15, R15b |
 | hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles | bench `workload`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
-| SLVT share | at most 28% of cells | slice 2.9% (R12), lookup 2.2% (R11), top 0.9% (R13) of the final cells (`make check-slvt`) | R11, R12, R13 |
+| SLVT share | at most 28% of cells | slice 2.6% (R15), lookup 2.2% (R11), top 1.0% (R15b) of the final cells (`make check-slvt`) | R11, R15, R15b |
 | starting utilization | 46% slice, 48% lookup | 44.8% (slice, whose width is set by its macro rows, R12; `make check-utilization`), 47.8% (lookup), within the floorplan check's 2 points | R12, R5 |
 | channels between partitions | at most 10 um | 4.32 um | P3 |
 | coverage | 90% of lines and branches | 100% at every level (one drain wait left out with its reason) | CI |
 
 The bench and coverage figures come from `signoff run signoff/<level>.toml
 --only bench,coverage`. Runs are described in runs/runs.rst and the run
-records beside it (run R13 in runs/run_r13.rst); the sign-off figures of every
+records beside it (runs R14 and R15 in runs/run_r15.rst); the sign-off figures of every
 level are in runs/signoff.csv.
 
 ## RTL freeze
@@ -93,22 +89,23 @@ sign-off scripts with a fault each.
 
 Open:
 
-- The slice (run R12) misses setup by 20.9 ps at SS on 2 endpoints, from
-  the rot_in_data[79] and [80] inputs: their registers take the rotation
-  input's gated clock 327 ps after the edge, so hold repair put three hold
-  buffers on each input, which setup then misses. It has 15 pins over the
-  slew limit (up to 385.6 ps, at drain output registers behind long wires)
-  and 0.600% and 0.581% of IR drop against its 0.5% share (worst at a band
-  register file). Its ECO makes threshold-voltage swaps and hold buffers
-  (ECO_MOVES swap_hold); slew is not repaired there, since its ECOs with
-  every move did not route in runs R8 and R9. Its register file columns
-  are 12.96 um wide since run R12 (9.72 um before, where both the route
-  and its ECO left 11 M6 shorts at one register file's pin edge), which
-  makes the slice 154.224 um wide and its starting utilization 44.8%
-  against the 46% target, within the floorplan check's 2 points. The
-  lookup's tag SRAM counts 7.85 mW in the drop (the Liberty's 2.85 mW and
-  the specification's 5 mW, which the check adds), where the requirements
-  take 5 mW; it passes all the same.
+- The slice (run R15) passes every sign-off check but ir: its static drop
+  is 0.600% on VDD and 0.581% on VSS against its 0.5% share, worst at a
+  band register file, which the locked limits count at 7.5 mW (their
+  Liberty's 5.5 mW with the specification's 2 mW added) where the
+  requirements take 2 mW. Its setup margin is thin (+0.4 ps at SS, an
+  output port's path). Run R15 took its ECO again on run R12's routed
+  database: hold buffers that the tree's repair had put on paths short of
+  setup came out where hold kept its margin (47, among them three of the
+  four on each of rot_in_data[79] and [80], which had missed setup by 20.9
+  ps), slew was repaired there (34 buffers), and a swap that cost hold went
+  back. Its register file columns are 12.96 um wide since run R12 (9.72
+  um before, where both the route and its ECO left 11 M6 shorts at one
+  register file's pin edge), which makes the slice 154.224 um wide and its
+  starting utilization 44.8% against the 46% target, within the floorplan
+  check's 2 points. The lookup's tag SRAM counts 7.85 mW in the drop (the
+  Liberty's 2.85 mW and the specification's 5 mW, which the check adds),
+  where the requirements take 5 mW; it passes all the same.
 - At the slice, sign-off's mutant check reports six survivors, which no
   test can kill, and passes its bars with them. Sign-off's own proof,
   which leaves every input of the slice free, does not decide them.
@@ -163,52 +160,59 @@ Open:
   on a drain register's pin without an access point (DRT-1231), and is off;
   it now shares the ECO's restart on that error, which has not been tried
   on it.
-- The top (run R13, on the lookup's run R11 and the slice's run R12
-  views) misses setup by 24.6 ps at SS on 3 endpoints, inside the input
-  FIFO (u_input_fifo.read_count[2] into read_gray[2], two registers that
-  the tree hung on late chains, the launch 95 ps after the capture), and
-  has 16 pins over the slew limit at SS (up to 368.4 ps; twelve are the
-  rotation loads of three slice outputs driven from the partition's pin).
-  Hold passes (+2.6 ps at FF), as do clocks (46.1 ps of clock slew at TT,
-  port skew 19.3 ps at SS), DRC, LVS and routing. Its ECO repairs with
-  every move, gives a clock buffer whose registers see more than 70 ps at
-  SS a larger size, and then routes the whole top again in a session of
-  its own (its incremental route stopped on a pin without an access
-  point, DRT-1231, in runs R12 and R13). The flow's extraction read +5.4
-  ps at SS on the same database where sign-off reads -24.6 ps: the flow's
-  SDC gave the 1,063 registers that take a partition output a pin
-  uncertainty for hold alone, which took their clock's 30 ps of setup
-  uncertainty away in every stage of the flow since run R12. With it
-  given back (committed after run R13), the flow reads -24.6 ps on that
-  path; the top's next build takes it. Sign-off's IR check reads 2.815% (VDD) and
-  3.477% (VSS) at the partitions' pins' middles (2.80% and 3.45% in runs
-  R11 and R12); `make check-ir-spread` stands in for it (0.717% and
-  0.958%).
+- The top (run R15b, on the lookup's run R11 and the slice's run R15
+  views) meets setup (+9.9 ps at SS) and hold (+6.8 ps at FF) in both
+  modes, and has one pin over the slew limit at SS: slice 3's
+  fwr_data[64] at 324.9 ps, behind a repeater of the second ECO that also
+  drives slice 2's pin and reaches slice 3's over a long wire. Clocks
+  (36.6 ps of clock slew at TT), DRC, LVS and routing pass. Run R15b is
+  run R15's routed top taken through a second ECO stage (10_fix), which
+  reads the constraints on the extraction and derates the partitions'
+  views as sign-off does, and routes incrementally. Run R15 before it
+  missed setup by 7.2 ps (the flow had set the partitions' views to a
+  derate of 1.0) and hold by 8.7 ps at the fill inputs (its ECO had read
+  the port budgets before any parasitics), with 9 pins over the slew
+  limit after the first ECO's whole route of the top. Run R14, on the
+  slice of run R12 with the flow's SDC mended, took run R13's input FIFO
+  setup miss away and was not signed off. Sign-off's IR check reads
+  2.815% (VDD) and 3.477% (VSS) at the partitions' pins' middles (2.80%
+  and 3.45% in runs R11 and R12), a pending row of the tool's model;
+  `make check-ir-spread` stands in for it (0.717% and 0.958%). The
+  levels check stays open while the slice is open on its ir.
 - The partitions' SRAMs count their Liberty's power with the
   specification's figure added by the sign-off configuration's locked
   limits (a 256x128 8.8 mW, a 64x64 register file 7.5 mW, the 64x256 tag
   SRAM 7.85 mW), where the requirements take 6, 2 and 5 mW for the drop.
   The locked figures are kept as they are; the difference is listed here.
-- Of the project's own checks on the final data of every level (run R13:
-  the top of run R13 with the lookup of run R11 and the slice of run R12
-  on which it is built), flat timing fails (func setup -24.6 ps at SS
-  inside the top, as in sign-off, and -11.4 ps through a partition pin
-  from slice 0's rot_out_q[93]; func hold -1.9 ps at FF from the lookup's
-  iss_y_q into the top's u_drain.close_row, which the top's timing on the
-  lookup's view passes), and the IR shares fail on the slice (0.600%
-  against 0.5%; the lookup 0.299%, the top 0.958% in check-ir-spread, and
-  the top with the slice 1.558% pass). Scan shift through every chain,
-  four-state, SLVT share and utilization pass. The misses stand in
-  signoff/pending.
+- Of the project's own checks on the final data of every level (run
+  R15b: the top of run R15b with the lookup of run R11 and the slice of
+  run R15 on which it is built), only the IR shares fail, on the slice
+  (0.600% against 0.5%; the lookup 0.299%, the top 0.958% in
+  check-ir-spread, and the top with the slice 1.558% pass). Flat timing
+  passes (func setup +1.8 ps at SS and hold +3.3 ps at FF, both through a
+  partition pin), as do scan shift through every chain, four-state, SLVT
+  share and utilization. The miss stands in signoff/pending.
 - `make signoff` (every level from a clean checkout to GDS, the signoff
   command at every level and the own scripts) has not been run end to
   end: the records come from make's stages run level by level (the
-  lookup's run R11, the slice's run R12, the top's run R13) and from
-  `signoff run --record` and the own checks run one by one on them. The
-  partitions' ECO stage keys were renewed by hand after the ECO's
-  DRT-1231 restart and the top's ECO settings changed, since neither
-  partition met that error or sets those settings; a build from a clean
-  checkout runs their ECO again.
+  lookup's run R11, the slice's run R15 on the route of run R12, the
+  top's run R15b) and from `signoff run --record` and the own checks run
+  one by one on them. Stage keys were renewed by hand where the ECO
+  script changed in ways that a level's settings leave off: the lookup's
+  ECO key for run R15 (the hold trim, the slew upsizing and the swap
+  guard are off there or found nothing), and every level's ECO key for
+  the second ECO's trial (its stage names, margins and derates are
+  settings that only the second ECO sets). The lookup's swap stage ran
+  again under the changed swap script and gave the same database. A
+  build from a clean checkout runs every ECO again.
+- The flow's constraints set the partitions' views to a derate of 1.0
+  (flow/common.tcl), on the belief that the views carry their own
+  derates; they do not, and sign-off derates them by 5%. Only the second
+  ECO stage corrects this so far; the stages before it still time the
+  partitions' arcs 5% short at SS (about 21 ps on slice 0's
+  rot_out_data[67]), which the top's second ECO then repairs; the fix
+  belongs in flow/common.tcl, which every stage's key holds, and waits
+  for a build from a clean checkout.
 - Mutant survivors that no test kills, with the reason in the run logs of
   the mutant check: at the lookup, bit 12 of the cycle-1 tile-row (no legal
   stream puts a waiting entry at tile-row 4095 while a probe is at tile-row
