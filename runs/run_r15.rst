@@ -226,3 +226,19 @@ hold +7.7 ps at FF), as do scan shift through every chain (the top's in
 lookup 2.2%, top 1.0%), utilization and channels, and check-ir-spread
 (0.717% on VDD, 0.958% on VSS). The IR shares fail on the slice's
 0.600%.
+
+A second round of the stage (R15c, not kept)
+--------------------------------------------
+
+To clear fwr_data[64], the stage was run once more on its own result, by a
+Makefile rule that was then taken out again. It put 25 buffers on 35 nets
+over its 20% slew margin and 11 hold buffers, routed 71 changed nets and
+807 more under the new cells (4,465, 451, 349, 0 violations), and
+sign-off's timing checks (to a scratch folder) read setup +11.1 ps and
+hold +7.4 ps, with fwr_data[64] clear, but two other pins over the limit
+at every corner: the inputs of the first ECO's repeaters wire9890 (339.7
+ps at SS) and wire9810 (334.4 ps), whose long nets the incremental route
+took again beside the new cells. The top stays at run R15b.
+
+CI (.ci/run in a fresh clone with an empty HOME) passed 11 of 11 at
+commit 4106a29.
