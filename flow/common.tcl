@@ -109,12 +109,8 @@ proc read_constraints {{tree 0}} {
     }
   }
 
-  # a partition's view carries its own derates already
-  foreach block $::env(BLOCKS) {
-    set cells [get_lib_cells */[file tail $block]]
-    set_timing_derate -cell_delay -early 1.0 $cells
-    set_timing_derate -cell_delay -late 1.0 $cells
-  }
+  # A partition's view holds its arcs without derates (timing_view.tcl
+  # writes them underated), so the views take the 5% above, as at sign-off.
 }
 
 # pins of the groups in order, by bit within a group, spread evenly between
