@@ -267,6 +267,11 @@ module mbalen_rc (
     .out_ready   (out_ready)
   );
 
+  // An instance in the last band of the swath's rows (y 65472 to 65535): the
+  // slices drop its rows past 65535, which would wrap into the band's first
+  // rows (Mbalen-RC specification, Compositing).
+  wire iss_last_band = &iss_y[15:6];
+
   // slices, west to east; scan_in and scan_out 4 to 6 are stitched by the
   // flow after synthesis
   wire [3:0] slice0_scan_out;
@@ -292,6 +297,7 @@ module mbalen_rc (
     .iss_slot      (iss_slot),
     .iss_x         (iss_x),
     .iss_y         (iss_y[5:0]),
+    .iss_last_band (iss_last_band),
     .iss_polarity  (iss_polarity),
     .fwr_valid     (fwr_valid),
     .fwr_slot      (fwr_slot),
@@ -318,6 +324,7 @@ module mbalen_rc (
     .iss_slot      (iss_slot),
     .iss_x         (iss_x),
     .iss_y         (iss_y[5:0]),
+    .iss_last_band (iss_last_band),
     .iss_polarity  (iss_polarity),
     .fwr_valid     (fwr_valid),
     .fwr_slot      (fwr_slot),
@@ -344,6 +351,7 @@ module mbalen_rc (
     .iss_slot      (iss_slot),
     .iss_x         (iss_x),
     .iss_y         (iss_y[5:0]),
+    .iss_last_band (iss_last_band),
     .iss_polarity  (iss_polarity),
     .fwr_valid     (fwr_valid),
     .fwr_slot      (fwr_slot),
@@ -370,6 +378,7 @@ module mbalen_rc (
     .iss_slot      (iss_slot),
     .iss_x         (iss_x),
     .iss_y         (iss_y[5:0]),
+    .iss_last_band (iss_last_band),
     .iss_polarity  (iss_polarity),
     .fwr_valid     (fwr_valid),
     .fwr_slot      (fwr_slot),

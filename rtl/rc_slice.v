@@ -15,6 +15,7 @@ module rc_slice (
   input               [7:0] iss_slot,
   input               [8:0] iss_x,
   input               [5:0] iss_y,
+  input                     iss_last_band,
   input                     iss_polarity,
 
   input                     fwr_valid,
@@ -70,6 +71,7 @@ module rc_slice (
     .iss_slot       (iss_slot),
     .iss_x          (iss_x),
     .iss_y          (iss_y),
+    .iss_last_band  (iss_last_band),
     .iss_polarity   (iss_polarity),
     .tile_read      (tile_read),
     .tile_slot      (tile_slot),

@@ -10,6 +10,7 @@ module rc_slice_issue (
   input                     [7:0] iss_slot,
   input                     [8:0] iss_x,
   input                     [5:0] iss_y,
+  input                           iss_last_band,
   input                           iss_polarity,
 
   output                    [3:0] tile_read,
@@ -38,6 +39,7 @@ module rc_slice_issue (
   reg [7:0] slot_q;
   reg [8:0] x_q;
   reg [5:0] y_q;
+  reg       last_band_q;
   reg       polarity_q;
 
   always @(posedge clk) begin
@@ -52,6 +54,7 @@ module rc_slice_issue (
     slot_q <= iss_slot;
     x_q <= iss_x;
     y_q <= iss_y;
+    last_band_q <= iss_last_band;
     polarity_q <= iss_polarity;
   end
 
@@ -90,17 +93,23 @@ module rc_slice_issue (
   assign rot_step = live[STEPS:1];
   assign rot_in_load = |live[STEPS+2:3];
 
-  // first local row, from the first band row at or after y that belongs here
+  // First local row, from the first band row at or after y that belongs
+  // here. Local rows 16 and up lie in the next band; in the last band of
+  // the swath's rows (y 65472 to 65535) they are rows past 65535, which are
+  // dropped.
   wire       round_up = (y_q[1:0] > slice_id);
-  wire [3:0] first_row = y_q[5:2] + {3'b000, round_up};
+  wire [4:0] first_row = {1'b0, y_q[5:2]} + {4'b0000, round_up};
 
   // destination side, delayed to cycle 8
   reg [8:0] x_c6;
   reg [8:0] x_c7;
   reg [8:0] x_c8;
-  reg [3:0] row_c6;
-  reg [3:0] row_c7;
-  reg [3:0] row_c8;
+  reg [4:0] row_c6;
+  reg [4:0] row_c7;
+  reg [4:0] row_c8;
+  reg       last_band_c6;
+  reg       last_band_c7;
+  reg       last_band_c8;
   reg       polarity_c6;
   reg       polarity_c7;
   reg       polarity_c8;
@@ -112,6 +121,9 @@ module rc_slice_issue (
     row_c6 <= first_row;
     row_c7 <= row_c6;
     row_c8 <= row_c7;
+    last_band_c6 <= last_band_q;
+    last_band_c7 <= last_band_c6;
+    last_band_c8 <= last_band_c7;
     polarity_c6 <= polarity_q;
     polarity_c7 <= polarity_c6;
     polarity_c8 <= polarity_c7;
@@ -144,7 +156,8 @@ module rc_slice_issue (
   // row steps, pair A then pair B or one row a cycle
   reg        place_valid_q;
   reg  [1:0] place_step_q;
-  reg  [3:0] place_base_q;
+  reg  [4:0] place_base_q;
+  reg        place_last_band_q;
   reg  [5:0] place_row_q;
   reg  [7:0] place_read_q;
   reg  [1:0] place_source_q;
@@ -157,7 +170,8 @@ module rc_slice_issue (
   wire       place_start = live[3];
   wire       place_more = place_valid_q && (place_step_q != LAST_STEP);
   wire       place_next = place_start || place_more;
-  wire [3:0] base_d = place_start ? row_c8 : place_base_q + ROW_STEP;
+  wire [4:0] base_d = place_start ? row_c8 : place_base_q + {1'b0, ROW_STEP};
+  wire       last_band_d = place_start ? last_band_c8 : place_last_band_q;
 
   // group g takes whichever of rows base and base + 1 has parity g
   wire [2:0] group0_row = base_d[3:1] + {2'b00, base_d[0]};
@@ -166,8 +180,13 @@ module rc_slice_issue (
   wire [1:0] active_d = (ROWS == 2) ? 2'b11 : {base_d[0], !base_d[0]};
   wire [3:0] banks_d = place_start ? enable_d : place_enable_q;
 
+  // a group's row past local row 15 in the last band is not written: the
+  // even row of the step is base + base[0], the odd row base | 1
+  wire [4:0] even_row = base_d + {4'b0000, base_d[0]};
+  wire [1:0] kept_d = {!(last_band_d && base_d[4]), !(last_band_d && even_row[4])};
+
   // register file reads of the next cycle, lane 4 * group + bank
-  wire [7:0] read_d = {banks_d & {4{active_d[1]}}, banks_d & {4{active_d[0]}}};
+  wire [7:0] read_d = {banks_d & {4{active_d[1] && kept_d[1]}}, banks_d & {4{active_d[0] && kept_d[0]}}};
 
   always @(posedge clk) begin
     if (reset) begin
@@ -183,6 +202,7 @@ module rc_slice_issue (
     if (place_next) begin
       place_step_q <= place_start ? 2'd0 : place_step_q + 2'd1;
       place_base_q <= base_d;
+      place_last_band_q <= last_band_d;
       place_row_q <= {group1_row, group0_row};
       place_source_q <= source_d;
     end
