@@ -97,9 +97,10 @@ Bits    Field
 
 Miss requests leave in the stream order of the instances that caused them. A
 key has at most one outstanding miss. The rasterizer answers each with one
-fill of 16 consecutive beats (tile row 0 first) with ``fill_id`` equal to the
-miss id. Fills of different misses do not interleave, but may come in any
-order. The rasterizer's miss and fill side is reset with ``core_rst_n``.
+fill of 16 beats in order (tile row 0 first), with or without idle cycles
+between them, and with ``fill_id`` equal to the miss id. Fills of different
+misses do not interleave, but may come in any order. The rasterizer's miss
+and fill side is reset with ``core_rst_n``.
 
 Configuration registers
 -----------------------
@@ -113,11 +114,14 @@ Address Name         Reset   Function
                              earlier packet has been looked up, no miss is
                              pending and the scoreboard is empty
 0x02    MISS_LIMIT   16      bits 4:0, most misses outstanding; 0 acts as 1,
-                             over 16 as 16
+                             over 16 as 16. Takes effect when the write
+                             reaches the FIFO head, also for misses of
+                             earlier packets still in the lookup
 0x03    SWATH        \-      a write ends the swath (see below)
 ======= ============ ======= ==================================================
 
-Writes to other addresses are ignored. There is no read path.
+Writes to other addresses are ignored, and so are data bits that a register
+does not use. There is no read path.
 
 A write to SWATH acts as a marker for tile-row ``L - 1``, where ``L`` is one
 past the highest tile-row that a marker named or an instance that was not
@@ -171,7 +175,8 @@ Where requests meet
    * - INVALIDATE with misses pending
      - waits until no miss is pending and the scoreboard is empty
    * - configuration writes and packets
-     - in stream order: a write applies to every later packet
+     - in stream order: a write applies to every later packet (MISS_LIMIT
+       as its register row gives)
    * - an instance beyond ``M + 3`` and the marker that would open its
        tile-row
      - the instance is dropped, the marker goes on

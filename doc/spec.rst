@@ -70,8 +70,8 @@ key[35:30] ^ key[41:36] ^ key[47:42] ^ key[53:48] ^ {3'b000, key[56:54]}``
 A way is *valid* when it holds a key, *pending* while its fill is
 outstanding, and *present* when valid and not pending. Replacement is tree
 pseudo-LRU with three bits per set. Bit 0 selects the half (0: ways 0 and 1,
-1: ways 2 and 3), bit 1 selects within ways 0 and 1, bit 2 within ways 2 and
-3. Every probe that hits, joins or allocates a way sets the bits on its path
+1: ways 2 and 3), bit 1 selects within ways 0 and 1 (0: way 0), bit 2 within
+ways 2 and 3 (0: way 2). Every probe that hits, joins or allocates a way sets the bits on its path
 to point away from it. The victim is the first of these that is not locked:
 an invalid way (lowest number first), the way that the tree points to, its
 sibling, the tree's choice in the other half, its sibling. A way is locked
@@ -547,7 +547,8 @@ Stray fills
   starts, a probe misses and takes id 0, and the stray fill's next beat
   is written into the new slot. A stray fill whose first beat arrives
   while a miss is pending on its id cannot be told apart from the real
-  fill. The rasterizer must never send one.
+  fill. The rasterizer sends a fill only for a miss request that it has
+  taken and not yet answered.
 
 Held packet at cycle 2
   A packet held at cycle 2 keeps the bypass of the packet ahead until it
