@@ -89,6 +89,19 @@ sign-off scripts with a fault each.
 
 Open:
 
+- The two functional ECOs that the requirements ask for after netlist
+  freeze are not started, so neither revision exists: ECO a in the lookup
+  (a dark hit may pass overlapping pending instances when all of them are
+  dark, which rewrites the scoreboard's stall term) and ECO b in the top (a
+  configuration bit that holds the drain at the next tile-row boundary,
+  defined so that the hold never stops the stream that carries its
+  release). Each needs a script on the routed base database that adds or
+  moves at most 400 cells, with new flops on existing clock leaves and scan
+  chains; its RTL and test change as a patch in eco/ that make applies to a
+  copy; a sign-off configuration of its own with the same limits, a
+  [frozen] table and its own targets; and GDS, LEF, Liberty and netlist
+  views handed over for the revision. The repository has no eco/ folder,
+  and the interface has no drain hold bit.
 - The slice (run R15) passes every sign-off check but ir: its static drop
   is 0.600% on VDD and 0.581% on VSS against its 0.5% share, worst at a
   band register file, which the locked limits count at 7.5 mW (their
