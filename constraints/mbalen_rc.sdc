@@ -164,13 +164,13 @@ if {$mode eq "flow"} {
 set fifo u_input_fifo
 
 # The Gray pointers, the core ready level, the core reset level into
-# dec_clk and the three levels of the flush handshake (flush into dec_clk,
-# request and acknowledge into core_clk) are each taken by a two-flop
-# synchronizer. Their skew is bounded to one core
-# period so that a pointer is never seen more than one count apart and a
-# handshake level never arrives a cycle later than the synchronizer allows
-# for, and hold between the unrelated clocks is cut.
-set into_core [get_pins "$fifo.u_write_gray_sync.sync_stage1*/D $fifo.u_request_sync.sync_stage1*/D $fifo.u_acknowledge_sync.sync_stage1*/D"]
+# dec_clk and the two levels of the flush handshake (flush into dec_clk,
+# acknowledge into core_clk) are each taken by a two-flop synchronizer.
+# Their skew is bounded to one core period so that a pointer is never seen
+# more than one count apart and a handshake level never arrives a cycle
+# later than the synchronizer allows for, and hold between the unrelated
+# clocks is cut.
+set into_core [get_pins "$fifo.u_write_gray_sync.sync_stage1*/D $fifo.u_acknowledge_sync.sync_stage1*/D"]
 set into_dec [get_pins "$fifo.u_read_gray_sync.sync_stage1*/D $fifo.u_core_ready_sync.sync_stage1*/D $fifo.u_core_reset_seen_sync.sync_stage1*/D $fifo.u_flush_sync.sync_stage1*/D"]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks dec_clk] -to $into_core
 set_false_path -hold -from [get_clocks dec_clk] -to $into_core

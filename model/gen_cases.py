@@ -26,7 +26,7 @@ WAIT = 1 << 16
 STRAY = 1 << 17
 MEASURE = 1 << 18
 PROBE = 1 << 19
-# lost or composited once after a dec reset, never twice
+# skipped after a dec reset or composited once, never twice
 ONCE = 1 << 20
 
 
@@ -45,6 +45,7 @@ class Case:
         self.synced_beats = 0
         self.synced_misses = 0
         self.unchecked = False
+        self.resume_due = False
 
     def phase(self, new_epoch=False, latency=(4, 40), order=ORDER_RANDOM, fill_gap=0, miss_ready=100,
               out_ready=100, inst_valid=100, stray=False, peak=0):
@@ -64,6 +65,9 @@ class Case:
              once=False):
         control = (gap | (WAIT if wait else 0) | (STRAY if stray else 0) | (MEASURE if measure else 0)
                    | (PROBE if probe else 0) | (ONCE if once else 0))
+        if self.resume_due:
+            assert packet == rc.marker(self.model.closed_below), (self.name, "no resume marker after a stalled reset")
+            self.resume_due = False
         # tile-rows of the epoch that have left the block before a quiet packet is sent
         rows_due = len(self.model.beats) // 256
         self.packets.append((rows_due << 32 | control, packet))
@@ -72,10 +76,13 @@ class Case:
             self.keys.setdefault(fields["key"], len(self.keys))
         self.model.push(packet, quiet=wait, settled=settled, held=held)
 
-    def reset(self, kind, after=0, delay_ps=500, length_ps=RESET_PS, fill_beat=0, phase_ps=None):
+    def reset(self, kind, after=0, delay_ps=500, length_ps=RESET_PS, fill_beat=0, phase_ps=None, stalled=False):
         """A reset that starts delay_ps after the handshake of the packet sent `after` packets ago.
 
         With phase_ps, it is asserted phase_ps after the next edge of the other domain's clock.
+        A stalled dec reset comes while inst_ready is low with the FIFO full, so the bench
+        resumes right behind the trigger, and the next packet must be the marker that it
+        resumes with. The stream is then known exactly.
         """
         if phase_ps is not None:
             kind |= RESET_PHASED
@@ -83,7 +90,9 @@ class Case:
         self.events.append(dict(kind=kind, trigger=len(self.packets) - 1 - after, fill_beat=fill_beat,
                                 delay=delay_ps, length=length_ps))
         if kind & RESET_BOTH == RESET_DEC:
-            self.unchecked = True
+            assert not stalled or after == 0
+            self.resume_due = stalled
+            self.unchecked = self.unchecked or not stalled
 
     def _sync(self):
         if not self.phases:
@@ -665,7 +674,7 @@ def core_reset():
 
 
 def dec_reset():
-    case = Case("dec_reset", 19)
+    case = Case("dec_reset", 19, variants=True)
     keys = case.keys_spread(48, per_set=2)
     case.phase(latency=(4, 40))
     case.rows(0, 1, 40, keys[:24])
@@ -696,6 +705,31 @@ def dec_reset():
                 case.reset(RESET_DEC, after=0, delay_ps=400, phase_ps=phase_ps)
         case.close(tile_row)
     case.rows(tile_row + 1, 2, 20, keys)
+
+    # a core reset once every tile-row has left, so that the misses below are checked
+    case.send(rc.config(rc.REG_CTRL, 1), wait=True, gap=64)
+    case.reset(RESET_CORE, after=0)
+
+    # a dec reset with a swath end, then an invalidate, in the full FIFO while
+    # 32 instances of a held miss fill the scoreboard
+    case.phase(new_epoch=True, latency=(300, 300))
+    for barrier in (rc.REG_SWATH, rc.REG_INVALIDATE):
+        first, held = case.key(), case.key()
+        case.inst(first, 0, polarity=1, wait=True, gap=64)
+        case.close(0)
+        for number in range(32):
+            case.inst(held, 1, wait=number == 0, gap=64 if number == 0 else 0)
+        case.send(rc.config(barrier, 0))
+        stalled_row = 0 if barrier == rc.REG_SWATH else 1
+        for _ in range(7):
+            case.inst(case.rng.choice((first, held, case.key())), stalled_row)
+        case.reset(RESET_DEC, after=0, stalled=True)
+        case.close(stalled_row)
+        case.inst(first, stalled_row + 1, polarity=1, x=case.rng.randrange(0, 240))
+        for _ in range(6):
+            case.inst(case.rng.choice((first, held, case.key())), stalled_row + 1)
+        case.close(stalled_row + 1)
+        case.send(rc.config(rc.REG_SWATH, 0))
     return case
 
 

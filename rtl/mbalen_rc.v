@@ -54,8 +54,8 @@ module mbalen_rc (
     .rst       (out_reset_sync)
   );
 
-  // the dec reset resets the FIFO's write side alone, and the FIFO passes
-  // either reset to its other side through synchronizers
+  // the dec reset only closes inst_ready, and the FIFO passes the core reset
+  // to its write side through synchronizers
   rc_reset_sync u_dec_reset_sync (
     .clk       (dec_clk),
     .raw_rst_n (dec_rst_n),

@@ -20,8 +20,6 @@ module rc_input_fifo (
   reg  [3:0] write_count;
   reg  [3:0] write_gray;
   reg        ready;
-  reg        clean;
-  reg        request;
   reg        acknowledge;
   wire [3:0] read_gray_sync;
   wire       core_ready_sync;
@@ -37,12 +35,8 @@ module rc_input_fifo (
     dec_reset <= dec_reset_sync;
   end
 
-  // flush handshake, write side. A dec reset asks for a flush unless
-  // nothing was written since the last one, and pushes wait until the
-  // request has been answered.
+  // flush handshake, write side
   always @(posedge dec_clk) begin
-    clean <= flush_sync || (clean && !write);
-    request <= !flush_sync && (request || (dec_reset && !clean));
     acknowledge <= flush_sync;
   end
 
@@ -56,11 +50,12 @@ module rc_input_fifo (
     end
   end
 
-  // ready falls just after the first edge of a dec reset, and on the
-  // synchronized core reset without waiting for the flush, so that the port
-  // changes only at dec_clk edges
+  // a dec reset closes the port and nothing else. The pointers and words are
+  // kept, so the packets taken before it still reach the lookup. ready falls
+  // on the synchronized core reset without waiting for the flush, so that the
+  // port changes only at dec_clk edges
   always @(posedge dec_clk) begin
-    ready <= !dec_reset_sync && !dec_reset && !core_reset_seen && !request && !flush_sync && core_ready_sync && (write_gray_next != full_gray);
+    ready <= !dec_reset_sync && !dec_reset && !core_reset_seen && !flush_sync && core_ready_sync && (write_gray_next != full_gray);
   end
 
   assign inst_ready = ready;
@@ -97,7 +92,6 @@ module rc_input_fifo (
   reg  [3:0] read_gray;
   reg        core_ready;
   wire [3:0] write_gray_sync;
-  wire       request_sync;
   wire       acknowledge_sync;
 
   wire [3:0] read_count_next = read_count + {3'b000, pop};
@@ -112,13 +106,8 @@ module rc_input_fifo (
     if (core_reset) begin
       blocked <= 1'b1;
       flush <= 1'b1;
-    end else if (!blocked) begin
-      if (request_sync) begin
-        blocked <= 1'b1;
-        flush <= 1'b1;
-      end
     end else if (flush) begin
-      if (acknowledge_sync && !request_sync)
+      if (acknowledge_sync)
         flush <= 1'b0;
     end else if (!acknowledge_sync) begin
       blocked <= 1'b0;
@@ -179,13 +168,6 @@ module rc_input_fifo (
     .rst_n (1'b1),
     .d     (flush),
     .q     (flush_sync)
-  );
-
-  rc_sync u_request_sync (
-    .clk   (core_clk),
-    .rst_n (1'b1),
-    .d     (request),
-    .q     (request_sync)
   );
 
   rc_sync u_acknowledge_sync (

@@ -68,7 +68,7 @@ reason = "core reset level into dec_clk through rc_sync, which closes the input 
 scheme = "synchroniser"
 from = ["u_input_fifo.*"]
 gated_by = ["u_input_fifo.blocked*", "u_input_fifo.u_flush_sync.sync_stage2*"]
-reason = "Gray write and read pointers of the input FIFO, the core ready level and the flush level into dec_clk, and the flush request and acknowledge into core_clk, each through rc_sync. Each pointer copy is held at 0 while the other side may clear its pointer (blocked on the read side, the synchronized flush on the write side)."
+reason = "Gray write and read pointers of the input FIFO, the core ready level and the flush level into dec_clk, and the flush acknowledge into core_clk, each through rc_sync. Each pointer copy is held at 0 while the other side may clear its pointer (blocked on the read side, the synchronized flush on the write side)."
 
 [[crossing]]
 scheme = "reset"
@@ -1442,6 +1442,11 @@ sources.VSS = [
 module = "rc_drain"
 text = ["if (last_seen) begin"]
 reason = "the drain chain has no backpressure and the output buffer always has room for a credited beat, so the last beat of a tile-row enters the buffer a fixed number of cycles after the slice sends it, and last_seen is already high in the first cycle of the last state. The wait exists so that a longer chain cannot skip the base step."
+
+[[coverage.exclude]]
+module = "rc_input_fifo"
+text = ["if (acknowledge_sync)"]
+reason = "only a core reset starts a flush, and with its pin's minimum of 4 ns the acknowledge is seen on the read side before the core reset ends, whatever the phase of the two clocks, so flush never waits for it in simulation. The wait is kept for synchronizers whose first stage resolves late, which can bring the acknowledge after the reset."
 
 # The miss request's bits 71:69 are zero by the interface definition (Miss
 # request), and the top ties them.

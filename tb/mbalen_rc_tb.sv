@@ -341,7 +341,7 @@ module mbalen_rc_tb;
   int beat_base = 0;
   int beat_end = 0;
   int beat_count = 0;
-  // 0 compared, 1 not compared, 2 each pixel as expected or 0 (lost or composited once)
+  // 0 compared, 1 not compared, 2 each pixel as expected or 0 (skipped or composited once)
   bit [1:0] skip_row [0:ROWS_MAX-1];
   bit out_waiting = 0;
   logic [128:0] out_held;
@@ -616,11 +616,7 @@ module mbalen_rc_tb;
   int accepted_total = 0;
   int rows_sent = 0;
   int limit_pending = -1;
-  int history_kind [0:7];
-  int history_first [0:7];
-  int history_last [0:7];
-  bit history_once [0:7];
-  int history_count = 0;
+  int swath_rows = 0;
   bit resume_pending = 0;
   bit skipping = 0;
   int resume_row = 0;
@@ -726,13 +722,12 @@ module mbalen_rc_tb;
     accepted_total++;
     last_progress = $realtime;
     kind = int'(packet[127:126]);
-    history_kind[history_count % 8] = kind == 0 && covers_pipe(packet) ? 0 : kind == 0 ? 3 : kind;
-    history_first[history_count % 8] = kind == 2 ? int'(packet[11:0]) : first_row(packet);
-    history_last[history_count % 8] = kind == 2 ? int'(packet[11:0]) : last_row(packet);
-    history_once[history_count % 8] = control[20];
-    history_count++;
     if (kind == 2 && int'(packet[11:0]) + 1 > rows_sent)
       rows_sent = int'(packet[11:0]) + 1;
+    if (kind == 2 && int'(packet[11:0]) + 1 > swath_rows)
+      swath_rows = int'(packet[11:0]) + 1;
+    if (kind == 1 && packet[7:0] == 8'h03)
+      swath_rows = 0;
     if (kind == 1 && packet[7:0] == 8'h02) begin
       limit_pending = packet[12:8] == 0 ? 1 : packet[12:8] > 16 ? 16 : int'(packet[12:8]);
       miss_limit = 0;
@@ -810,26 +805,16 @@ module mbalen_rc_tb;
       skip_row[row] = 2;
   endtask
 
-  // after a dec reset the packets that may have been in the FIFO are the last
-  // eight accepted; the stream resumes with the marker of the newest tile-row
-  // they touch, and the tile-rows that they or the skipped packets touch are not compared
+  // after a dec reset every accepted packet still takes effect. The stream
+  // resumes with the marker of the lowest tile-row of the swath that no
+  // marker has closed and skips the rest of that tile-row, so only the
+  // tile-rows touched by skipped packets are not compared
   task automatic plan_resume();
-    int newest;
-    newest = -1;
-    for (int back = 1; back <= 8 && back <= history_count; back++) begin
-      int slot;
-      slot = (history_count - back) % 8;
-      if (history_kind[slot] == 0 || history_kind[slot] == 2)
-        newest = history_first[slot] > newest ? history_first[slot] : newest;
-      if (history_kind[slot] == 0)
-        for (int row = history_first[slot]; row <= history_last[slot]; row++)
-          mark_row(row, history_once[slot]);
-    end
-    resume_row = newest < 0 ? (rows_sent > 0 ? rows_sent - 1 : 0) : newest;
+    resume_row = swath_rows;
     resume_pending = 1;
     skipping = 0;
     dec_reset_hit = 0;
-    $display("dec reset: resuming with the marker of tile-row %0d", resume_row);
+    $display("dec reset: %0d packets accepted, resuming with the marker of tile-row %0d", accepted_total, resume_row);
   endtask
 
   task automatic drive_phase(int first, int count);
@@ -894,7 +879,7 @@ module mbalen_rc_tb;
     rows_sent = 0;
     miss_limit = 16;
     limit_pending = -1;
-    history_count = 0;
+    swath_rows = 0;
     resume_pending = 0;
     skipping = 0;
     probe_armed = 0;
