@@ -75,11 +75,15 @@ DR-14 passed unchanged, and the others led to the fixes given.
        later, the write side up to 4 ns later, and packets accepted in between
        are lost. After a dec reset alone the read side can replay an old
        entry. A lost marker hangs issue three tile-rows later.
-     - Either reset pin asserts both FIFO sides' synchronizers at once, each
-       side leaves reset on its own clock, and inst_ready rises only when both
-       sides and the tag walk are ready. After a dec reset the stream resumes
-       at a tile-row boundary, and a marker closes every tile-row up to the
-       one it names.
+     - A core reset reaches the FIFO's write side only through two-stage
+       synchronizers. It closes inst_ready within three dec_clk edges (four
+       if a synchronizer's first stage resolves late), and a flush handshake
+       then clears both pointers, which discards the packets taken until
+       then with the FIFO's contents. inst_ready rises again only when the
+       flush, the core reset and the tag walk are done. A dec reset closes
+       inst_ready alone and keeps the pointers and words, so every accepted
+       packet takes effect once, and the stream resumes with the end marker
+       of the interrupted tile-row.
      - ``core_reset``, ``dec_reset``, ``resets``
    * - DR-7
      - serious
@@ -153,10 +157,10 @@ DR-14 passed unchanged, and the others led to the fixes given.
        some read-side flops clear and others do not, and the lookup can take a
        stale packet. A core reset alone moves ``inst_ready`` between dec_clk
        edges in the same way. Simulation and static timing show neither.
-     - Each pin resets only its own clock's flip-flops. The FIFO passes a
-       reset to its other side through two-stage synchronizers and clears
-       both pointers by a flush handshake, and every port changes only at
-       its clock's edges.
+     - Each pin resets only its own clock's flip-flops. The FIFO passes the
+       core reset to its write side through two-stage synchronizers and
+       clears both pointers by a flush handshake, a dec reset reaches no
+       core flip-flop, and every port changes only at its clock's edges.
      - ``core_reset``, ``dec_reset``, ``resets`` (each pin swept over the
        other clock's period, with a check that ports change only at edges)
    * - DR-14

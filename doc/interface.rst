@@ -13,9 +13,19 @@ link's clock where both valid and ready are high. Valid must not wait for
 ready, and data is held while valid is high and ready is low.
 
 Every output changes only just after an edge of its clock, also when a reset
-pin falls: a reset closes the ports at the first edge of their clock after
-it, and a transfer at that edge completes. The neighbours' ``inst_valid`` and
-``fill_valid`` must likewise change only at edges of their clocks.
+pin falls. The neighbours' ``inst_valid`` and ``fill_valid`` must likewise
+change only at edges of their clocks.
+
+A reset closes the ports of its own clock at the first edge of that clock
+after it, and a transfer at that edge completes. A core reset closes
+``inst_ready`` within three ``dec_clk`` edges (four if a synchronizer's first
+stage resolves late). Packets taken until then are discarded with the FIFO's
+contents. After a core reset ``fill_ready`` is first high at the sixth core
+edge after the pin rises (the seventh if the first stage resolves late). A dec
+reset closes only ``inst_ready``, and every packet taken before it takes
+effect. ``inst_ready`` is then first high again at the fifth ``dec_clk`` edge
+after the pin rises (the sixth if the first stage resolves late), unless the
+FIFO is full or a core reset holds it.
 
 ============== ==== ===== ========= ==================================================
 Port           Dir  Width Clock     Function

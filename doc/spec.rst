@@ -229,14 +229,14 @@ Synchronizer       Clock      Pin           Resets
 u_core_reset_sync  core_clk   core_rst_n    the core domain, the FIFO read side
                                             and the partitions
 u_out_reset_sync   core_clk   core_rst_n    the ``out_valid`` gate
-u_dec_reset_sync   dec_clk    dec_rst_n     the FIFO write side
+u_dec_reset_sync   dec_clk    dec_rst_n     ``inst_ready`` alone
 ================== ========== ============= ====================================
 
 A reset never reaches the other clock's flip-flops asynchronously, because
 their synchronous resets and enables would then change between two of their
 clock edges, and some bits of a pointer could clear while others do not. The
-FIFO instead passes each reset to its other side as a level through a
-two-stage synchronizer (``rc_sync``), and the two sides clear their pointers
+FIFO instead passes the core reset to its write side as levels through
+two-stage synchronizers (``rc_sync``), and the two sides clear their pointers
 by a handshake:
 
 ================== ========== =================================================
@@ -245,44 +245,36 @@ Synchronizer       Clock      Carries
 write pointer      core_clk   Gray write pointer, held at 0 while pops are
                               blocked for a flush
 read pointer       dec_clk    Gray read pointer, held at 0 during a flush
-request            core_clk   the write side asks for a flush
-acknowledge        core_clk   the write side has cleared its pointer
 flush              dec_clk    the read side has blocked pops
+acknowledge        core_clk   the write side has cleared its pointer
 core ready         dec_clk    the read side runs again
 core reset seen    dec_clk    the core domain is in reset
 ================== ========== =================================================
 
-Every port changes only just after an edge of its own clock, so a reset acts
-on the ports at the first edge of their clock after the pin falls, and a
-transfer at that edge completes. The neighbours must do the same with
-``inst_valid`` and ``fill_valid``.
+Every port changes only just after an edge of its own clock. The ports' timing
+around a reset is given in the interface document (Mbalen-RC interface, Ports
+of the top).
 
-A dec reset runs as follows (a level is seen at the second edge of the other
+A core reset runs as follows (a level is seen at the second edge of the other
 clock, or the third if the first stage resolves late):
 
-1. ``inst_ready`` falls after the first ``dec_clk`` edge.
-2. If a packet was written since the last flush, the write side raises the
-   request. Otherwise the FIFO is already empty and nothing more happens.
-3. The read side sees the request, stops popping, holds its copy of the write
-   pointer at 0 and raises flush.
-4. The write side sees flush, clears its pointer and count, holds its copy of
+1. ``fill_ready``, ``miss_valid`` and ``out_valid`` fall after the first
+   ``core_clk`` edge.
+2. From the second edge the read side stops popping, holds its copy of the
+   write pointer at 0 and raises flush. ``inst_ready`` falls once the write
+   side sees the core reset, without waiting for the flush.
+3. The write side sees flush, clears its pointer and count, holds its copy of
    the read pointer at 0 and raises the acknowledge.
-5. The read side sees the acknowledge, clears its read pointer and drops
-   flush.
-6. The write side sees flush fall, releases its copy and drops the
+4. The read side sees the acknowledge and clears its read pointer. It drops
+   flush once the core domain is out of reset.
+5. The write side sees flush fall, releases its copy and drops the
    acknowledge.
-7. The read side sees that, pops again and raises core ready.
-8. ``inst_ready`` rises one ``dec_clk`` edge after core ready arrives, and not
-   before the fourth ``dec_clk`` edge after the pin rises.
+6. The read side sees that and pops again. It raises core ready once the
+   lookup has written zero keys to all 64 sets (the tag walk, 128 cycles).
+7. ``inst_ready`` rises one ``dec_clk`` edge after core ready arrives.
 
-The handshake takes 16 to 33 ns, whatever the pin's length. Packets already
-in the FIFO may still reach the lookup for about 7 ns after the pin falls,
-until the read side has seen the request.
-
-A core reset closes ``fill_ready``, ``miss_valid`` and ``out_valid`` after the
-first core edge, and blocks pops from the second. ``inst_ready`` falls within
-three ``dec_clk`` edges (four if a first stage resolves late). The flush runs
-during the reset, and packets accepted before ``inst_ready`` fell are lost.
+A dec reset starts no handshake, and the write pointer and the FIFO words keep
+their values.
 
 Every other control flip-flop has a synchronous reset. Wide data registers
 (FIFO words, rotation, fill, drain chain and output buffer data) have none,
@@ -291,20 +283,25 @@ registered synchronous reset ``rst_n`` from the top and register it once more.
 
 The minimum assertion of either reset pin is 4 ns with both clocks running
 (three ``dec_clk`` cycles), because each reset synchronizer holds its output
-until two edges after the pin rises and the flush completes by itself. A core
-reset lasts, inside, from assertion until the release has passed both
-synchronizer stages and the two reset registers (four core cycles after the
-pin rises). After a core reset the lookup writes zero keys to all 64 sets
-(128 cycles), and ``inst_ready`` rises only when the flush is done, the core
-is out of reset and this walk is done.
+until two edges after the pin rises and the flush completes by itself. At
+power-up each reset pin is asserted once for at least the minimum length with
+both clocks running. The two need not overlap. A core reset lasts, inside,
+from assertion until the release has passed both synchronizer stages and the
+two reset registers (four core cycles after the pin rises).
 
-A dec reset alone empties the FIFO: packets in it are lost, packets already
-loaded into the lookup input register go on. The core domain keeps its tag,
-scoreboard and tile-row state. The decompressor resumes at a tile-row
-boundary: its first packet after the reset is the end marker of the tile-row
-that was interrupted, or of a later one. The interrupted tile-row is drained
-with the instances that reached the core. Because a marker closes every
-tile-row up to the one it names, a lost marker never holds issue.
+The decompressor and the comparator are reset with the core. After a core
+reset the decompressor starts a new swath at tile-row 0 with CTRL and
+MISS_LIMIT at their reset values, and the comparator drops the tile-row that
+was leaving. The block gives them no sign of the reset beyond ``inst_ready``
+staying low and ``out_last`` never coming for the cut tile-row.
+
+After a dec reset alone the core domain keeps its tag, scoreboard and tile-row
+state and works through the packets that the FIFO holds. The decompressor
+resumes at a tile-row boundary. Its first packet after the reset is the end
+marker of the interrupted tile-row, which is the lowest tile-row of the swath
+that it has not yet closed with a marker, and the stream goes on with the next
+tile-row. The interrupted tile-row is drained with the instances that were
+accepted before the reset.
 
 Lookup
 ------
@@ -509,8 +506,9 @@ overlap is in tile-rows only. It checks order by stream position and not
 by pixel values. Because the ordering rule ignores polarity, stream order
 gives the right result for any mix of dark and clear instances. A fill
 has 2 beats instead of 16. The ring has 2 slots instead of 4, and the
-stream rule is scaled to match. A dec reset appears only as lost markers.
-A core reset is atomic for the lookup and the rasterizer.
+stream rule is scaled to match. A dec reset is not modelled, since it loses
+no packet and the stream that resumes after it is an ordinary one. A core
+reset is atomic for the lookup and the rasterizer.
 
 The pipeline model has one set of two ways, so the PLRU tree has one bit
 and the four-way victim order is not checked. It does not model the
@@ -531,7 +529,7 @@ setting one to false shows its counterexample again.
 Marker footprint
   A marker for tile-row T overlaps every older instance whose first
   tile-row is at most T. Failing case: instance I (tile-row 0) waits for
-  its fill, the marker for tile-row 0 is lost, and the marker for
+  its fill, the marker for tile-row 0 is never sent, and the marker for
   tile-row 1 issues at once and closes tile-rows 0 and 1. I then issues
   into a closed tile-row.
 
