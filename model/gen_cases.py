@@ -31,6 +31,9 @@ ONCE = 1 << 20
 
 
 class Case:
+    # the bench's own run limit unless a case sets one
+    run_limit_ns = 0
+
     def __init__(self, name, seed, variants=False):
         self.name = name
         self.variants = variants
@@ -98,7 +101,7 @@ class Case:
         if not self.phases:
             return
         model, phase = self.model, self.phases[-1]
-        self.beats += model.beats[self.synced_beats:]
+        self.beats += self._stored(model.beats[self.synced_beats:], self.synced_beats)
         self.synced_beats = len(model.beats)
         self.misses += model.misses[self.synced_misses:]
         self.synced_misses = len(model.misses)
@@ -110,16 +113,34 @@ class Case:
             # the bench takes a fill's variant from the miss list, so it must be exact
             assert not any(miss.variant for miss in self.misses[phase["miss_base"]:]), (self.name, "variant fill unchecked")
 
+    def _stored(self, beats, start):
+        epoch = next(phase for phase in reversed(self.phases) if phase["flags"] & NEW_EPOCH)
+        if "empty" not in epoch:
+            return beats
+        first, count = epoch["empty"]
+        # the bench adds the empty tile-rows to every phase of the epoch, so they close in its first
+        if epoch is self.phases[-1]:
+            assert len(self.model.beats) >= 256 * (first + count), (self.name, "empty tile-rows not closed in the phase")
+        kept = []
+        for number, beat in enumerate(beats, start):
+            if first <= number // 256 < first + count:
+                assert beat[0] == 0, (self.name, "beat", number, "of an empty tile-row")
+            else:
+                kept.append(beat)
+        return kept
+
     def write(self, folder):
         self._sync()
         header = [len(self.phases), len(self.events), len(self.packets), len(self.beats), len(self.misses),
-                  len(self.keys), 0, 0]
+                  len(self.keys), self.run_limit_ns, 0]
         words = header[:]
         for phase in self.phases:
             low, high = phase["latency"]
             row = [phase["first"], phase["count"], phase["beat_base"], phase["beat_end"], phase["miss_base"],
                    phase["miss_end"], phase["flags"], low, high, phase["order"], phase["fill_gap"],
                    phase["miss_ready"], phase["out_ready"], phase["inst_valid"], phase["peak"]]
+            if "empty" in phase:
+                row.append(phase["empty"][0] | phase["empty"][1] << 16)
             words += row + [0] * (PHASE_WORDS - len(row))
         for event in self.events:
             row = [event["kind"], event["trigger"], event["fill_beat"], event["delay"], event["length"]]
@@ -151,6 +172,12 @@ class Case:
                 used[rc.set_index(key)] += 1
                 chosen.append(key)
         return chosen
+
+    def empty_rows(self, first, count):
+        """Tile-rows of the epoch that must leave as zeros. Their beats stay out of the beats file."""
+        phase = self.phases[-1]
+        assert phase["flags"] & NEW_EPOCH and 0 <= first < 1 << 16 and 0 < count < 1 << 16, (self.name, first, count)
+        phase["empty"] = (first, count)
 
     def inst(self, key, tile_row, polarity=None, x=None, row_offset=None, **options):
         polarity = self.rng.getrandbits(1) if polarity is None else polarity
@@ -845,11 +872,44 @@ def swath():
     return case
 
 
-CASES = (workload, miss, order, backpressure, config, markers, core_reset, dec_reset, resets, drain, mixed, swath)
+def last_band():
+    case = Case("last_band", 23)
+    # a whole swath drains, about 330 cycles a tile-row
+    case.run_limit_ns = 1_600_000
+    stepped = case.key()
+    rc.set_tile(stepped, [[min(255, 16 * row + pixel + 1) for pixel in range(16)] for row in range(16)])
+
+    # the swath's tile-rows up to 4092 leave empty
+    case.phase(latency=(4, 40))
+    case.empty_rows(0, 4093)
+    case.close(4092)
+
+    # instances in the last band, most with rows past 65535, at every y modulo 4
+    case.send(rc.instance(stepped, 1, 139, 65535), wait=True, gap=64)
+    for polarity, x, y in ((1, -7, 65530), (0, -3, 65530), (1, 250, 65533), (1, 60, 65521), (1, 180, 65524),
+                           (1, 100, 65510), (0, 104, 65526), (1, 200, 65490)):
+        case.send(rc.instance(case.key(), polarity, x, y))
+    case.send(rc.config(rc.REG_SWATH, 0))
+
+    # the next swath's tile-row 0 leaves empty
+    case.close(0)
+    case.send(rc.config(rc.REG_SWATH, 0))
+
+    beats = case.model.beats
+    assert len(beats) == 256 * 4097 and not any(data for data, _ in beats[256 * 4096:])
+    band_row = beats[256 * 4095 + 16 * 15:256 * 4096]
+    pixels = [(band_row[column // 16][0] >> 8 * (column % 16)) & 0xFF for column in range(139, 155)]
+    assert pixels == list(range(1, 17)), pixels
+    return case
+
+
+CASES = (workload, miss, order, backpressure, config, markers, core_reset, dec_reset, resets, drain, mixed, swath, last_band)
 
 
 def check_stream(case):
-    """The bench resumes after a dec reset by tile-row, so no marker runs more than three tile-rows ahead."""
+    """The bench resumes after a dec reset by tile-row, so with dec resets no marker runs more than three tile-rows ahead."""
+    if not any(event["kind"] & RESET_DEC for event in case.events):
+        return
     closed_below = 0
     for control, packet in case.packets:
         fields = rc.decode(packet)

@@ -83,6 +83,12 @@ def tile(key):
     return _tiles[key]
 
 
+def set_tile(key, rows):
+    """Gives a key a tile of its own in place of the one drawn from it."""
+    assert len(rows) == 16 and all(len(row) == 16 for row in rows)
+    _tiles[key] = [bytes(row) for row in rows]
+
+
 def variant_tile(key, variant):
     if not variant:
         return tile(key)

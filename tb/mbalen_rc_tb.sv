@@ -38,7 +38,7 @@ module mbalen_rc_tb;
   localparam int BEATS_MAX = 16384;
   localparam int MISSES_MAX = 1024;
   localparam int KEYS_MAX = 512;
-  localparam int ROWS_MAX = 4096;
+  localparam int ROWS_MAX = 8192;
 
   localparam int NEW_EPOCH = 1;
   localparam int MISSES_CHECKED = 2;
@@ -108,6 +108,7 @@ module mbalen_rc_tb;
   int key_index [logic [56:0]];
   int phase_total;
   int event_total;
+  real run_limit_ns = RUN_LIMIT_NS;
 
   function automatic int phase_word(int phase, int word);
     return int'(plan[8 + 16 * phase + word]);
@@ -352,6 +353,21 @@ module mbalen_rc_tb;
   real probe_phase = 0;
   int probe_best = 1 << 30;
   int probes_done = 0;
+  // tile-rows of the epoch that leave as zeros and have no beats in the file
+  int empty_first = 0;
+  int empty_rows = 0;
+
+  function automatic int beats_expected();
+    return beat_end - beat_base + 256 * empty_rows;
+  endfunction
+
+  function automatic int beat_index(int count);
+    if (count < 256 * empty_first)
+      return beat_base + count;
+    if (count < 256 * (empty_first + empty_rows))
+      return -1;
+    return beat_base + count - 256 * empty_rows;
+  endfunction
 
   task automatic receive_beat();
     int index;
@@ -359,14 +375,14 @@ module mbalen_rc_tb;
     int band_row;
     int column;
     logic [127:0] expected;
-    index = beat_base + beat_count;
+    index = beat_index(beat_count);
     row = beat_count / 256;
     band_row = (beat_count / 16) % 16;
     column = 16 * (beat_count % 16);
-    if (index >= beat_end) begin
-      fail($sformatf("beat %0d of the epoch (tile-row %0d) is beyond the %0d expected", beat_count, row, beat_end - beat_base));
+    if (beat_count >= beats_expected()) begin
+      fail($sformatf("beat %0d of the epoch (tile-row %0d) is beyond the %0d expected", beat_count, row, beats_expected()));
     end else begin
-      expected = beats[index];
+      expected = index < 0 ? '0 : beats[index];
       if (out_last !== (beat_count % 256 == 255))
         fail($sformatf("out_last is %0b on beat %0d of tile-row %0d", out_last, beat_count % 256, row));
       if (skip_row[row] == 2) begin
@@ -883,6 +899,8 @@ module mbalen_rc_tb;
     resume_pending = 0;
     skipping = 0;
     probe_armed = 0;
+    empty_first = phase_word(phase, 15) & 'hFFFF;
+    empty_rows = phase_word(phase, 15) >> 16;
     for (int row = 0; row < ROWS_MAX; row++)
       skip_row[row] = 0;
   endtask
@@ -917,7 +935,7 @@ module mbalen_rc_tb;
       if (event_word(number, 1) >= first && event_word(number, 1) < first + count && event_word(number, 0) % 2 == 1)
         core_event = 1;
     $display("phase %0d: packets %0d to %0d, %0d tile-rows expected in the epoch", phase, first, first + count - 1,
-             (beat_end - beat_base) / 256);
+             beats_expected() / 256);
     drive_phase(first, count);
     if (peak > 0) begin
       idle_cycle();
@@ -940,9 +958,9 @@ module mbalen_rc_tb;
   initial begin
     forever begin
       #1000;
-      if ($realtime > RUN_LIMIT_NS || $realtime - last_progress > STALL_LIMIT_NS) begin
+      if ($realtime > run_limit_ns || $realtime - last_progress > STALL_LIMIT_NS) begin
         $display("ERROR at %0.3f ns: time-out, %0d packets accepted, beat %0d of %0d, %0d misses outstanding", $realtime,
-                 accepted_total, beat_count, beat_end - beat_base, outstanding());
+                 accepted_total, beat_count, beats_expected(), outstanding());
         $display("BENCH FAIL %s: time-out", test_name);
         $finish;
       end
@@ -961,6 +979,8 @@ module mbalen_rc_tb;
     $readmemh({prefix, "_tiles.hex"}, tiles);
     phase_total = int'(plan[0]);
     event_total = int'(plan[1]);
+    if (plan[6] != 0)
+      run_limit_ns = real'(plan[6]);
     for (int number = 0; number < int'(plan[5]); number++)
       key_index[keys[number]] = number;
   endtask
@@ -1038,7 +1058,7 @@ module mbalen_rc_tb;
     idle_cycle();
 
     // every expected beat and miss, then nothing more
-    while (beat_count < beat_end - beat_base || (misses_checked && miss_count < miss_end - miss_base) || !(raster_idle > 64))
+    while (beat_count < beats_expected() || (misses_checked && miss_count < miss_end - miss_base) || !(raster_idle > 64))
       @(core_drive);
     repeat (600)
       @(core_drive);
