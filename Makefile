@@ -10,6 +10,7 @@ PYTHON_KLAYOUT = klayout -b -r
 include $(foreach level,$(LEVELS),flow/levels/$(level).mk)
 include flow/ci.mk
 include flow/model.mk
+include flow/bench.mk
 -include flow/signoff.mk
 
 RTL = $(sort $(wildcard rtl/*.v rtl/*.vh))

@@ -31,6 +31,7 @@ ci:
 	for level in $(CI_LEVELS); do \
 	  step signoff-$$level $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) --out $(CI_LOGS)/signoff-$$level -j $(SIGNOFF_THREADS); \
 	done; \
+	step bench-last-band $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-last-band; \
 	step gpl-slice $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gpl-slice; \
 	step check-floorplan-slice $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan-slice; \
 	step check-floorplan-fault $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan-fault; \

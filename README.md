@@ -82,10 +82,11 @@ DR-16); Murphi models of the miss/fill protocol and the lookup pipeline
 (`make model`); model checks of the slice's mutant survivors (`make
 mutant-proofs`); the RTL of every level at full size, frozen; the
 reference model and the self-checking testbench (12 runs, all passing on
-RTL at every level); mutants and coverage in CI; constraints by level and
-mode; sign-off configurations; the flow through detailed routing, fill,
-GDS and views, with scan chains stitched by location; the project's own
-sign-off scripts with a fault each.
+RTL at every level, and the long run last_band in CI); mutants and
+coverage in CI; constraints by level and mode; sign-off configurations;
+the flow through detailed routing, fill, GDS and views, with scan chains
+stitched by location; the project's own sign-off scripts with a fault
+each.
 
 Open:
 
@@ -248,11 +249,24 @@ Open:
     make own-checks  # the project's own scripts on existing results
     make model       # Murphi models (outside CI)
     make mutant-proofs  # model checks of the slice's mutant survivors (outside CI)
+    make bench-last-band  # the testbench's last_band run on the RTL of RTL_DIR (rtl by default)
+    make bench-last-band-unmended  # the same on the RTL of 5db00c1, where it must fail
 
 `make ci` runs `signoff run --only lock,design,bench,mutants,coverage` at
-every level, the slice through global placement, the floorplan and scan
-check (and its check on a damaged slice), synthesis of the lookup and the
-top, and `signoff run --early` at every level.
+every level, the testbench's last_band run, the slice through global
+placement, the floorplan and scan check (and its check on a damaged
+slice), synthesis of the lookup and the top, and `signoff run --early` at
+every level.
+
+The last_band run drains a whole swath of 4,096 tile-rows (about 1.34
+million core cycles), so it is not among the sign-off runs of design.json.
+It checks that rows past 65535 are dropped. Instances in the swath's last
+band keep their rows up to 65535, and the next swath's first tile-row
+leaves empty. Its case marks tile-rows 0 to 4092 as empty (word 15 of its
+first phase) and sets its own run limit (word 6 of the header), so its
+beats file holds only the last four tile-rows. The Verilator build reads
+the kit's cell models from the platform and is placed in build/bench_long.
+Build and run take about 2 minutes on two threads.
 
 Tools: Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout, the ASAP7 kit
 and platform files of OpenROAD-flow-scripts, rumur (Debian package), and the
