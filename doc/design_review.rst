@@ -60,6 +60,7 @@ DR-14 passed unchanged, and the others led to the fixes given.
        it falls behind. The specification derives the coverage at which one
        instance every 2 cycles holds with drains running.
      - ``workload`` (hit_cycles_per_instance), ``drain``
+       (paired_cycles_per_instance, column_cycles_per_instance)
    * - DR-5
      - serious
      - A new instance issues in cycle 5 and a waiting instance whose fill

@@ -622,10 +622,29 @@ an output buffer at the east end, and the top counts credits so that the
 buffer never overflows when ``out_ready`` is low.
 
 ``B`` advances when the last beat of tile-row ``B`` enters the output buffer.
-The drain claims every issue slot (``drn_claim``) while two or more closed
-tile-rows wait to be drained, so that the banks are free for it. ``B`` and the
-closed count are 13 bits inside the drain, so that a marker for tile-row 4095
-closes 4096 tile-rows, and ``drn_base`` carries the low 12 bits.
+``B`` and the closed count are 13 bits inside the drain, so that a marker for
+tile-row 4095 closes 4096 tile-rows, and ``drn_base`` carries the low 12 bits.
+
+Compositing has priority on the banks, and the lookup issues into tile-rows up
+to ``B + 3``. A drain that compositing keeps off a bank would make no progress
+until the lookup had run into the end of the ring, and issue would then wait
+for a whole tile-row's drain. The drain therefore claims issue slots
+(``drn_claim``) when it would otherwise fall behind the link. The claim is
+raised once the slice whose turn it is has held a credit for 31 cycles without
+a beat reaching the top, and dropped when its next beat arrives. The lookup
+issues nothing while it sees the claim, so compositing leaves every bank
+within about ten cycles and the slices fill their bank queues. The number of
+closed tile-rows that wait does not enter the rule, because a marker may close
+several at once while the fetch keeps up with the link.
+
+At 16 pixels a slice composites one row a cycle, in the two row groups in
+turn, so compositing reads a bank of the drain's group in about half of the
+cycles. No slice then holds a credit for more than 5 cycles without a beat,
+and the claim is never raised. At 32 pixels with ``x`` spread over the band a
+wait reaches 31 cycles only at a tile-row's first beats, in about one
+tile-row in 60, and the claim then lasts a few cycles. It is raised several
+times in each tile-row when all instances read one bank (see Drain cost and
+sustained coverage).
 
 A marker with the swath flag closes like any marker. When ``B`` then reaches
 the closed count at a tile-row boundary, the drain sets both to 0 and toggles
@@ -642,14 +661,59 @@ fetch about one word a cycle, against the half word a cycle that the link
 takes from it, so fetching keeps ahead of the link.
 
 The link itself loses a few cycles at each of the 15 changes of slice in a
-tile-row, because the next slice gets its first credit only when the last
-beat of the current one is seen, which keeps the beats in order on the chain.
-With a three-cycle path from credit to beat, a tile-row takes about 307
-cycles, 83% of the link, plus a start-up of about 20 cycles. A tile-row with
-``N`` instances takes ``2N`` cycles to composite, so one instance every 2
-cycles is sustained with drains running when ``2N`` exceeds about 330
-cycles, ``N >= 165`` (a mean coverage of about 10 instances a pixel). The
-sustained workload uses 192 instances per tile-row.
+tile-row, because the next slice gets its first credit only when the last beat
+of the current one is seen, which keeps the beats in order on the chain. With
+a three-cycle path from credit to beat, a tile-row takes 312 to 313 cycles
+from beat 0 to its last beat when compositing leaves the banks free, as at 16
+pixels (82% of the link). At 32 pixels, with compositing at one instance every 2
+cycles and ``x`` spread, a slice's turn now and then waits for a word, and a
+tile-row takes 312 to 362 cycles (328 on average at ``N`` of 170), about 340
+with the step to the next tile-row. A tile-row with ``N`` instances takes
+``2N`` cycles to composite at 32 pixels, so one instance every 2 cycles holds
+with drains running from ``N`` of about 170, a mean coverage of about 11
+instances a pixel:
+
+===== ==================
+N     Cycles an instance
+===== ==================
+160   2.039
+165   2.014
+168   2.003
+170   2.000
+172   2.000
+===== ==================
+
+These figures come from the workload's stream with ``N`` instances in each of
+100 tile-rows, which ``python3 model/gen_cases.py --sustained N`` writes as
+test ``sustained``, run at 32 pixels. For every measured figure the testbench
+also prints the least, greatest and mean time from beat 0 to the last beat of
+the tile-rows measured. The sustained workload uses 192 instances per
+tile-row.
+
+At 32 pixels the rate holds as long as compositing leaves every bank free
+now and then. This is the case for ``x`` spread over the band and for any
+stream in which the instances do not all read one common bank, such as one
+that alternates between ``x`` 96 and 112 (banks 0 and 1, then 2 and 3). When
+every instance reads one common bank, as on one word column (``x`` 96), with
+every ``x`` within 16 columns, or with columns a multiple of 32 apart,
+compositing keeps the drain off that bank while instances come. The drain
+then runs on claimed issue slots, and one instance takes about 2.2 cycles. At
+16 pixels the rate holds for any ``x``. The testbench measures three streams
+of hits with 192 instances a tile-row, in cycles an instance (the 32-pixel
+figures with ``SLICE_PIXELS`` set to 32):
+
+=========================== ============================ ====== ====== =========
+Figure                      Stream                       16 px  32 px  Bound
+=========================== ============================ ====== ====== =========
+hit_cycles_per_instance     run ``workload``, ``x``      4.00   2.00   4, 2
+                            spread, a marker to each
+                            tile-row
+paired_cycles_per_instance  run ``drain``, ``x`` spread, 4.00   2.00   4, 2
+                            a marker to every second
+                            tile-row
+column_cycles_per_instance  run ``drain``, ``x`` 96, a   4.00   2.19   4, 2.5
+                            marker to each tile-row
+=========================== ============================ ====== ====== =========
 
 Each tile-row pays its own start-up: no row is fetched across a tile-row
 boundary. The drain controller has an explicit boundary state, entered when

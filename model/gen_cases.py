@@ -28,6 +28,9 @@ MEASURE = 1 << 18
 PROBE = 1 << 19
 # skipped after a dec reset or composited once, never twice
 ONCE = 1 << 20
+# the figure that a measured packet counts towards
+FIGURE_SHIFT = 21
+FIGURE_HIT, FIGURE_PAIRED, FIGURE_COLUMN = 0, 1, 2
 
 
 class Case:
@@ -65,8 +68,8 @@ class Case:
                                 miss_ready=miss_ready, out_ready=out_ready, inst_valid=inst_valid, peak=peak))
 
     def send(self, packet, gap=0, wait=False, settled=False, held=False, stray=False, measure=False, probe=False,
-             once=False):
-        control = (gap | (WAIT if wait else 0) | (STRAY if stray else 0) | (MEASURE if measure else 0)
+             once=False, figure=FIGURE_HIT):
+        control = (gap | (WAIT if wait else 0) | (STRAY if stray else 0) | (MEASURE | figure << FIGURE_SHIFT if measure else 0)
                    | (PROBE if probe else 0) | (ONCE if once else 0))
         if self.resume_due:
             assert packet == rc.marker(self.model.closed_below), (self.name, "no resume marker after a stalled reset")
@@ -197,8 +200,8 @@ class Case:
                 self.close(tile_row)
 
 
-def workload():
-    case = Case("workload", 11)
+def workload(instances=192, rows=8, name="workload"):
+    case = Case(name, 11)
     keys = case.keys_spread(160, per_set=4)
 
     case.phase(latency=(8, 40))
@@ -211,8 +214,8 @@ def workload():
 
     case.phase(latency=(8, 40))
     first_row = 2
-    for index, tile_row in enumerate(range(first_row, first_row + 8)):
-        for number in range(192):
+    for index, tile_row in enumerate(range(first_row, first_row + rows)):
+        for number in range(instances):
             # the FIFO is full, so a handshake follows the consumption of the packet eight ahead;
             # skipping ten keeps the marker's slot out of the window
             measure = index >= 2 and number >= 10
@@ -222,7 +225,7 @@ def workload():
 
     case.phase(latency=(8, 40))
     for probe in range(6):
-        tile_row = first_row + 8 + probe
+        tile_row = first_row + rows + probe
         case.inst(case.rng.choice(keys), tile_row, polarity=1, row_offset=0, wait=True, gap=40 + 7 * probe, probe=True)
         case.close(tile_row)
     return case
@@ -665,6 +668,39 @@ def drain():
     case.phase(latency=(4, 20))
     case.inst(keys[0], 1, x=100, wait=True, gap=64)
     case.rows(1, 8, 160, keys, x=100)
+
+    # 96 hits, four keys in each of 24 sets that the keys above leave free
+    used = {rc.set_index(key) for key in keys}
+    targets = [number for number in range(rc.SETS) if number not in used][:24]
+    hits = [case.key(target) for target in targets for _ in range(4)]
+    case.phase(latency=(8, 40))
+    for number, key in enumerate(hits):
+        case.inst(key, 9, wait=number == 0, gap=64 if number == 0 else 0)
+    case.close(9)
+    assert all(sorted(case.model.tags(target)) == sorted(hits[4 * index:4 * index + 4]) for index, target in enumerate(targets))
+
+    # one marker for every two tile-rows, which the drain must take without
+    # claiming issue slots
+    case.phase(latency=(8, 40))
+    first_row = 10
+    for pair in range(7):
+        for tile_row in (first_row + 2 * pair, first_row + 2 * pair + 1):
+            for number in range(192):
+                first = tile_row == first_row and number == 0
+                case.inst(case.rng.choice(hits), tile_row, measure=pair >= 1 and number >= 10, figure=FIGURE_PAIRED,
+                          wait=first, gap=64 if first else 0)
+        case.close(first_row + 2 * pair + 1)
+
+    # every instance on one word column, which at 32 pixels keeps the drain
+    # off banks 0 and 1 of both row groups while instances come
+    case.phase(latency=(8, 40))
+    first_row = 24
+    for index, tile_row in enumerate(range(first_row, first_row + 6)):
+        for number in range(192):
+            first = index == 0 and number == 0
+            case.inst(case.rng.choice(hits), tile_row, x=96, measure=index >= 2 and number >= 10, figure=FIGURE_COLUMN,
+                      wait=first, gap=64 if first else 0)
+        case.close(tile_row)
     return case
 
 
@@ -923,9 +959,13 @@ def check_stream(case):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
-    folder = Path(parser.parse_args().out)
+    parser.add_argument("--sustained", type=int, metavar="N",
+                        help="write only case sustained, the workload's stream with N instances in each of 100 tile-rows")
+    arguments = parser.parse_args()
+    folder = Path(arguments.out)
     folder.mkdir(parents=True, exist_ok=True)
-    for build in CASES:
+    builds = [lambda: workload(arguments.sustained, 100, "sustained")] if arguments.sustained else CASES
+    for build in builds:
         case = build()
         check_stream(case)
         case.write(folder)

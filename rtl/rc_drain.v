@@ -60,11 +60,8 @@ module rc_drain #(
   reg  [1:0] state;
   reg [12:0] base;
   reg [12:0] closed;
-  reg        claim;
   reg        swath_pending;
   reg        swath_level;
-
-  wire [12:0] closed_ahead = closed - base;
 
   // tile-row boundary: the last tile-row has entered the output buffer and
   // no row of the next one has been requested. A drain hold acts here.
@@ -98,13 +95,11 @@ module rc_drain #(
   always @(posedge clk) begin
     if (reset) begin
       closed <= 13'd0;
-      claim <= 1'b0;
     end else begin
       if (swath_done)
         closed <= 13'd0;
       else if (close)
         closed <= close_limit;
-      claim <= (closed_ahead > 13'd1);
     end
   end
 
@@ -135,6 +130,29 @@ module rc_drain #(
       turn_done <= turn_end;
       last_seen <= last_entered;
     end
+  end
+
+  // issue slots are claimed once the slice whose turn it is has held a
+  // credit for 31 cycles without a beat, since compositing has priority on
+  // the banks and can keep the fetch off one for as long as instances come.
+  // with x spread the wait rarely gets that long, and at 16 pixels never.
+  reg  [4:0] fetch_wait;
+  reg        claim;
+
+  wire       credit_held = running && (given > {1'b0, sent});
+
+  always @(posedge clk) begin
+    if (reset || !credit_held || beat_sent)
+      fetch_wait <= 5'd0;
+    else
+      fetch_wait <= fetch_wait + {4'd0, !(&fetch_wait)};
+  end
+
+  always @(posedge clk) begin
+    if (reset)
+      claim <= 1'b0;
+    else
+      claim <= &fetch_wait;
   end
 
   wire       final_turn = (step == 2'd3) && (turn == 2'd3);

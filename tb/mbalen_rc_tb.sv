@@ -9,6 +9,9 @@ module mbalen_rc_tb;
   // hit latency of the pipeline table (Mbalen-RC specification, Pipeline),
   // held by the probes of every run but workload, which keeps the bound
   localparam int PIPELINE_LATENCY = SLICE_PIXELS == 32 ? 12 : 14;
+  // cycles per instance with every instance on one word column (Mbalen-RC
+  // specification, Drain cost and sustained coverage)
+  localparam real COLUMN_BOUND = SLICE_PIXELS == 32 ? 2.5 : HIT_INTERVAL;
   // a core reset ends when the release has passed two synchronizer stages and
   // two reset registers, at least three full cycles, and the tag walk follows
   localparam int RELEASE_CYCLES = 3;
@@ -34,11 +37,15 @@ module mbalen_rc_tb;
   localparam int ERRORS_MAX = 100;
 
   localparam int PLAN_MAX = 2048;
-  localparam int PACKETS_MAX = 4096;
-  localparam int BEATS_MAX = 16384;
+  localparam int PACKETS_MAX = 32768;
+  localparam int BEATS_MAX = 32768;
   localparam int MISSES_MAX = 1024;
   localparam int KEYS_MAX = 512;
   localparam int ROWS_MAX = 8192;
+  localparam int FIGURES = 3;
+  localparam int FIGURE_HIT = 0;
+  localparam int FIGURE_PAIRED = 1;
+  localparam int FIGURE_COLUMN = 2;
 
   localparam int NEW_EPOCH = 1;
   localparam int MISSES_CHECKED = 2;
@@ -353,6 +360,9 @@ module mbalen_rc_tb;
   real probe_phase = 0;
   int probe_best = 1 << 30;
   int probes_done = 0;
+  // core edges of each tile-row's beat 0 and last beat
+  int row_first_edge [0:ROWS_MAX-1];
+  int row_last_edge [0:ROWS_MAX-1];
   // tile-rows of the epoch that leave as zeros and have no beats in the file
   int empty_first = 0;
   int empty_rows = 0;
@@ -403,6 +413,10 @@ module mbalen_rc_tb;
         end
       end
     end
+    if (beat_count % 256 == 0)
+      row_first_edge[row] = core_edge_after($realtime);
+    if (beat_count % 256 == 255)
+      row_last_edge[row] = core_edge_after($realtime);
     beat_count++;
     last_progress = $realtime;
   endtask
@@ -639,42 +653,54 @@ module mbalen_rc_tb;
   int next_event = 0;
   realtime handshake_time;
 
-  real fit_xy = 0;
-  real fit_xx = 0;
-  int fit_row = -1;
-  int fit_n = 0;
-  real fit_i = 0;
-  real fit_t = 0;
-  real fit_ii = 0;
-  real fit_it = 0;
-  int measured = 0;
+  // throughput figures, numbered by the figure field of a measured packet
+  real fit_xy [FIGURES] = '{default: 0.0};
+  real fit_xx [FIGURES] = '{default: 0.0};
+  int fit_row [FIGURES] = '{default: -1};
+  int fit_n [FIGURES] = '{default: 0};
+  real fit_i [FIGURES] = '{default: 0.0};
+  real fit_t [FIGURES] = '{default: 0.0};
+  real fit_ii [FIGURES] = '{default: 0.0};
+  real fit_it [FIGURES] = '{default: 0.0};
+  int measured [FIGURES] = '{default: 0};
+  // the figure of each tile-row's measured instances, plus 1, or 0
+  int row_figure [0:ROWS_MAX-1];
 
-  task automatic close_fit();
-    if (fit_n > 1) begin
-      fit_xy += fit_it - fit_i * fit_t / fit_n;
-      fit_xx += fit_ii - fit_i * fit_i / fit_n;
+  function automatic string figure_name(int figure);
+    case (figure)
+      FIGURE_HIT: return "hit_cycles_per_instance";
+      FIGURE_PAIRED: return "paired_cycles_per_instance";
+      default: return "column_cycles_per_instance";
+    endcase
+  endfunction
+
+  task automatic close_fit(int figure);
+    if (fit_n[figure] > 1) begin
+      fit_xy[figure] += fit_it[figure] - fit_i[figure] * fit_t[figure] / fit_n[figure];
+      fit_xx[figure] += fit_ii[figure] - fit_i[figure] * fit_i[figure] / fit_n[figure];
     end
-    fit_n = 0;
-    fit_i = 0;
-    fit_t = 0;
-    fit_ii = 0;
-    fit_it = 0;
+    fit_n[figure] = 0;
+    fit_i[figure] = 0;
+    fit_t[figure] = 0;
+    fit_ii[figure] = 0;
+    fit_it[figure] = 0;
   endtask
 
   // cycles per instance as the least-squares slope of handshake time against
   // instance number, pooled over tile-rows, so dec_clk quantization cancels
-  task automatic measure(logic [127:0] packet);
+  task automatic measure(logic [127:0] packet, int figure);
     real cycles;
-    if (first_row(packet) != fit_row)
-      close_fit();
-    fit_row = first_row(packet);
+    if (first_row(packet) != fit_row[figure])
+      close_fit(figure);
+    fit_row[figure] = first_row(packet);
+    row_figure[first_row(packet)] = figure + 1;
     cycles = (handshake_time - core_offset) / core_period;
-    fit_i += fit_n;
-    fit_t += cycles;
-    fit_ii += fit_n * fit_n;
-    fit_it += fit_n * cycles;
-    fit_n++;
-    measured++;
+    fit_i[figure] += fit_n[figure];
+    fit_t[figure] += cycles;
+    fit_ii[figure] += fit_n[figure] * fit_n[figure];
+    fit_it[figure] += fit_n[figure] * cycles;
+    fit_n[figure]++;
+    measured[figure]++;
   endtask
 
   task automatic apply_reset(int number);
@@ -749,7 +775,7 @@ module mbalen_rc_tb;
       miss_limit = 0;
     end
     if (control[18])
-      measure(packet);
+      measure(packet, int'(control[22:21]));
     if (control[19]) begin
       probe_armed = 1;
       probe_beat = 256 * first_row(packet);
@@ -901,8 +927,12 @@ module mbalen_rc_tb;
     probe_armed = 0;
     empty_first = phase_word(phase, 15) & 'hFFFF;
     empty_rows = phase_word(phase, 15) >> 16;
-    for (int row = 0; row < ROWS_MAX; row++)
+    for (int row = 0; row < ROWS_MAX; row++) begin
       skip_row[row] = 0;
+      row_figure[row] = 0;
+      row_first_edge[row] = 0;
+      row_last_edge[row] = 0;
+    end
   endtask
 
   task automatic run_phase(int phase);
@@ -987,10 +1017,16 @@ module mbalen_rc_tb;
 
   task automatic finish_run();
     real slope;
+    real bound;
     int latency;
+    int shortest;
+    int longest;
+    int span;
+    int spans;
+    int rows;
     $display("summary %s: %0d packets accepted, %0d beats, %0d misses, %0d errors", test_name, accepted_total,
              beat_count, misses_seen, errors);
-    if (measured == 0 && probes_done > 0) begin
+    if (measured[FIGURE_HIT] == 0 && probes_done > 0) begin
       latency = probe_best - LATENCY_PORT_OFFSET;
       $display("hit latency %0d cycles from %0d probes", latency, probes_done);
       if (probes_done < 4)
@@ -998,19 +1034,39 @@ module mbalen_rc_tb;
       if (latency > PIPELINE_LATENCY)
         fail($sformatf("hit latency %0d cycles, the pipeline gives %0d", latency, PIPELINE_LATENCY));
     end
-    if (measured > 0) begin
-      close_fit();
-      slope = fit_xx > 0 ? fit_xy / fit_xx : 0.0;
+    for (int figure = 0; figure < FIGURES; figure++) begin
+      if (measured[figure] > 0) begin
+        close_fit(figure);
+        slope = fit_xx[figure] > 0 ? fit_xy[figure] / fit_xx[figure] : 0.0;
+        bound = figure == FIGURE_COLUMN ? COLUMN_BOUND : HIT_INTERVAL;
+        $display("FIGURE %s %0.2f", figure_name(figure), slope);
+        shortest = 1 << 30;
+        longest = 0;
+        spans = 0;
+        rows = 0;
+        for (int row = 0; row < ROWS_MAX; row++) begin
+          if (row_figure[row] == figure + 1 && row_last_edge[row] > row_first_edge[row]) begin
+            span = row_last_edge[row] - row_first_edge[row];
+            shortest = span < shortest ? span : shortest;
+            longest = span > longest ? span : longest;
+            spans += span;
+            rows++;
+          end
+        end
+        $display("%s: %0.3f, its tile-rows take %0d to %0d cycles (%0.1f on average) from beat 0 to the last beat",
+                 figure_name(figure), slope, shortest, longest, rows > 0 ? real'(spans) / rows : 0.0);
+        if (measured[figure] < 400)
+          fail($sformatf("only %0d instances measured for %s", measured[figure], figure_name(figure)));
+        if ($floor(slope * 100.0 + 0.5) > 100.0 * bound)
+          fail($sformatf("%s %0.3f, above %0.2f", figure_name(figure), slope, bound));
+      end
+    end
+    if (measured[FIGURE_HIT] > 0) begin
       latency = probe_best - LATENCY_PORT_OFFSET;
-      $display("FIGURE hit_cycles_per_instance %0.2f", slope);
       $display("FIGURE slice_pixels_per_cycle %0d", SLICE_PIXELS);
       $display("FIGURE hit_latency_cycles %0d", latency);
-      if (measured < 400)
-        fail($sformatf("only %0d instances measured for throughput", measured));
       if (probes_done < 4)
         fail($sformatf("only %0d latency probes completed", probes_done));
-      if (int'($floor(slope * 100.0 + 0.5)) > 100 * HIT_INTERVAL)
-        fail($sformatf("hit throughput %0.3f cycles per instance, above %0d", slope, HIT_INTERVAL));
       if (latency > LATENCY_BOUND)
         fail($sformatf("hit latency %0d cycles at the ports less %0d, above %0d", probe_best, LATENCY_PORT_OFFSET,
                        LATENCY_BOUND));

@@ -44,7 +44,7 @@ the slice is open. Every level was built by make's stages, level by level;
 | static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.210% (VDD), 0.299% (VSS) (R11); slice 0.600% (VDD), 0.581% (VSS) (R15); top 2.815% (VDD) and 3.477% (VSS) in sign-off's check, which draws each partition's current at its pins' middles (R15b), and 0.717% and 0.958% in `make check-ir-spread` (R15b) | R11, R15, R15b |
 | clock slew | at most 60 ps at typical | every level passes the sign-off clocks check (lookup 40.8 ps, R11; slice 36.6 ps, R15; top 36.6 ps, R15b) | R11, R15, R15b |
 | power, workload at TT | none set | lookup 13.9 mW (R11), slice 102.9 mW (R15), top 436.4 mW (R15b, with the partitions at their own runs' figures) | R11, R15, R15b |
-| hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles | bench `workload`, RTL |
+| hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles, also with a marker to every second tile-row and on one word column | bench `workload`, `drain`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
 | SLVT share | at most 28% of cells | slice 2.6% (R15), lookup 2.2% (R11), top 1.0% (R15b) of the final cells (`make check-slvt`) | R11, R15, R15b |
