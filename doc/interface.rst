@@ -263,6 +263,8 @@ iss_marker     in   1
 iss_slot       in   8
 iss_x          in   9
 iss_y          in   6     y mod 64
+iss_last_band  in   1     y at 65472 or above, whose rows past 65535 are
+                          dropped
 iss_polarity   in   1
 fwr_valid      in   1
 fwr_slot       in   8

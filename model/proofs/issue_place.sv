@@ -8,6 +8,7 @@ module issue_place (
   (* anyseq *)   wire [7:0] next_slot;
   (* anyseq *)   wire [8:0] next_x;
   (* anyseq *)   wire [5:0] next_y;
+  (* anyseq *)   wire       next_last_band;
   (* anyseq *)   wire       next_polarity;
 
   // The lookup's issue register loads only on an issue or a reset, and
@@ -18,6 +19,7 @@ module issue_place (
   reg [7:0] iss_slot = 8'd0;
   reg [8:0] iss_x = 9'd0;
   reg [5:0] iss_y = 6'd0;
+  reg       iss_last_band = 1'b0;
   reg       iss_polarity = 1'b0;
   reg [1:0] slot_wait = 2'd0;
 
@@ -37,6 +39,7 @@ module issue_place (
       iss_slot <= 8'd0;
       iss_x <= 9'd0;
       iss_y <= 6'd0;
+      iss_last_band <= 1'b0;
       iss_polarity <= 1'b0;
     end else begin
       iss_valid <= issue;
@@ -49,6 +52,7 @@ module issue_place (
         iss_slot <= next_slot;
         iss_x <= next_x;
         iss_y <= next_y;
+        iss_last_band <= next_last_band;
         iss_polarity <= next_polarity;
       end
     end
@@ -69,7 +73,7 @@ module issue_place (
   rc_slice_issue u_a (
     .clk (clk), .reset (reset), .slice_id (slice_id),
     .iss_valid (iss_valid), .iss_marker (iss_marker), .iss_slot (iss_slot), .iss_x (iss_x),
-    .iss_y (iss_y), .iss_polarity (iss_polarity),
+    .iss_y (iss_y), .iss_last_band (iss_last_band), .iss_polarity (iss_polarity),
     .tile_read (tile_read_a), .tile_slot (tile_slot_a), .rot_step (rot_step_a), .rot_in_load (rot_in_load_a),
     .place_read (read_a), .place_offset (offset_a), .place_pick (pick_a), .place_high (high_a),
     .place_row (row_a), .place_source (source_a), .place_polarity (polarity_a)
@@ -78,7 +82,7 @@ module issue_place (
   `ISSUE_B u_b (
     .clk (clk), .reset (reset), .slice_id (slice_id),
     .iss_valid (iss_valid), .iss_marker (iss_marker), .iss_slot (iss_slot), .iss_x (iss_x),
-    .iss_y (iss_y), .iss_polarity (iss_polarity),
+    .iss_y (iss_y), .iss_last_band (iss_last_band), .iss_polarity (iss_polarity),
     .tile_read (tile_read_b), .tile_slot (tile_slot_b), .rot_step (rot_step_b), .rot_in_load (rot_in_load_b),
     .place_read (read_b), .place_offset (offset_b), .place_pick (pick_b), .place_high (high_b),
     .place_row (row_b), .place_source (source_b), .place_polarity (polarity_b)
