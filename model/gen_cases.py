@@ -21,6 +21,7 @@ EVENT_WORDS = 8
 NEW_EPOCH = 1
 MISSES_CHECKED = 2
 STRAY_AT_START = 4
+STRAY_ECHO = 8
 
 WAIT = 1 << 16
 STRAY = 1 << 17
@@ -54,7 +55,7 @@ class Case:
         self.resume_due = False
 
     def phase(self, new_epoch=False, latency=(4, 40), order=ORDER_RANDOM, fill_gap=0, miss_ready=100,
-              out_ready=100, inst_valid=100, stray=False, peak=0):
+              out_ready=100, inst_valid=100, stray=False, peak=0, stray_echo=False):
         self._sync()
         if self.model is None or new_epoch:
             self.model = rc.RenderCache(self.variants)
@@ -62,7 +63,8 @@ class Case:
             self.unchecked = False
             self.beat_base, self.miss_base = len(self.beats), len(self.misses)
             new_epoch = True
-        flags = (NEW_EPOCH if new_epoch else 0) | (STRAY_AT_START if stray else 0)
+        flags = ((NEW_EPOCH if new_epoch else 0) | (STRAY_AT_START if stray else 0)
+                 | (STRAY_ECHO if stray_echo else 0))
         self.phases.append(dict(first=len(self.packets), flags=flags, beat_base=self.beat_base,
                                 miss_base=self.miss_base, latency=latency, order=order, fill_gap=fill_gap,
                                 miss_ready=miss_ready, out_ready=out_ready, inst_valid=inst_valid, peak=peak))
@@ -372,6 +374,14 @@ def miss():
     case.phase(latency=(0, 120), order=ORDER_RANDOM, fill_gap=20)
     crowded = [case.key(target) for target in (3, 9, 40, 41) for _ in range(6)]
     case.rows(tile_row + 7, 3, 80, crowded + warm[:8])
+
+    # a stray fill on the id of each fill, 0 to 3 cycles after its last
+    # beat, while the id's entry is still closing; the keys then hit
+    case.phase(latency=(4, 40), stray_echo=True)
+    fresh = [case.key() for _ in range(8)]
+    for key in fresh:
+        case.inst(key, tile_row + 10)
+    case.rows(tile_row + 10, 3, 24, fresh)
     return case
 
 

@@ -50,6 +50,8 @@ module mbalen_rc_tb;
   localparam int NEW_EPOCH = 1;
   localparam int MISSES_CHECKED = 2;
   localparam int STRAY_AT_START = 4;
+  // every fill followed by a stray fill on its id, 0 to 3 cycles after its last beat
+  localparam int STRAY_ECHO = 8;
 
   localparam int RESET_PHASED = 4;
   localparam logic [7:0] VARIANT_MASK = 8'h3C;
@@ -458,6 +460,12 @@ module mbalen_rc_tb;
   int miss_sequence = 0;
   bit fill_active = 0;
   bit fill_stray = 0;
+  bit fill_echo = 0;
+  bit stray_echo = 0;
+  bit echo_pending = 0;
+  int echo_id = 0;
+  int echo_wait = 0;
+  int echo_count = 0;
   bit fill_variant = 0;
   bit fill_offered = 0;
   int fill_number = 0;
@@ -582,16 +590,33 @@ module mbalen_rc_tb;
       fill_active = 0;
       fill_offered = 0;
       fill_beats = 0;
+      echo_pending = 0;
       miss_waiting = 0;
       fill_valid = 0;
       miss_ready = 0;
     end else begin
       miss_ready = chance(raster_random, miss_percent);
-      if (!fill_active) begin
+      if (!fill_active && echo_pending) begin
+        if (echo_wait > 0) begin
+          echo_wait--;
+        end else begin
+          echo_pending = 0;
+          if (!pending[echo_id]) begin
+            fill_active = 1;
+            fill_stray = 1;
+            fill_echo = 1;
+            fill_number = echo_id;
+            fill_beats = 0;
+            fill_key = 0;
+            fill_variant = 0;
+          end
+        end
+      end else if (!fill_active) begin
         fill_number = stray_request ? free_id() : choose_fill();
         if (fill_number >= 0) begin
           fill_active = 1;
           fill_stray = stray_request;
+          fill_echo = 0;
           fill_beats = 0;
           fill_key = fill_stray ? 0 : key_index[pending_key[fill_number]];
           fill_variant = !fill_stray && pending_variant[fill_number];
@@ -628,10 +653,16 @@ module mbalen_rc_tb;
         fill_beats++;
         last_progress = $realtime;
         if (fill_beats == 16) begin
-          if (fill_stray)
+          if (fill_stray && !fill_echo)
             stray_request = 0;
-          else
+          else if (!fill_stray)
             pending[fill_number] = 0;
+          if (!fill_stray && stray_echo) begin
+            echo_pending = 1;
+            echo_id = fill_number;
+            echo_wait = echo_count % 4;
+            echo_count++;
+          end
           fill_active = 0;
         end
       end
@@ -958,6 +989,7 @@ module mbalen_rc_tb;
     inst_percent = phase_word(phase, 13);
     peak = phase_word(phase, 14);
     peak_seen = 0;
+    stray_echo = (flags & STRAY_ECHO) != 0;
     if (flags & STRAY_AT_START)
       stray_request = 1;
     core_event = 0;

@@ -129,7 +129,7 @@ Open:
   mutant or without the condition that its reason rests on, and must then
   find a difference.
   - u_issue.place_step_q[1] inverted (survivor 1, rtl/rc_slice_issue.v
-    line 182). Each place start loads the step count with 0, and the
+    line 201). Each place start loads the step count with 0, and the
     mutant then counts 0, 3, 2, 1 where the design counts 0, 1, 2, 3, so
     both reach the last step on the same cycle and place_more, the count's
     only reader, never differs. A model check of the issue unit against
@@ -162,8 +162,8 @@ Open:
     later, finds every output equal with scan_en low, and finds a
     difference for slot 6.
   - place_polarity_q and place_offset_q loaded in every cycle instead of
-    at a place start (survivors 99 and 107, rtl/rc_slice_issue.v line
-    189). The lookup's issue register changes only at an issue, at most
+    at a place start (survivors 99 and 106, rtl/rc_slice_issue.v line
+    209). The lookup's issue register changes only at an issue, at most
     once an issue interval, so the delayed command still carries the
     instance's offset and polarity in the four cycles in which the band
     reads for it, and no lane takes them in other cycles. The issue
