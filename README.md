@@ -230,8 +230,8 @@ Open:
 - Mutant survivors that no test kills, with the reason in the run logs of
   the mutant check: at the lookup, bit 12 of the cycle-1 tile-row (no legal
   stream puts a waiting entry at tile-row 4095 while a probe is at tile-row
-  0) and the drain's claim of issue slots (at 16 pixels compositing leaves
-  the drain enough free banks, so the claim changes no output); at the top,
+  0) and the drain's claim of issue slots (at 16 pixels no slice waits
+  more than 5 cycles for a beat, so the drain never raises the claim); at the top,
   bit 8 of the tag walk's zero key (an invalid way's key never reaches an
   output) and the in-flight lock of the first issue slot (a fill cannot
   reach the locked way before the instance's last read).
