@@ -92,11 +92,11 @@ mbalen_rc_ECO_SLEW_MARGIN = 20
 # margin without them (flow/hold_trim.tcl), as at the slice.
 mbalen_rc_ECO_TRIM_HOLD = 1
 
-# Eight threads in every stage, so that the top can be built beside a
-# partition's route at seven (runs up to R9 routed the top at twelve).
-mbalen_rc_THREADS = 8
-mbalen_rc_ROUTE_THREADS = 8
-mbalen_rc_ECO_THREADS = 8
+# Twelve threads in every stage: make builds the top once both partitions
+# are done, and three cores stay free for their sign-off runs.
+mbalen_rc_THREADS = 12
+mbalen_rc_ROUTE_THREADS = 12
+mbalen_rc_ECO_THREADS = 12
 
 # threshold-voltage swaps after the ECO, on its own extraction
 # (flow/post_swap.tcl), as at the lookup
