@@ -480,3 +480,27 @@ from the clock tree on include clock and hold buffers.
      - 0 in the second ECO's incremental route (25 minutes for the stage at 8 threads)
      - 111,637
      - run_r15
+   * - R16-lookup
+     - lookup
+     - 16
+     - floorplan to GDS from an empty build folder on the mended RTL (the lookup's netlist unchanged); ECO and swaps; whole sign-off run (SIGNOFF PASS)
+     - 23,515 / 30,791 (final report)
+     - +5.0 (sign-off, SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 in the route (1 h 19 at 7 threads) and in the ECO's route (54 minutes)
+     - 9,197
+     - run_r16
+   * - R16-slice
+     - slice
+     - 16
+     - floorplan to the ECO from an empty build folder on the mended RTL; detailed route to its cap of 32 passes; the ECO's router stopped on DRT-1231 and the whole slice was being routed again when the records were written
+     - 18,779 / 26,163 (global route)
+     - -59.0 (global route, SS); -64.4 (routed extraction, SS)
+     - -1,882.3
+     - -10.8 (FF, routed extraction)
+     - 0
+     - 2 after 32 passes (3 h 54 at 7 threads)
+     - 14,452
+     - run_r16

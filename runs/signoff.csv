@@ -1,6 +1,8 @@
 name,figure,value
+lookup,bench_column_cycles_per_instance,4
 lookup,bench_hit_cycles_per_instance,4
 lookup,bench_hit_latency_cycles,14
+lookup,bench_paired_cycles_per_instance,4
 lookup,bench_slice_pixels_per_cycle,16
 lookup,cell_area_um2,4632.12
 lookup,core_area_um2,9196.83

@@ -10,40 +10,48 @@ hardened partition: the lookup and four copies of the slice.
 
 ![Placed top level](runs/mbalen_rc_placed.png)
 
-Status: not signed off. The lookup is signed off: run R11 gives SIGNOFF
-PASS (setup +5.0 ps at SS, hold +7.5 ps at FF, IR drop 0.299%). Every level
-has a routed database, a GDS and a whole sign-off run on record. The slice
-(run R15) passes every sign-off check but its IR drop, 0.600% on VDD and
+Status: not signed off. Three RTL defects were mended after the last
+layouts of the slice and the top: rows past 65535 wrapped into the next
+swath, a dec reset dropped packets that the input had accepted, and the
+drain's claim of issue slots cost hit rate when a marker closed two
+tile-rows. Run R16 builds every level again on the mended RTL by make's
+stages from an empty build folder. In it the lookup, whose netlist the
+mends leave as it was, is signed off: SIGNOFF PASS with setup +5.0 ps at
+SS, hold +7.5 ps at FF and IR drop 0.299%, the figures of run R11. The
+slice of run R16 is routed and in its ECO, and the top of run R16 is not
+built yet, so neither has a sign-off run on the mended RTL. The figures
+given below for the slice (run R15) and the top (run R15b) are those of
+the last layouts, built from the RTL before the mends. On that RTL the
+slice passed every sign-off check but its IR drop, 0.600% on VDD and
 0.581% on VSS against its 0.5% share, which the locked limits count with
 each band register file at 7.5 mW where the requirements take 2 mW (setup
-+0.4 ps at SS, hold +3.9 ps at FF). The top (run R15b, on those partitions)
-meets setup (+9.9 ps at SS) and hold (+6.8 ps at FF), passes clocks, DRC,
-LVS and routing, and is SIGNOFF OPEN on one pin over the slew limit (324.9
-ps against 320 ps at slice 3's fwr_data[64]), on sign-off's IR check,
-which reads 2.815% (VDD) and 3.477% (VSS) against 2.5% with each
-partition's current drawn at its pins' middles (a 'tool:' row; the own
-check-ir-spread reads 0.717% and 0.958%), and on the levels check while
-the slice is open. Every level was built by make's stages, level by level;
-`make signoff` from a clean checkout has not been run end to end.
++0.4 ps at SS, hold +3.9 ps at FF). The top met setup (+9.9 ps at SS) and
+hold (+6.8 ps at FF), passed clocks, DRC, LVS and routing, and was SIGNOFF
+OPEN on one pin over the slew limit (324.9 ps against 320 ps at slice 3's
+fwr_data[64]), on sign-off's IR check, which reads 2.815% (VDD) and
+3.477% (VSS) against 2.5% with each partition's current drawn at its
+pins' middles (a 'tool:' row; the own check-ir-spread reads 0.717% and
+0.958%), and on the levels check while the slice was open. `make signoff`
+has not yet run to its end in one piece.
 
-![Routed top, run R15b](runs/mbalen_rc_routed.png)
+![Routed top, run R15b (RTL before the mends)](runs/mbalen_rc_routed.png)
 
-![Routed lookup, run R11 (signed off)](runs/lookup_routed.png)
+![Routed lookup, run R16 (signed off)](runs/lookup_routed.png)
 
-![Routed slice, run R15](runs/slice_routed.png)
+![Routed slice, run R15 (RTL before the mends)](runs/slice_routed.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +5.0 ps (R11); slice +0.4 ps (R15); top +9.9 ps (R15b); all sign-off | R11, R15, R15b |
-| hold WNS at SS and FF | 0 ps | lookup +7.5 ps (FF, R11); slice +3.9 ps (FF, R15); top +6.8 ps (FF, R15b); all sign-off | R11, R15, R15b |
-| global route overflow | 0 | lookup 0 (R11), slice 0 (R12, whose route R15 keeps), top 0 (R15) | R11, R12, R15 |
-| detailed route violations | 0 | lookup 0 after its route and its ECO's route (R11); slice 0 after its route (R12) and its ECO's route (R15); top 0 after its route, its ECO's whole route (R15) and its second ECO's incremental route (R15b) | R11, R12, R15, R15b |
-| DRC, LVS | clean | lookup clean (R11); slice DRC (36 of 160 windows), LVS and routing pass (R15); top DRC (237 of 1,184 windows), LVS and routing pass (R15b); all sign-off | R11, R15, R15b |
-| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.210% (VDD), 0.299% (VSS) (R11); slice 0.600% (VDD), 0.581% (VSS) (R15); top 2.815% (VDD) and 3.477% (VSS) in sign-off's check, which draws each partition's current at its pins' middles (R15b), and 0.717% and 0.958% in `make check-ir-spread` (R15b) | R11, R15, R15b |
-| clock slew | at most 60 ps at typical | every level passes the sign-off clocks check (lookup 40.8 ps, R11; slice 36.6 ps, R15; top 36.6 ps, R15b) | R11, R15, R15b |
-| power, workload at TT | none set | lookup 13.9 mW (R11), slice 102.9 mW (R15), top 436.4 mW (R15b, with the partitions at their own runs' figures) | R11, R15, R15b |
+| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +5.0 ps (R16); slice +0.4 ps (R15); top +9.9 ps (R15b); all sign-off | R16, R15, R15b |
+| hold WNS at SS and FF | 0 ps | lookup +7.5 ps (FF, R16); slice +3.9 ps (FF, R15); top +6.8 ps (FF, R15b); all sign-off | R16, R15, R15b |
+| global route overflow | 0 | lookup 0 (R16), slice 0 (R16; R12, whose route R15 keeps), top 0 (R15) | R16, R12, R15 |
+| detailed route violations | 0 | lookup 0 after its route and its ECO's route (R16); slice 2 after its route's 32 passes (R16), 0 after its route (R12) and its ECO's route (R15); top 0 after its route, its ECO's whole route (R15) and its second ECO's incremental route (R15b) | R16, R12, R15, R15b |
+| DRC, LVS | clean | lookup clean (R16); slice DRC (36 of 160 windows), LVS and routing pass (R15); top DRC (237 of 1,184 windows), LVS and routing pass (R15b); all sign-off | R16, R15, R15b |
+| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.210% (VDD), 0.299% (VSS) (R16); slice 0.600% (VDD), 0.581% (VSS) (R15); top 2.815% (VDD) and 3.477% (VSS) in sign-off's check, which draws each partition's current at its pins' middles (R15b), and 0.717% and 0.958% in `make check-ir-spread` (R15b) | R16, R15, R15b |
+| clock slew | at most 60 ps at typical | every level passes the sign-off clocks check (lookup 40.8 ps, R16; slice 36.6 ps, R15; top 36.6 ps, R15b) | R16, R15, R15b |
+| power, workload at TT | none set | lookup 13.9 mW (R16), slice 102.9 mW (R15), top 436.4 mW (R15b, with the partitions at their own runs' figures) | R16, R15, R15b |
 | hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles, also with a marker to every second tile-row and on one word column | bench `workload`, `drain`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
@@ -54,8 +62,9 @@ the slice is open. Every level was built by make's stages, level by level;
 
 The bench and coverage figures come from `signoff run signoff/<level>.toml
 --only bench,coverage`. Runs are described in runs/runs.rst and the run
-records beside it (runs R14 and R15 in runs/run_r15.rst); the sign-off figures of every
-level are in runs/signoff.csv.
+records beside it (run R16 in runs/run_r16.rst); the sign-off figures
+of every level are in runs/signoff.csv, the lookup's from run R16, the
+slice's from run R15 and the top's from run R15b.
 
 ## RTL freeze
 
@@ -68,7 +77,11 @@ in run R7. A second change holds the top's scan_out[3:0] low while scan_en
 is low, since sign-off of run R9 found them 140.6 ps short of output setup
 at SS in func mode, where they cross the band from slice 3 to the west
 edge; the top is built on it from run R11, where scan_out no longer
-appears among the misses. Die outlines from the floorplan
+appears among the misses. Three changes mend defects that tests of the
+testbench found, and run R16 builds every level on them: the
+slices drop rows past 65535 (23a610a, the slice input iss_last_band), a
+dec reset keeps the input FIFO's contents (c0b7045), and the drain claims
+issue slots only while a slice waits for a beat (b50cd9d). Die outlines from the floorplan
 of the frozen RTL: slice 154.224 x 97.200 um (14,990.6 um2; 152.064 um
 before run R12 widened its register file columns), lookup 98.928 x
 97.200 um (9,615.8 um2), top 735.696 x 154.440 um (113,620.9 um2, run
@@ -103,8 +116,17 @@ Open:
   [frozen] table and its own targets; and GDS, LEF, Liberty and netlist
   views handed over for the revision. The repository has no eco/ folder,
   and the interface has no drain hold bit.
-- The slice (run R15) passes every sign-off check but ir: its static drop
-  is 0.600% on VDD and 0.581% on VSS against its 0.5% share, worst at a
+- The slice of run R16, on the mended RTL, is not finished. Its detailed
+  route ended at its cap of 32 passes with 2 violations (3 h 54 at 7
+  threads, beside the lookup's build and the RTL checks), which the ECO's
+  router takes on. The ECO's repair (20 hold buffers trimmed off paths
+  short of setup, 108 hold buffers added) was followed by a router stop on
+  a drain register's pin without an access point (DRT-1231), after which
+  the ECO routes the whole slice again, so the slice has no GDS, views or
+  sign-off run on the mended RTL yet, and the top cannot be built on it.
+- The slice of run R15, on the RTL before the mends, passed every
+  sign-off check but ir: its static drop is 0.600% on VDD and 0.581% on
+  VSS against its 0.5% share, worst at a
   band register file, which the locked limits count at 7.5 mW (their
   Liberty's 5.5 mW with the specification's 2 mW added) where the
   requirements take 2 mW. Its setup margin is thin (+0.4 ps at SS, an
@@ -174,8 +196,8 @@ Open:
   on a drain register's pin without an access point (DRT-1231), and is off;
   it now shares the ECO's restart on that error, which has not been tried
   on it.
-- The top (run R15b, on the lookup's run R11 and the slice's run R15
-  views) meets setup (+9.9 ps at SS) and hold (+6.8 ps at FF) in both
+- The top of run R15b, on the RTL before the mends and on the lookup's
+  run R11 and the slice's run R15 views, meets setup (+9.9 ps at SS) and hold (+6.8 ps at FF) in both
   modes, and has one pin over the slew limit at SS: slice 3's
   fwr_data[64] at 324.9 ps, behind a repeater of the second ECO that also
   drives slice 2's pin and reaches slice 3's over a long wire. Clocks
@@ -200,33 +222,23 @@ Open:
   The locked figures are kept as they are; the difference is listed here.
 - Of the project's own checks on the final data of every level (run
   R15b: the top of run R15b with the lookup of run R11 and the slice of
-  run R15 on which it is built), only the IR shares fail, on the slice
+  run R15 on which it is built, all on the RTL before the mends), only the
+  IR shares fail, on the slice
   (0.600% against 0.5%; the lookup 0.299%, the top 0.958% in
   check-ir-spread, and the top with the slice 1.558% pass). Flat timing
   passes (func setup +1.8 ps at SS and hold +3.3 ps at FF, both through a
   partition pin), as do scan shift through every chain, four-state, SLVT
   share and utilization. The miss stands in signoff/pending.
 - `make signoff` (every level from a clean checkout to GDS, the signoff
-  command at every level and the own scripts) has not been run end to
-  end: the records come from make's stages run level by level (the
-  lookup's run R11, the slice's run R15 on the route of run R12, the
-  top's run R15b) and from `signoff run --record` and the own checks run
-  one by one on them. Stage keys were renewed by hand where the ECO
-  script changed in ways that a level's settings leave off: the lookup's
-  ECO key for run R15 (the hold trim, the slew upsizing and the swap
-  guard are off there or found nothing), and every level's ECO key for
-  the second ECO's trial (its stage names, margins and derates are
-  settings that only the second ECO sets). The lookup's swap stage ran
-  again under the changed swap script and gave the same database. A
-  build from a clean checkout runs every ECO again.
-- The flow's constraints set the partitions' views to a derate of 1.0
-  (flow/common.tcl), on the belief that the views carry their own
-  derates; they do not, and sign-off derates them by 5%. Only the second
-  ECO stage corrects this so far; the stages before it still time the
-  partitions' arcs 5% short at SS (about 21 ps on slice 0's
-  rot_out_data[67]), which the top's second ECO then repairs; the fix
-  belongs in flow/common.tcl, which every stage's key holds, and waits
-  for a build from a clean checkout.
+  command at every level and the own scripts) has not run to its end in
+  one piece. Run R16 is the first build of every level from an empty
+  build folder, by make's stages (`make final-LEVEL gds-LEVEL
+  views-LEVEL` for the partitions side by side, then `make gds views`);
+  it has reached the lookup's sign-off (SIGNOFF PASS) and the slice's
+  ECO. Since run R16 the flow's constraints derate the partitions' views
+  by 5% at every stage of the top, as sign-off does (they had set them to
+  1.0, so the top's stages before its second ECO timed the partitions'
+  arcs about 5% short); no top has been built with it yet.
 - Mutant survivors that no test kills, with the reason in the run logs of
   the mutant check: at the lookup, bit 12 of the cycle-1 tile-row (no legal
   stream puts a waiting entry at tile-row 4095 while a probe is at tile-row
