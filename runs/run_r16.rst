@@ -52,20 +52,39 @@ buffers on paths short of setup and added 108 hold buffers. Its router
 then stopped on u_drain.g_bank[0].g_slot[3].word_q[29]_reg/D without an
 access point (DRT-1231), and the stage went on as its restart does:
 the wires of all 24,807 nets removed, the guides kept, and the whole
-slice routed again in a session of its own. That route was still running
-when these records were written, so the slice of run R16 has no final
-database, GDS, views or sign-off run here.
+slice routed again in a session of its own. That route went 18,776,
+5,897, 4,818, 1,350, 892, 707, 547, 356, 274, 208, 69, 23, 18, 18, 2, 2
+and ended at its cap of 16 passes with 1 violation (2 h 35 at 7
+threads). Its extraction read -14.8 ps of setup at SS (7 endpoints) and
++1.5 ps of hold at FF, and the swap stage after it (47 threshold-voltage
+swaps) took the final report to -1.4 ps of setup at SS (1 endpoint) and
++0.4 ps of hold at FF, with 26,276 cells.
+
+``signoff run signoff/slice.toml --record`` on that slice, started at
+the end of the session: SIGNOFF FAIL, 23 passed; failed routing, lvs
+and slack, open ir. Routing and LVS fail on the one short that the ECO's
+route left, on M3 between VDD and u_drain.g_bank[1].g_slot[3].u_gate.gated_clk
+at (101.43, 60.21) um. Setup misses by 2.8 ps at SS on one endpoint, from
+fwr_row[0] to the enable of the fill path's clock gate (u_tile.u_fill_gate),
+and hold passes by 0.4 ps. The IR drop is run R15's (0.600% on VDD, 0.581%
+on VSS), as its pending row gives. Mutants, bench, gate-level simulation,
+coverage, DRC, equivalence, crossings, clocks and the rest pass, and power
+reads 102.9 mW. The short and the setup miss are the next work: the
+short wants the drain slot's gate net routed again on its own, and the
+fill gate's enable path a swap or a larger driver.
 
 Top
 ---
 
-Not built: make starts the top once both partitions have their GDS and
-views.
+make started the top once both partitions had their GDS and views, at
+the end of the session; it had reached its global route when the
+session ended, so the top of run R16 has no routed database, GDS or
+sign-off run.
 
 Not run or left open
 --------------------
 
-The slice's and the top's stages after the slice's ECO, their sign-off
-runs, the own checks on final data, and ``make signoff`` as one command.
+The top's stages after its placement, its sign-off run, the own checks
+on final data, and ``make signoff`` as one command.
 The figures of runs R15 and R15b stand for the layouts of the RTL before
 the mends.

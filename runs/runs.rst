@@ -495,12 +495,12 @@ from the clock tree on include clock and hold buffers.
    * - R16-slice
      - slice
      - 16
-     - floorplan to the ECO from an empty build folder on the mended RTL; detailed route to its cap of 32 passes; the ECO's router stopped on DRT-1231 and the whole slice was being routed again when the records were written
-     - 18,779 / 26,163 (global route)
-     - -59.0 (global route, SS); -64.4 (routed extraction, SS)
-     - -1,882.3
-     - -10.8 (FF, routed extraction)
+     - floorplan to GDS from an empty build folder on the mended RTL; detailed route to its cap of 32 passes; the ECO's router stopped on DRT-1231 and routed the whole slice again; swaps; views; whole sign-off run (SIGNOFF FAIL: routing, lvs, slack; open: ir)
+     - 18,779 / 26,276 (final report)
+     - -2.8 (sign-off, SS)
+     - -2.8
+     - +0.4 (FF)
      - 0
-     - 2 after 32 passes (3 h 54 at 7 threads)
+     - 2 after the route's 32 passes (3 h 54 at 7 threads), 1 after the ECO's whole route of 16 passes (2 h 35)
      - 14,452
      - run_r16

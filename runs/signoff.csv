@@ -33,19 +33,21 @@ mbalen_rc,setup_slack_ns,0.009867
 mbalen_rc,synth_cells,12102
 mbalen_rc,timed_endpoints,19760
 mbalen_rc,wire_length_um,492117
+slice,bench_column_cycles_per_instance,4
 slice,bench_hit_cycles_per_instance,4
 slice,bench_hit_latency_cycles,14
+slice,bench_paired_cycles_per_instance,4
 slice,bench_slice_pixels_per_cycle,16
-slice,cell_area_um2,4138.29
+slice,cell_area_um2,4131.04
 slice,core_area_um2,14452.2
 slice,die_area_um2,14990.6
-slice,excepted_endpoints,24
+slice,excepted_endpoints,28
 slice,exceptions,4
-slice,hold_slack_ns,0.003913
+slice,hold_slack_ns,0.000362
 slice,max_delays_ns,1
 slice,period_ns,1
-slice,power_mw,102.852
-slice,setup_slack_ns,0.000375
-slice,synth_cells,18668
-slice,timed_endpoints,20382
-slice,wire_length_um,271524
+slice,power_mw,102.903
+slice,setup_slack_ns,-0.002774
+slice,synth_cells,18767
+slice,timed_endpoints,20418
+slice,wire_length_um,279495

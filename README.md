@@ -18,8 +18,10 @@ tile-rows. Run R16 builds every level again on the mended RTL by make's
 stages from an empty build folder. In it the lookup, whose netlist the
 mends leave as it was, is signed off: SIGNOFF PASS with setup +5.0 ps at
 SS, hold +7.5 ps at FF and IR drop 0.299%, the figures of run R11. The
-slice of run R16 is routed and in its ECO, and the top of run R16 is not
-built yet, so neither has a sign-off run on the mended RTL. The figures
+slice of run R16 is built to GDS and views, and its sign-off run fails on
+one short that its ECO's route left (lvs and routing) and on 2.8 ps of
+setup at SS, besides its IR drop. The top of run R16 is not built, so it
+has no sign-off run on the mended RTL. The figures
 given below for the slice (run R15) and the top (run R15b) are those of
 the last layouts, built from the RTL before the mends. On that RTL the
 slice passed every sign-off check but its IR drop, 0.600% on VDD and
@@ -44,8 +46,8 @@ has not yet run to its end in one piece.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +5.0 ps (R16); slice +0.4 ps (R15); top +9.9 ps (R15b); all sign-off | R16, R15, R15b |
-| hold WNS at SS and FF | 0 ps | lookup +7.5 ps (FF, R16); slice +3.9 ps (FF, R15); top +6.8 ps (FF, R15b); all sign-off | R16, R15, R15b |
+| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +5.0 ps (R16); slice -2.8 ps (R16), +0.4 ps (R15); top +9.9 ps (R15b); all sign-off | R16, R15, R15b |
+| hold WNS at SS and FF | 0 ps | lookup +7.5 ps (FF, R16); slice +0.4 ps (FF, R16), +3.9 ps (FF, R15); top +6.8 ps (FF, R15b); all sign-off | R16, R15, R15b |
 | global route overflow | 0 | lookup 0 (R16), slice 0 (R16; R12, whose route R15 keeps), top 0 (R15) | R16, R12, R15 |
 | detailed route violations | 0 | lookup 0 after its route and its ECO's route (R16); slice 2 after its route's 32 passes (R16), 0 after its route (R12) and its ECO's route (R15); top 0 after its route, its ECO's whole route (R15) and its second ECO's incremental route (R15b) | R16, R12, R15, R15b |
 | DRC, LVS | clean | lookup clean (R16); slice DRC (36 of 160 windows), LVS and routing pass (R15); top DRC (237 of 1,184 windows), LVS and routing pass (R15b); all sign-off | R16, R15, R15b |
@@ -63,8 +65,8 @@ has not yet run to its end in one piece.
 The bench and coverage figures come from `signoff run signoff/<level>.toml
 --only bench,coverage`. Runs are described in runs/runs.rst and the run
 records beside it (run R16 in runs/run_r16.rst); the sign-off figures
-of every level are in runs/signoff.csv, the lookup's from run R16, the
-slice's from run R15 and the top's from run R15b.
+of every level are in runs/signoff.csv, the lookup's and the slice's
+from run R16 and the top's from run R15b.
 
 ## RTL freeze
 
@@ -116,14 +118,19 @@ Open:
   [frozen] table and its own targets; and GDS, LEF, Liberty and netlist
   views handed over for the revision. The repository has no eco/ folder,
   and the interface has no drain hold bit.
-- The slice of run R16, on the mended RTL, is not finished. Its detailed
-  route ended at its cap of 32 passes with 2 violations (3 h 54 at 7
-  threads, beside the lookup's build and the RTL checks), which the ECO's
-  router takes on. The ECO's repair (20 hold buffers trimmed off paths
-  short of setup, 108 hold buffers added) was followed by a router stop on
-  a drain register's pin without an access point (DRT-1231), after which
-  the ECO routes the whole slice again, so the slice has no GDS, views or
-  sign-off run on the mended RTL yet, and the top cannot be built on it.
+- The slice of run R16, on the mended RTL, is not signed off. Its
+  detailed route ended at its cap of 32 passes with 2 violations (3 h 54
+  at 7 threads, beside the lookup's build and the RTL checks). Its ECO
+  (20 hold buffers trimmed off paths short of setup, 108 added) met a
+  drain register's pin without an access point (DRT-1231) in its router,
+  routed the whole slice again and ended at its cap of 16 passes with 1
+  violation, a short on M3 between VDD and
+  u_drain.g_bank[1].g_slot[3].u_gate.gated_clk. Its sign-off run
+  (SIGNOFF FAIL, 23 passed) fails lvs and routing on that short and slack on
+  2.8 ps of setup at SS from fwr_row[0] to the fill clock gate's enable,
+  and is open on ir as in run R15 (0.600% and 0.581%). The top of run R16
+  was started on it at the end of the session and has no routed
+  database.
 - The slice of run R15, on the RTL before the mends, passed every
   sign-off check but ir: its static drop is 0.600% on VDD and 0.581% on
   VSS against its 0.5% share, worst at a
