@@ -177,19 +177,22 @@ build/%/9_swap.odb: build/%/swap.key
 
 # DRC repair, for a level that sets DRC_REPAIR: the wires at the violations
 # that the router left, in the detailed route or in the ECO, are routed again
+# (DRC_REPAIR 1), or, for DRC_REPAIR supply, the supply via stacks at the
+# shorts that it left are taken out (flow/supply_short.tcl)
 eco_db = $(if $(filter 1,$($(1)_ECO)),$(if $(filter 1,$($(1)_POST_SWAP)),9_swap,9_eco),8_route)
 eco_drc = $(if $(filter 1,$($(1)_ECO)),eco_drc.rpt,route_drc.rpt)
+repair_script = $(if $(filter supply,$($(1)_DRC_REPAIR)),flow/supply_short.tcl,flow/drc_repair.tcl flow/reroute.tcl)
 build/%/repair.key: build/%/$$(call eco_db,$$*).odb FORCE
-	$(call update_key,$< build/$*/reports/$(call eco_drc,$*) flow/common.tcl flow/drc_repair.tcl flow/route_again.tcl flow/reroute.tcl,$(call route_threads,$*))
+	$(call update_key,$< build/$*/reports/$(call eco_drc,$*) flow/common.tcl $(call repair_script,$*),$(call route_threads,$*) $($*_DRC_REPAIR))
 
 build/%/10_repair.odb: build/%/repair.key
-	$(call run,$*,10_repair,$(OPENROAD) flow/drc_repair.tcl,THREADS=$(call route_threads,$*) REPAIR_IN=$(call eco_db,$*) REPAIR_DRC=$(call eco_drc,$*))
+	$(call run,$*,10_repair,$(OPENROAD) $(firstword $(call repair_script,$*)),THREADS=$(call route_threads,$*) REPAIR_IN=$(call eco_db,$*) REPAIR_DRC=$(call eco_drc,$*))
 
 # A second ECO, for a level that sets FIX: flow/eco.tcl again on the last
 # routed database, with the constraints read on its extraction, the
 # partitions' views derated as at sign-off, its own route (FIX_ROUTE) and
 # margins (FIX_SLEW_MARGIN, FIX_HOLD_MARGIN)
-fix_in = $(if $(filter 1,$($(1)_DRC_REPAIR)),10_repair,$(call eco_db,$(1)))
+fix_in = $(if $(filter 1 supply,$($(1)_DRC_REPAIR)),10_repair,$(call eco_db,$(1)))
 build/%/fix.key: build/%/$$(call fix_in,$$*).odb $$(call block_views,$$*) FORCE
 	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/eco.tcl flow/hold_trim.tcl flow/apply_swaps.tcl flow/extract.tcl flow/route_again.tcl flow/reroute.tcl,$(call eco_threads,$*) $($*_LAYER_ADJUST) $($*_GRT_RES_AWARE) $($*_ECO_GRT) $($*_ECO_ESTIMATE) $($*_ECO_MOVES) $($*_ECO_CLOCK_SLEW) $($*_ECO_SPLIT) $($*_ECO_SLEW) $($*_ECO_TRIM_HOLD) $($*_ECO_END_ITER) route-$($*_FIX_ROUTE) slew-margin-$($*_FIX_SLEW_MARGIN) hold-margin-$($*_FIX_HOLD_MARGIN) block-derate)
 

@@ -8,11 +8,19 @@ source flow/common.tcl
 # with every other wire kept. In run R5 the slice's route stood at 6
 # violations from its 36th pass to its 46th: the router's own passes keep
 # the wires around a stuck spot and do not get out of it.
+#
+# The stage runs up to three rounds, each in a session of its own on the
+# database and report of the round before; this session, without
+# REPAIR_ROUND, drives them. Each round's router runs in a session of its
+# own too (flow/reroute.tcl). On run R6's seven violations the router
+# stopped four times in a row on a register pin without an access point
+# (DRT-1231), each time on another pin, and the ECO of run R16 stopped so on
+# a drain register's D pin in its first pass, on a net that it had not
+# touched. After such a stop, the wires of every net on the named pin's
+# cell are removed as well and the router starts again, up to six times;
+# the level is never routed whole here.
 set build $::env(BUILD)
 set reports $build/reports
-open_design $build/$::env(REPAIR_IN).odb
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # A line of the report that is not understood stops the stage: a
 # violation that is not read is not repaired.
@@ -128,37 +136,96 @@ proc nets_at {block violations grow limit} {
   return [dict keys $chosen]
 }
 
-source flow/route_again.tcl
-
-# Up to three rounds, each on the report of the one before.
-set report $reports/$::env(REPAIR_DRC)
-set rounds 3
-for {set round 1} {$round <= $rounds} {incr round} {
-  set violations [read_violations $report]
-  puts "drc_repair: round $round: [llength $violations] violations in $report"
-  if {[llength $violations] == 0} {
-    break
-  }
-  foreach v $violations {
-    puts "drc_repair: [dict get $v type] on [dict get $v layer] at [dict get $v box]: [dict get $v srcs]"
-  }
-  set names [nets_at $block $violations [expr {round(0.5 * $round * $dbu)}] 24]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Routes the round's database (written to unrouted) into out in sessions
+# of their own; after a stop on DRT-1231 the nets of the named pins' cells
+# lose their wires too, and the router starts again.
+proc route_round {block unrouted out round args} {
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    write_db $unrouted
+    file delete $out
+    set log $::build/repair_route_${round}_$attempt.log
+    set failed [catch {exec env ODB_IN=$unrouted ODB_OUT=$out ROUTE_ARGS=$args \
+      openroad -no_init -no_splash -exit flow/reroute.tcl > $log 2>@1} message]
+    set f [open $log]
+    set text [read $f]
+    close $f
+    if {!$failed && [file exists $out]} {
+      puts "drc_repair: round $round: routed at attempt $attempt ($log)"
+      foreach line [lrange [split $text \n] end-12 end] {
+        puts "  $line"
+      }
+      file delete $unrouted
+      return
     }
+    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$pins eq ""} {
+      puts [join [lrange [split $text \n] end-30 end] \n]
+      error "drc_repair: round $round: the router failed at attempt $attempt without DRT-1231 ($log): $message"
+    }
+    set removed {}
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "drc_repair: DRT-1231 names $pin, whose cell is not in the design"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          lappend removed [$net getName]
+        }
+      }
+      puts "drc_repair: round $round, attempt $attempt: DRT-1231 on $pin"
+    }
+    puts "drc_repair: round $round, attempt $attempt: the wires of [llength $removed] more nets removed: [lsort $removed]"
   }
-  puts "drc_repair: round $round: [llength $names] nets to route again: [lsort $names]"
-  set report $reports/repair_drc_$round.rpt
-  if {[route_again $build/10_repair.log $build/10_repair.odb -output_drc $report -output_maze $build/repair_maze.log -verbose 1]} {
-    # routed whole in a session of its own, which wrote the database
-    puts "drc_repair: round $round: the whole level routed again after DRT-1231; its report is $report"
-    exit
+  error "drc_repair: round $round: the router stopped on DRT-1231 six times"
+}
+
+if {![info exists ::env(REPAIR_ROUND)]} {
+  # the driver: up to three rounds, each on the report of the one before
+  set from $::env(REPAIR_IN)
+  set report $reports/$::env(REPAIR_DRC)
+  set rounds 3
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set count [llength [read_violations $report]]
+    puts "drc_repair: round $round: $count violations in $report"
+    if {$count == 0} {
+      break
+    }
+    exec env REPAIR_ROUND=$round REPAIR_FROM=$from REPAIR_REPORT=$report \
+      openroad -no_init -no_splash -exit flow/drc_repair.tcl >@ stdout 2>@ stderr
+    set from 10_repair
+    set report $reports/repair_drc_$round.rpt
+  }
+  if {$round > $rounds} {
+    set left [llength [read_violations $report]]
+    puts "drc_repair: $left violations left after $rounds rounds ($report)"
+  } elseif {$round == 1} {
+    # nothing to repair: the stage's database is its input
+    file copy -force $build/$from.odb $build/10_repair.odb
+  }
+  exit
+}
+
+# one round
+set round $::env(REPAIR_ROUND)
+set_thread_count $::env(THREADS)
+read_db $build/$::env(REPAIR_FROM).odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set violations [read_violations $::env(REPAIR_REPORT)]
+foreach v $violations {
+  puts "drc_repair: [dict get $v type] on [dict get $v layer] at [dict get $v box]: [dict get $v srcs]"
+}
+set names [nets_at $block $violations [expr {round(0.5 * $round * $dbu)}] 24]
+foreach name $names {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-if {$round > $rounds} {
-  set left [llength [read_violations $report]]
-  puts "drc_repair: $left violations left after $rounds rounds ($report)"
-}
-write_db $build/10_repair.odb
+puts "drc_repair: round $round: [llength $names] nets to route again: [lsort $names]"
+route_round $block $build/10_repair_unrouted.odb $build/10_repair.odb $round \
+  -output_drc $reports/repair_drc_$round.rpt -output_maze $build/repair_maze.log -verbose 1

@@ -95,6 +95,62 @@ if {[info exists ::env(SWAP_HOLD_GUARD)] && $::env(SWAP_HOLD_GUARD) ne ""} {
   }
   hold_guard $masters $::env(SWAP_HOLD_GUARD)
 }
+
+# Clock gates are barred from the repair (the flow's dont_use list), and
+# flow/cts.tcl gives every gate the tree's threshold voltage. An enable
+# that still misses setup by the repair's margin takes its gate to SLVT,
+# whose ICGx1 needs 33.6 ps of enable setup at SS where LVT's needs 40.6
+# (the kit's Liberty, at its smallest slews). In run R16 the slice's fill
+# gate u_tile.u_fill_gate.u_icg ended -1.4 ps here (-2.8 ps at sign-off)
+# with every cell of its enable path already at SLVT; at SLVT its enable
+# read +6.6 ps, the worst setup +0.5 ps elsewhere, and the worst hold 0.3
+# ps where it had read 0.4 (the gate's clock pin loads its clock net
+# differently). The swap stays only where the enable's slack improves,
+# setup elsewhere reads no worse than the enable did, and hold at either
+# corner stays positive and no more than 0.5 ps under the smaller of its
+# slack before and the guard.
+proc gate_swaps {margin guard} {
+  set gates {}
+  foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    # the path's pins run from its endpoint back
+    set pin [lindex [[$end path] pins] 0]
+    set inst [$pin instance]
+    if {$inst eq "NULL" || [get_property $pin lib_pin_name] ne "ENA"} {
+      continue
+    }
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL"} {
+      continue
+    }
+    set master [[$db_inst getMaster] getName]
+    if {[regexp {^(ICGx[0-9p]+_ASAP7_75t_)(L|R)$} $master -> stem]} {
+      dict set gates [$db_inst getName] [list $inst [get_full_name $pin] $stem $master]
+    }
+  }
+  set swapped 0
+  dict for {name entry} $gates {
+    lassign $entry inst pin_name stem old
+    set pin [get_pins $pin_name]
+    # slacks in ps
+    set enable [get_property $pin slack_max]
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    replace_cell $inst ${stem}SL
+    set new_enable [get_property $pin slack_max]
+    set new_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set new_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set text "enable [format %.1f $enable] to [format %.1f $new_enable] ps, worst setup [format %.1f $setup] to [format %.1f $new_setup] ps, worst hold [format %.1f $hold] to [format %.1f $new_hold] ps"
+    if {$new_enable > $enable && $new_setup >= min($setup, $enable) && $new_hold > 0 && $new_hold >= min($hold, $guard) - 0.5} {
+      puts "post_swap: clock gate $name from $old to ${stem}SL: $text"
+      incr swapped
+    } else {
+      replace_cell $inst $old
+      puts "post_swap: clock gate $name kept at $old: $text at ${stem}SL"
+    }
+  }
+  puts "post_swap: [dict size $gates] clock gates' enables under the margin, $swapped gates swapped"
+}
+gate_swaps 5 [expr {[info exists ::env(SWAP_HOLD_GUARD)] && $::env(SWAP_HOLD_GUARD) ne "" ? $::env(SWAP_HOLD_GUARD) : 0}]
 write_summary swap_estimate
 
 set f [open $build/post_swaps.txt w]

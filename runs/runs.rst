@@ -504,3 +504,15 @@ from the clock tree on include clock and hold buffers.
      - 2 after the route's 32 passes (3 h 54 at 7 threads), 1 after the ECO's whole route of 16 passes (2 h 35)
      - 14,452
      - run_r16
+   * - R17-slice
+     - slice
+     - 16
+     - run R16's ECO database: the swap stage again with the clock gate swap, the supply via stack at the ECO's one short taken out, final, GDS, views; whole sign-off run (SIGNOFF OPEN: ir)
+     - 18,779 / 26,276 (final report)
+     - +1.2 (sign-off, SS)
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0 (sign-off routing, lvs and drc pass)
+     - 14,452
+     - run_r17

@@ -43,11 +43,11 @@ slice,core_area_um2,14452.2
 slice,die_area_um2,14990.6
 slice,excepted_endpoints,28
 slice,exceptions,4
-slice,hold_slack_ns,0.000362
+slice,hold_slack_ns,0.000338
 slice,max_delays_ns,1
 slice,period_ns,1
-slice,power_mw,102.903
-slice,setup_slack_ns,-0.002774
+slice,power_mw,102.904
+slice,setup_slack_ns,0.001188
 slice,synth_cells,18767
 slice,timed_endpoints,20418
 slice,wire_length_um,279495

@@ -109,9 +109,16 @@ slice_SWAP_HOLD_GUARD = 3
 # left, where that route stood still from its 32nd pass on: capped at 16
 # passes.
 slice_ECO_END_ITER = 16
-# The DRC repair stage, which routes again the wires at the violations that
-# the capped route leaves, is off: on run R6's seven violations its router
-# stopped four times in a row on drain registers' pins without an access
-# point (DRT-1231), each time on another pin, and the slice was finished
-# with the seven violations.
-slice_DRC_REPAIR = 0
+# The DRC repair stage routes again the wires at the violations that the
+# ECO's router left (flow/drc_repair.tcl); after a stop on a pin without an
+# access point (DRT-1231), which stopped it four times in a row on run R6's
+# seven violations, it clears the wires of the named pin's cell and starts
+# the router again. On run R16's one short on M3 between VDD and
+# a drain slot's gated clock (run R17), its router, with the wires of 24
+# nets around the short removed, read 637, 468, 451, 109, 78, 39, 25, 25,
+# 4, 4, 2, 2 and then 1 violation in each of its next nine passes, and was
+# stopped after 21 passes and 1 h 53 at 7 threads. The stage takes out the
+# VDD via stack whose M3 pad the gated clock's wire touches instead
+# (flow/supply_short.tcl): the M2 rail and the M5 strap keep their other
+# stacks.
+slice_DRC_REPAIR = supply
