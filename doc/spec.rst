@@ -754,7 +754,7 @@ RTL are below. Since run R12 the slice's band register file columns are
 register file's pin edge, and the slice's width is then set by its macro
 rows (152.064 um before). The top follows that slice from run R13
 (727.056 um wide on the 152.064 um slice before). Three changes mend
-defects that tests of the testbench found, and run R16 builds every
+defects that tests of the testbench found, and runs R16 and R17 build every
 level on them: the slices drop rows past 65535 (commit 23a610a, the
 ``iss_last_band`` port), a dec reset keeps the input FIFO's contents
 (commit c0b7045), and the drain claims issue slots only while a slice

@@ -48,3 +48,78 @@ Lookup
 The swap stage ran again (its script changed) and found no clock gate
 enable under the margin; its database came out byte for byte as run R16's,
 so no later stage ran again and run R16's sign-off stands.
+
+Top
+---
+
+make built the top from its floorplan on the lookup of run R16 and the
+slice above (``make gds views``, 12 threads), from 02:31 to 04:48. The
+partitions' views at every stage carry sign-off's 5% derate (commit
+5db00c1); this is the first top built with it.
+
+- Clock tree stage, at its end: -1.3 ps of setup at SS and -65.3 ps of
+  hold at FF.
+- Global route: -133.1 ps of setup at SS and -156.3 ps of hold at FF on
+  the routed estimate before its repair, -26.5 ps and -8.3 ps after it
+  (22,084 cells); no overflow.
+- Detailed route: 7,358, 630, 337, 3, 0 violations (25 minutes).
+- ECO (9_eco): -18.4 ps of setup at SS and -33.1 ps of hold at FF on the
+  routed extraction; 2 hold buffers trimmed, 165 buffers on 158 nets over
+  the slew limit, 8 hold buffers; its whole route went 7,667, 782, 437, 8,
+  0 (30 minutes). The swap stage took 3 threshold-voltage swaps and found
+  no clock gate enable under the margin: +10.5 ps of setup at SS, +1.0
+  ps of hold at FF.
+- Second ECO (10_fix, partitions derated, constraints read on the
+  extraction): no setup miss, 82 buffers on 85 nets over its 20% slew
+  margin, 20 hold buffers for 20 endpoints under its 8 ps margin. Its
+  incremental route stopped in its third pass on
+  u_input_fifo.g_word[5].word[11]_reg/D without an access point (DRT-1231),
+  and the stage routed the whole top again: 7,807, 762, 427, 4, 0.
+- Final report: setup +14.9 ps at SS, hold +4.4 ps at FF, 22,357 cells.
+
+``signoff run signoff/mbalen_rc.toml --record`` (signoff 1.6d, 12
+cores): SIGNOFF OPEN, 26 passed, open: ir, electrical, levels.
+
+- setup +14.9 ps at SS, hold +4.4 ps at FF, in both modes; 19,772 timed
+  endpoints
+- one pin over the 320 ps slew limit: slice 3's fwr_data[64], 333.9 ps
+  at SS, 325.4 ps at TT, 321.1 ps at FF (the pin of run R15b, 324.9 ps)
+- clock slew 30.5 ps at TT; port skew 31.4 ps (core_clk) and 30.7 ps
+  (dec_clk) at SS
+- DRC (237 of 1,184 windows), LVS and routing pass; mutants, bench,
+  coverage, gate-level simulation, equivalence and crossings pass
+- IR in sign-off's model (each partition's current at its pins'
+  middles): 2.816% on VDD and 3.478% on VSS at slice 0's middle (x =
+  181.656 um), the tool's pending row, tried again
+- power 436.9 mW at TT on the workload, with the partitions at their own
+  runs' figures
+- levels open while the slice is open on ir
+
+The project's own checks on the final data of the top of run R17, the
+lookup of run R16 and the slice of run R17, each run by its make target:
+
+- check-flat-timing: FAIL, 20 passed and 4 failed. func at SS: setup
+  -29.4 ps from the top's u_drain.row[2]_reg to slice 3's
+  u_drain.row_q[2]_reg (the next path +2.4 ps, from the lookup's
+  iss_slot_q[4] into slice 3), hold +2.6 ps. func at FF: hold -3.3 ps
+  from slice 2's u_drain.out_data_q[19]_reg into the top's
+  u_drain_chain.g_stage[2].data[19]_reg, then -2.1, -1.3, -0.8 and -0.2
+  ps from u_rotation.g_destination[1] into slice 1's rot_in_q. Shift mode
+  passes (hold +3.5 ps at FF). Sign-off, on the partitions' views, reads
+  +14.9 ps and +4.4 ps; the difference on the drain row path has not been
+  traced.
+- check-scan-shift (slice, lookup, top), check-four-state (RTL and
+  netlist), check-slvt (slice 2.5%, lookup 2.2%, top 0.9%) and
+  check-utilization (slice 44.9%, lookup 47.8%, channels 4.32 um): PASS.
+- check-ir-spread: PASS, 0.718% on VDD and 0.958% on VSS with each
+  partition's current drawn at its pins' crossings with the top's straps.
+- check-ir-shares: FAIL on the slice's 0.600% against its 0.5% share; the
+  lookup's 0.299%, the top's 0.958% and the top with the slice, 1.558%
+  against 3%, pass.
+
+Not run or left open
+--------------------
+
+``make signoff`` as one command; the DRC repair's router restart after
+a DRT-1231 stop, which no run has met yet; the cause
+of the flat timing misses.

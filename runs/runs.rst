@@ -516,3 +516,15 @@ from the clock tree on include clock and hold buffers.
      - 0 (sign-off routing, lvs and drc pass)
      - 14,452
      - run_r17
+   * - R17-top
+     - top
+     - 16
+     - floorplan to GDS and views on the lookup of R16 and the slice of R17, 12 threads; ECO with whole route, swaps, second ECO (its incremental route stopped on DRT-1231 and the whole top was routed again); whole sign-off run (SIGNOFF OPEN: ir, electrical, levels)
+     - 12,180 (sign-off's count) / 22,357 (final report)
+     - +14.9 (sign-off, SS)
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0 after the route, the ECO's whole route and the second ECO's whole route (sign-off routing, lvs and drc pass)
+     - 111,640
+     - run_r17

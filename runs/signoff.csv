@@ -16,23 +16,25 @@ lookup,setup_slack_ns,0.005044
 lookup,synth_cells,23515
 lookup,timed_endpoints,20140
 lookup,wire_length_um,254432
+mbalen_rc,bench_column_cycles_per_instance,4
 mbalen_rc,bench_hit_cycles_per_instance,4
 mbalen_rc,bench_hit_latency_cycles,14
+mbalen_rc,bench_paired_cycles_per_instance,4
 mbalen_rc,bench_slice_pixels_per_cycle,16
-mbalen_rc,cell_area_um2,3704.15
+mbalen_rc,cell_area_um2,3755.95
 mbalen_rc,core_area_um2,111637
 mbalen_rc,die_area_um2,113621
-mbalen_rc,excepted_endpoints,472
+mbalen_rc,excepted_endpoints,468
 mbalen_rc,exceptions,10
 mbalen_rc,hit_rate_vs_planned,1
-mbalen_rc,hold_slack_ns,0.006752
+mbalen_rc,hold_slack_ns,0.00439
 mbalen_rc,max_delays_ns,1
 mbalen_rc,period_ns,1
-mbalen_rc,power_mw,436.403
-mbalen_rc,setup_slack_ns,0.009867
-mbalen_rc,synth_cells,12102
-mbalen_rc,timed_endpoints,19760
-mbalen_rc,wire_length_um,492117
+mbalen_rc,power_mw,436.911
+mbalen_rc,setup_slack_ns,0.014853
+mbalen_rc,synth_cells,12180
+mbalen_rc,timed_endpoints,19772
+mbalen_rc,wire_length_um,495189
 slice,bench_column_cycles_per_instance,4
 slice,bench_hit_cycles_per_instance,4
 slice,bench_hit_latency_cycles,14

@@ -10,63 +10,61 @@ hardened partition: the lookup and four copies of the slice.
 
 ![Placed top level](runs/mbalen_rc_placed.png)
 
-Status: not signed off. Three RTL defects were mended after the last
-layouts of the slice and the top: rows past 65535 wrapped into the next
-swath, a dec reset dropped packets that the input had accepted, and the
-drain's claim of issue slots cost hit rate when a marker closed two
-tile-rows. Run R16 builds every level again on the mended RTL by make's
-stages from an empty build folder. In it the lookup, whose netlist the
-mends leave as it was, is signed off: SIGNOFF PASS with setup +5.0 ps at
-SS, hold +7.5 ps at FF and IR drop 0.299%, the figures of run R11. The
-slice of run R16 is built to GDS and views, and its sign-off run fails on
-one short that its ECO's route left (lvs and routing) and on 2.8 ps of
-setup at SS, besides its IR drop. The top of run R16 is not built, so it
-has no sign-off run on the mended RTL. The figures
-given below for the slice (run R15) and the top (run R15b) are those of
-the last layouts, built from the RTL before the mends. On that RTL the
-slice passed every sign-off check but its IR drop, 0.600% on VDD and
-0.581% on VSS against its 0.5% share, which the locked limits count with
-each band register file at 7.5 mW where the requirements take 2 mW (setup
-+0.4 ps at SS, hold +3.9 ps at FF). The top met setup (+9.9 ps at SS) and
-hold (+6.8 ps at FF), passed clocks, DRC, LVS and routing, and was SIGNOFF
-OPEN on one pin over the slew limit (324.9 ps against 320 ps at slice 3's
-fwr_data[64]), on sign-off's IR check, which reads 2.815% (VDD) and
-3.477% (VSS) against 2.5% with each partition's current drawn at its
-pins' middles (a 'tool:' row; the own check-ir-spread reads 0.717% and
-0.958%), and on the levels check while the slice was open. `make signoff`
-has not yet run to its end in one piece.
+Status: not signed off. Three RTL defects were mended after the earlier
+layouts: rows past 65535 wrapped into the next swath, a dec reset dropped
+packets that the input had accepted, and the drain's claim of issue slots
+cost hit rate when a marker closed two tile-rows. Run R16 built every
+level again on the mended RTL from an empty build folder, and run R17
+finished the slice and built the top on it. The lookup (run R16) is
+signed off: SIGNOFF PASS with setup +5.0 ps at SS, hold +7.5 ps at FF and
+IR drop 0.299%. The slice (run R17) passes every sign-off check but its
+IR drop (SIGNOFF OPEN): setup +1.2 ps at SS, hold +0.3 ps at FF, and
+0.600% on VDD and 0.581% on VSS against its 0.5% share, which the locked
+limits count with each band register file at 7.5 mW where the
+requirements take 2 mW. The top (run R17) meets setup (+14.9 ps at SS)
+and hold (+4.4 ps at FF) in sign-off, which times the partitions by their
+views, and passes clocks, LVS and routing; it is SIGNOFF OPEN on one pin
+over the slew limit (333.9 ps against 320 ps at slice 3's fwr_data[64]),
+on sign-off's IR check, which reads 2.816% (VDD) and 3.478% (VSS)
+against 2.5% with each partition's current drawn at its pins' middles (a
+'tool:' row), and on the levels check while the slice is open. The
+project's own flat timing of the whole design fails on the top of run
+R17: 29.4 ps of setup at SS from the top's drain row register into slice
+3, and 3.3 ps of hold at FF from slice 2's drain output into the top.
+`make signoff` has not yet run to its end in one piece.
 
-![Routed top, run R15b (RTL before the mends)](runs/mbalen_rc_routed.png)
+![Routed top, run R17](runs/mbalen_rc_routed.png)
 
 ![Routed lookup, run R16 (signed off)](runs/lookup_routed.png)
 
-![Routed slice, run R15 (RTL before the mends)](runs/slice_routed.png)
+![Routed slice, run R17](runs/slice_routed.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +5.0 ps (R16); slice -2.8 ps (R16), +0.4 ps (R15); top +9.9 ps (R15b); all sign-off | R16, R15, R15b |
-| hold WNS at SS and FF | 0 ps | lookup +7.5 ps (FF, R16); slice +0.4 ps (FF, R16), +3.9 ps (FF, R15); top +6.8 ps (FF, R15b); all sign-off | R16, R15, R15b |
-| global route overflow | 0 | lookup 0 (R16), slice 0 (R16; R12, whose route R15 keeps), top 0 (R15) | R16, R12, R15 |
-| detailed route violations | 0 | lookup 0 after its route and its ECO's route (R16); slice 2 after its route's 32 passes (R16), 0 after its route (R12) and its ECO's route (R15); top 0 after its route, its ECO's whole route (R15) and its second ECO's incremental route (R15b) | R16, R12, R15, R15b |
-| DRC, LVS | clean | lookup clean (R16); slice DRC (36 of 160 windows), LVS and routing pass (R15); top DRC (237 of 1,184 windows), LVS and routing pass (R15b); all sign-off | R16, R15, R15b |
-| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.210% (VDD), 0.299% (VSS) (R16); slice 0.600% (VDD), 0.581% (VSS) (R15); top 2.815% (VDD) and 3.477% (VSS) in sign-off's check, which draws each partition's current at its pins' middles (R15b), and 0.717% and 0.958% in `make check-ir-spread` (R15b) | R16, R15, R15b |
-| clock slew | at most 60 ps at typical | every level passes the sign-off clocks check (lookup 40.8 ps, R16; slice 36.6 ps, R15; top 36.6 ps, R15b) | R16, R15, R15b |
-| power, workload at TT | none set | lookup 13.9 mW (R16), slice 102.9 mW (R15), top 436.4 mW (R15b, with the partitions at their own runs' figures) | R16, R15, R15b |
+| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +5.0 ps (R16); slice +1.2 ps (R17); top +14.9 ps (R17); all sign-off | R16, R17 |
+| hold WNS at SS and FF | 0 ps | lookup +7.5 ps (FF, R16); slice +0.3 ps (FF, R17); top +4.4 ps (FF, R17); all sign-off; flat timing of the whole design (own check) -29.4 ps setup at SS and -3.3 ps hold at FF on the top of R17 | R16, R17 |
+| global route overflow | 0 | lookup 0 (R16), slice 0 (R16), top 0 (R17) | R16, R17 |
+| detailed route violations | 0 | lookup 0 after its route and its ECO's route (R16); slice 2 after its route's 32 passes and 1 after its ECO's whole route (R16), a short that the supply via stack's removal cleared (R17; sign-off's routing passes); top 0 after its route, its ECO's whole route and its second ECO's whole route (R17) | R16, R17 |
+| DRC, LVS | clean | lookup clean (R16); slice DRC (36 of 160 windows), LVS and routing pass (R17); top DRC (237 of 1,184 windows), LVS and routing pass (R17); all sign-off | R16, R17 |
+| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.210% (VDD), 0.299% (VSS) (R16); slice 0.600% (VDD), 0.581% (VSS) (R17); top 2.816% (VDD) and 3.478% (VSS) in sign-off's check, which draws each partition's current at its pins' middles (R17), and 0.718% and 0.958% in `make check-ir-spread` (R17) | R16, R17 |
+| clock slew | at most 60 ps at typical | every level passes the sign-off clocks check (lookup 40.8 ps, R16; slice 50.1 ps, R17; top 30.5 ps, R17) | R16, R17 |
+| power, workload at TT | none set | lookup 13.9 mW (R16), slice 102.9 mW (R17), top 436.9 mW (R17, with the partitions at their own runs' figures) | R16, R17 |
 | hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles, also with a marker to every second tile-row and on one word column | bench `workload`, `drain`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
-| SLVT share | at most 28% of cells | slice 2.6% (R15), lookup 2.2% (R11), top 1.0% (R15b) of the final cells (`make check-slvt`) | R11, R15, R15b |
-| starting utilization | 46% slice, 48% lookup | 44.8% (slice, whose width is set by its macro rows, R12; `make check-utilization`), 47.8% (lookup), within the floorplan check's 2 points | R12, R5 |
+| SLVT share | at most 28% of cells | slice 2.5% (R17), lookup 2.2% (R16), top 0.9% (R17) of the final cells (`make check-slvt`) | R16, R17 |
+| starting utilization | 46% slice, 48% lookup | 44.9% (slice, whose width is set by its macro rows; `make check-utilization`), 47.8% (lookup), within the floorplan check's 2 points | R17, R16 |
 | channels between partitions | at most 10 um | 4.32 um | P3 |
 | coverage | 90% of lines and branches | 100% at every level (one drain wait left out with its reason) | CI |
 
 The bench and coverage figures come from `signoff run signoff/<level>.toml
 --only bench,coverage`. Runs are described in runs/runs.rst and the run
-records beside it (run R16 in runs/run_r16.rst); the sign-off figures
-of every level are in runs/signoff.csv, the lookup's and the slice's
-from run R16 and the top's from run R15b.
+records beside it (runs R16 and R17 in runs/run_r16.rst and
+runs/run_r17.rst); the sign-off figures of every level are in
+runs/signoff.csv, the lookup's from run R16 and the slice's and the top's
+from run R17.
 
 ## RTL freeze
 
@@ -80,7 +78,7 @@ is low, since sign-off of run R9 found them 140.6 ps short of output setup
 at SS in func mode, where they cross the band from slice 3 to the west
 edge; the top is built on it from run R11, where scan_out no longer
 appears among the misses. Three changes mend defects that tests of the
-testbench found, and run R16 builds every level on them: the
+testbench found, and runs R16 and R17 build every level on them: the
 slices drop rows past 65535 (23a610a, the slice input iss_last_band), a
 dec reset keeps the input FIFO's contents (c0b7045), and the drain claims
 issue slots only while a slice waits for a beat (b50cd9d). Die outlines from the floorplan
@@ -118,37 +116,29 @@ Open:
   [frozen] table and its own targets; and GDS, LEF, Liberty and netlist
   views handed over for the revision. The repository has no eco/ folder,
   and the interface has no drain hold bit.
-- The slice of run R16, on the mended RTL, is not signed off. Its
-  detailed route ended at its cap of 32 passes with 2 violations (3 h 54
-  at 7 threads, beside the lookup's build and the RTL checks). Its ECO
-  (20 hold buffers trimmed off paths short of setup, 108 added) met a
-  drain register's pin without an access point (DRT-1231) in its router,
-  routed the whole slice again and ended at its cap of 16 passes with 1
-  violation, a short on M3 between VDD and
-  u_drain.g_bank[1].g_slot[3].u_gate.gated_clk. Its sign-off run
-  (SIGNOFF FAIL, 23 passed) fails lvs and routing on that short and slack on
-  2.8 ps of setup at SS from fwr_row[0] to the fill clock gate's enable,
-  and is open on ir as in run R15 (0.600% and 0.581%). The top of run R16
-  was started on it at the end of the session and has no routed
-  database.
-- The slice of run R15, on the RTL before the mends, passed every
-  sign-off check but ir: its static drop is 0.600% on VDD and 0.581% on
-  VSS against its 0.5% share, worst at a
-  band register file, which the locked limits count at 7.5 mW (their
-  Liberty's 5.5 mW with the specification's 2 mW added) where the
-  requirements take 2 mW. Its setup margin is thin (+0.4 ps at SS, an
-  output port's path). Run R15 took its ECO again on run R12's routed
-  database: hold buffers that the tree's repair had put on paths short of
-  setup came out where hold kept its margin (47, among them three of the
-  four on each of rot_in_data[79] and [80], which had missed setup by 20.9
-  ps), slew was repaired there (34 buffers), and a swap that cost hold went
-  back. Its register file columns are 12.96 um wide since run R12 (9.72
-  um before, where both the route and its ECO left 11 M6 shorts at one
-  register file's pin edge), which makes the slice 154.224 um wide and its
-  starting utilization 44.8% against the 46% target, within the floorplan
-  check's 2 points. The lookup's tag SRAM counts 7.85 mW in the drop (the
-  Liberty's 2.85 mW and the specification's 5 mW, which the check adds),
-  where the requirements take 5 mW; it passes all the same.
+- The slice of run R17, on the mended RTL, passes every sign-off check
+  but ir (SIGNOFF OPEN, 26 passed): setup +1.2 ps at SS, hold +0.3 ps at
+  FF, routing, LVS and DRC (36 of 160 windows) pass. Its static drop is
+  0.600% on VDD and 0.581% on VSS against its 0.5% share, worst at a band
+  register file, which the locked limits count at 7.5 mW (their Liberty's
+  5.5 mW with the specification's 2 mW added) where the requirements take
+  2 mW. Its setup and hold margins are thin (an output port's path and a
+  scan input). Run R17 starts from run R16's ECO database: the swap stage
+  now takes a clock gate whose enable misses setup to SLVT (the fill
+  gate u_tile.u_fill_gate, whose enable path from fwr_row[0] had missed
+  by 2.8 ps at sign-off), and the one short that the ECO's whole route
+  left, on M3 between VDD and u_drain.g_bank[1].g_slot[3].u_gate.gated_clk
+  at the edge of a VDD via stack's M3 pad, is cleared by taking out that
+  stack (V2, M3 pad, V3 and V4 of the crossing of the M2 rail at y =
+  60.21 um and the M5 strap at x = 101.47 um); the rail and the strap keep
+  their other stacks, and the drop reads as before. The router, with the
+  wires of 24 nets around the short removed, had stood at that one
+  violation from its 13th pass to its 21st. Its register file columns are
+  12.96 um wide since run R12, which makes the slice 154.224 um wide and
+  its starting utilization 44.9% (run R17) against the 46% target, within the
+  floorplan check's 2 points. The lookup's tag SRAM counts 7.85 mW in the
+  drop (the Liberty's 2.85 mW and the specification's 5 mW, which the
+  check adds), where the requirements take 5 mW; it passes all the same.
 - At the slice, sign-off's mutant check reports six survivors, which no
   test can kill, and passes its bars with them. Sign-off's own proof,
   which leaves every input of the slice free, does not decide them.
@@ -199,28 +189,22 @@ Open:
     unit's proof, fed by such an issue register, finds the outputs equal
     and the offset and polarity equal whenever a lane reads, and finds a
     difference for each when the issue bus may change in any cycle.
-- The DRC repair stage (flow/drc_repair.tcl) stopped on the slice each time
-  on a drain register's pin without an access point (DRT-1231), and is off;
-  it now shares the ECO's restart on that error, which has not been tried
-  on it.
-- The top of run R15b, on the RTL before the mends and on the lookup's
-  run R11 and the slice's run R15 views, meets setup (+9.9 ps at SS) and hold (+6.8 ps at FF) in both
-  modes, and has one pin over the slew limit at SS: slice 3's
-  fwr_data[64] at 324.9 ps, behind a repeater of the second ECO that also
-  drives slice 2's pin and reaches slice 3's over a long wire. Clocks
-  (36.6 ps of clock slew at TT), DRC, LVS and routing pass. Run R15b is
-  run R15's routed top taken through a second ECO stage (10_fix), which
-  reads the constraints on the extraction and derates the partitions'
-  views as sign-off does, and routes incrementally. Run R15 before it
-  missed setup by 7.2 ps (the flow had set the partitions' views to a
-  derate of 1.0) and hold by 8.7 ps at the fill inputs (its ECO had read
-  the port budgets before any parasitics), with 9 pins over the slew
-  limit after the first ECO's whole route of the top. Run R14, on the
-  slice of run R12 with the flow's SDC mended, took run R13's input FIFO
-  setup miss away and was not signed off. Sign-off's IR check reads
-  2.815% (VDD) and 3.477% (VSS) at the partitions' pins' middles (2.80%
-  and 3.45% in runs R11 and R12), a pending row of the tool's model;
-  `make check-ir-spread` stands in for it (0.717% and 0.958%). The
+- The DRC repair stage's routing mode (DRC_REPAIR 1, flow/drc_repair.tcl)
+  did not clear the slice's one short in run R17 (stopped after 21 passes
+  at one violation); the slice uses its supply mode (DRC_REPAIR supply,
+  flow/supply_short.tcl). The routing mode now restarts its router after
+  a stop on a pin without an access point (DRT-1231) with the wires of
+  that pin's cell removed; no run has met that stop in it yet.
+- The top of run R17, on the mended RTL and on the lookup's run R16 and
+  the slice's run R17 views, meets setup (+14.9 ps at SS) and hold (+4.4
+  ps at FF) in sign-off in both modes, and has one pin over the slew
+  limit at SS: slice 3's fwr_data[64] at 333.9 ps, the same pin as in
+  run R15b (324.9 ps there). Clocks, LVS and routing pass. Its second ECO
+  stage (10_fix) stopped in its incremental route on a pin without an
+  access point (DRT-1231) and routed the whole top again (0 violations).
+  Sign-off's IR check reads 2.816% (VDD) and 3.478% (VSS) at the
+  partitions' pins' middles, a pending row of the tool's model, tried
+  again with signoff 1.6d; `make check-ir-spread` stands in for it. The
   levels check stays open while the slice is open on its ir.
 - The partitions' SRAMs count their Liberty's power with the
   specification's figure added by the sign-off configuration's locked
@@ -228,24 +212,30 @@ Open:
   SRAM 7.85 mW), where the requirements take 6, 2 and 5 mW for the drop.
   The locked figures are kept as they are; the difference is listed here.
 - Of the project's own checks on the final data of every level (run
-  R15b: the top of run R15b with the lookup of run R11 and the slice of
-  run R15 on which it is built, all on the RTL before the mends), only the
-  IR shares fail, on the slice
-  (0.600% against 0.5%; the lookup 0.299%, the top 0.958% in
-  check-ir-spread, and the top with the slice 1.558% pass). Flat timing
-  passes (func setup +1.8 ps at SS and hold +3.3 ps at FF, both through a
-  partition pin), as do scan shift through every chain, four-state, SLVT
-  share and utilization. The miss stands in signoff/pending.
+  R17: the top of run R17 with the lookup of run R16 and the slice of run
+  R17), flat timing fails in func mode: setup -29.4 ps at SS from the
+  top's u_drain.row[2]_reg to slice 3's u_drain.row_q[2]_reg (the next
+  path reads +2.4 ps), and hold -3.3 ps at FF from slice 2's
+  u_drain.out_data_q[19]_reg into the top's drain chain, with four more
+  hold paths up to -0.2 ps from the rotation into slice 1. Sign-off, which
+  times the partitions by their views, reads +14.9 ps and +4.4 ps on the
+  same top, so the views and the flat netlists disagree by more than 30
+  ps on the drain row path; the cause has not been traced. Shift mode
+  passes flat (hold +3.5 ps at FF). Scan shift through every chain,
+  four-state, SLVT share (slice 2.5%, lookup 2.2%, top 0.9%) and
+  utilization pass, and so does check-ir-spread (0.718% on VDD, 0.958% on
+  VSS); the IR shares fail on the slice (0.600% against 0.5%; the lookup
+  0.299%, the top 0.958% and the top with the slice 1.558% pass). The
+  misses stand in signoff/pending.
 - `make signoff` (every level from a clean checkout to GDS, the signoff
   command at every level and the own scripts) has not run to its end in
   one piece. Run R16 is the first build of every level from an empty
   build folder, by make's stages (`make final-LEVEL gds-LEVEL
   views-LEVEL` for the partitions side by side, then `make gds views`);
-  it has reached the lookup's sign-off (SIGNOFF PASS) and the slice's
-  ECO. Since run R16 the flow's constraints derate the partitions' views
-  by 5% at every stage of the top, as sign-off does (they had set them to
-  1.0, so the top's stages before its second ECO timed the partitions'
-  arcs about 5% short); no top has been built with it yet.
+  run R17 took the slice on from its ECO database and built the top, and
+  the signoff command and the own checks were run one by one on the
+  result. The top of run R17 is the first built with the partitions'
+  views derated by 5% at every stage, as sign-off does.
 - Mutant survivors that no test kills, with the reason in the run logs of
   the mutant check: at the lookup, bit 12 of the cycle-1 tile-row (no legal
   stream puts a waiting entry at tile-row 4095 while a probe is at tile-row
