@@ -23,7 +23,7 @@ IR drop (SIGNOFF OPEN): setup +1.2 ps at SS, hold +0.3 ps at FF, and
 limits count with each band register file at 7.5 mW where the
 requirements take 2 mW. The top (run R17) meets setup (+14.9 ps at SS)
 and hold (+4.4 ps at FF) in sign-off, which times the partitions by their
-views, and passes clocks, LVS and routing; it is SIGNOFF OPEN on one pin
+views, and passes clocks, DRC, LVS and routing; it is SIGNOFF OPEN on one pin
 over the slew limit (333.9 ps against 320 ps at slice 3's fwr_data[64]),
 on sign-off's IR check, which reads 2.816% (VDD) and 3.478% (VSS)
 against 2.5% with each partition's current drawn at its pins' middles (a
@@ -199,7 +199,8 @@ Open:
   the slice's run R17 views, meets setup (+14.9 ps at SS) and hold (+4.4
   ps at FF) in sign-off in both modes, and has one pin over the slew
   limit at SS: slice 3's fwr_data[64] at 333.9 ps, the same pin as in
-  run R15b (324.9 ps there). Clocks, LVS and routing pass. Its second ECO
+  run R15b (324.9 ps there). Clocks, DRC (237 of 1,184 windows), LVS
+  and routing pass. Its second ECO
   stage (10_fix) stopped in its incremental route on a pin without an
   access point (DRT-1231) and routed the whole top again (0 violations).
   Sign-off's IR check reads 2.816% (VDD) and 3.478% (VSS) at the
