@@ -106,8 +106,16 @@ lookup of run R16 and the slice of run R17, each run by its make target:
   u_drain_chain.g_stage[2].data[19]_reg, then -2.1, -1.3, -0.8 and -0.2
   ps from u_rotation.g_destination[1] into slice 1's rot_in_q. Shift mode
   passes (hold +3.5 ps at FF). Sign-off, on the partitions' views, reads
-  +14.9 ps and +4.4 ps; the difference on the drain row path has not been
-  traced.
+  +14.9 ps and +4.4 ps. A flat report of the setup path (an own sta
+  session on the check's set-up, not kept) reads: launch clock 716.2 ps at
+  u_drain.row[2]_reg; four hold buffers (hold15296, hold13394, hold15297,
+  hold13395, about 110 ps); gain9577 and _09728_; repeaters wire10262,
+  wire13626, wire10261, wire17709 and wire10260 (BUFx16f, up to 150.7 ps
+  each with their wires) to slice 3; inside slice 3 hold7232 (130.5 ps
+  with the wire to it), input3837, hold7233, _30361_ and hold7234 to the
+  register's D at 1674.2 ps, against a capture clock of 1694.4 ps (259.4
+  ps of it inside the slice), 30 ps of uncertainty and 19.6 ps of setup.
+  The cause of the gap to the views has not been traced.
 - check-scan-shift (slice, lookup, top), check-four-state (RTL and
   netlist), check-slvt (slice 2.5%, lookup 2.2%, top 0.9%) and
   check-utilization (slice 44.9%, lookup 47.8%, channels 4.32 um): PASS.

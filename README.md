@@ -221,7 +221,16 @@ Open:
   hold paths up to -0.2 ps from the rotation into slice 1. Sign-off, which
   times the partitions by their views, reads +14.9 ps and +4.4 ps on the
   same top, so the views and the flat netlists disagree by more than 30
-  ps on the drain row path; the cause has not been traced. Shift mode
+  ps on the drain row path. A flat report of that path (an own sta
+  session on the check's set-up, outside the repository) shows four of
+  the top's hold buffers after u_drain.row[2]_reg (about 110 ps), five
+  BUFx16f repeaters across the top to slice 3 with wire delays of up to
+  150 ps, and three hold buffers inside slice 3 behind its input pin,
+  whose capture clock runs 259 ps inside the slice. By reasoning, not
+  checked: sign-off's 5% cell derate reaches the views' delay arcs but
+  not their setup arcs, which fold in the slice's own clock and data
+  delays, so the flat timing derates some 400 ps that the views carry
+  without derate (about 20 ps of the gap); the rest has not been traced. Shift mode
   passes flat (hold +3.5 ps at FF). Scan shift through every chain,
   four-state, SLVT share (slice 2.5%, lookup 2.2%, top 0.9%) and
   utilization pass, and so does check-ir-spread (0.718% on VDD, 0.958% on
