@@ -643,8 +643,8 @@ cycles. No slice then holds a credit for more than 5 cycles without a beat,
 and the claim is never raised. At 32 pixels with ``x`` spread over the band a
 wait reaches 31 cycles only at a tile-row's first beats, in about one
 tile-row in 60, and the claim then lasts a few cycles. It is raised several
-times in each tile-row when all instances read one bank (see Drain cost and
-sustained coverage).
+times in each tile-row when most instances read one common bank (see Drain
+cost and sustained coverage).
 
 A marker with the swath flag closes like any marker. When ``B`` then reaches
 the closed count at a tile-row boundary, the drain sets both to 0 and toggles
@@ -690,17 +690,18 @@ also prints the least, greatest and mean time from beat 0 to the last beat of
 the tile-rows measured. The sustained workload uses 192 instances per
 tile-row.
 
-At 32 pixels the rate holds as long as compositing leaves every bank free
-now and then. This is the case for ``x`` spread over the band and for any
-stream in which the instances do not all read one common bank, such as one
-that alternates between ``x`` 96 and 112 (banks 0 and 1, then 2 and 3). When
-every instance reads one common bank, as on one word column (``x`` 96), with
-every ``x`` within 16 columns, or with columns a multiple of 32 apart,
-compositing keeps the drain off that bank while instances come. The drain
-then runs on claimed issue slots, and one instance takes about 2.2 cycles. At
-16 pixels the rate holds for any ``x``. The testbench measures three streams
-of hits with 192 instances a tile-row, in cycles an instance (the 32-pixel
-figures with ``SLICE_PIXELS`` set to 32):
+At 32 pixels the rate holds with ``x`` spread over the band or alternating
+between columns on different banks (``x`` 96 and 112). When most instances
+read one common bank, as on one word column (``x`` 96), compositing keeps
+the drain off that bank while instances come, and the drain runs on claimed
+issue slots. One instance then takes up to about 2.5 cycles over whole
+tile-rows: 2.28 with every ``x`` at 96, and 2.52 with one instance in 24 at
+112 (the ``drain`` run's hits in 40 tile-rows of 192, on the RTL, once
+settled). At 16 pixels the rate holds for any ``x``. The testbench measures
+three streams of hits with 192 instances a tile-row. Its figures are slopes
+within tile-rows, fitted from each tile-row's 11th instance on, so they
+leave out each tile-row's start (the 32-pixel figures with ``SLICE_PIXELS``
+set to 32):
 
 =========================== ============================ ====== ====== =========
 Figure                      Stream                       16 px  32 px  Bound
@@ -740,25 +741,38 @@ RTL freeze
 
 The RTL is frozen at commit 4636ebd, the last change to the RTL (the top
 ties bits 71:69 of the miss request itself). Later changes to the RTL need
-a reason from a report, a review finding or a failing test. Changes since
-the freeze: commit fe9722b holds the rotation's load enable and source
-select once, which each destination takes rotated by its index (the
-function is unchanged), since synthesis merged the four equal copies and
-sign-off's RTL-to-netlist check of run R6 found 256 registers apart; the
-check passes in run R7. A second change holds the top's ``scan_out[3:0]``
-low while ``scan_en`` is low (see Scan), since sign-off of run R9 found them
-140.6 ps short of output setup at SS in func mode; the top is built on
-it from run R11. The die outlines that the floorplan gives on the frozen
-RTL are below. Since run R12 the slice's band register file columns are
-12.96 um wide (9.72 um before), since the router left shorts at one
-register file's pin edge, and the slice's width is then set by its macro
-rows (152.064 um before). The top follows that slice from run R13
-(727.056 um wide on the 152.064 um slice before). Three changes mend
-defects that tests of the testbench found, and runs R16 and R17 build every
-level on them: the slices drop rows past 65535 (commit 23a610a, the
-``iss_last_band`` port), a dec reset keeps the input FIFO's contents
-(commit c0b7045), and the drain claims issue slots only while a slice
-waits for a beat (commit b50cd9d).
+a reason from a report, a review finding or a failing test. These are the
+changes since the freeze:
+
+======= ======================================= ========================== ========
+Commit  Change                                  Reason                     Built on
+======= ======================================= ========================== ========
+fe9722b The rotation's load enable and source   Synthesis merged the four  run R7
+        select are held once, and each          equal copies, and the
+        destination takes them rotated by its   RTL-to-netlist check of
+        index (the function is unchanged).      run R6 found 256
+                                                registers apart.
+91b3224 The top holds ``scan_out[3:0]`` low     Sign-off of run R9 found   run R11
+        while ``scan_en`` is low (see Scan).    them 140.6 ps short of
+                                                output setup at SS in
+                                                func mode.
+23a610a The slices drop rows past 65535 (the    Rows past 65535 wrapped    run R16
+        ``iss_last_band`` port).                into the next swath.
+c0b7045 A dec reset keeps the input FIFO's      A dec reset dropped        run R16
+        contents.                               packets that the input
+                                                had accepted.
+b50cd9d The drain claims issue slots only       The claim cost hit rate    run R16
+        while a slice waits for a beat (see     when a marker closed two
+        Drain).                                 tile-rows.
+======= ======================================= ========================== ========
+
+The last three mend defects that tests of the testbench found. The die
+outlines that the floorplan gives on the frozen RTL are below. Since run
+R12 the slice's band register file columns are 12.96 um wide (9.72 um
+before), since the router left shorts at one register file's pin edge, and
+the slice's width is then set by its macro rows (152.064 um before). The
+top follows that slice from run R13 (727.056 um wide on the 152.064 um
+slice before).
 
 =========== ===================== ============
 Level       Die (um)              Area (um2)

@@ -10,28 +10,25 @@ hardened partition: the lookup and four copies of the slice.
 
 ![Placed top level](runs/mbalen_rc_placed.png)
 
-Status: not signed off. Three RTL defects were mended after the earlier
-layouts: rows past 65535 wrapped into the next swath, a dec reset dropped
-packets that the input had accepted, and the drain's claim of issue slots
-cost hit rate when a marker closed two tile-rows. Run R16 built every
-level again on the mended RTL from an empty build folder, and run R17
-finished the slice and built the top on it. The lookup (run R16) is
-signed off: SIGNOFF PASS with setup +5.0 ps at SS, hold +7.5 ps at FF and
-IR drop 0.299%. The slice (run R17) passes every sign-off check but its
-IR drop (SIGNOFF OPEN): setup +1.2 ps at SS, hold +0.3 ps at FF, and
-0.600% on VDD and 0.581% on VSS against its 0.5% share, which the locked
-limits count with each band register file at 7.5 mW where the
-requirements take 2 mW. The top (run R17) meets setup (+14.9 ps at SS)
-and hold (+4.4 ps at FF) in sign-off, which times the partitions by their
-views, and passes clocks, DRC, LVS and routing; it is SIGNOFF OPEN on one pin
-over the slew limit (333.9 ps against 320 ps at slice 3's fwr_data[64]),
-on sign-off's IR check, which reads 2.816% (VDD) and 3.478% (VSS)
-against 2.5% with each partition's current drawn at its pins' middles (a
-'tool:' row), and on the levels check while the slice is open. The
-project's own flat timing of the whole design fails on the top of run
-R17: 29.4 ps of setup at SS from the top's drain row register into slice
-3, and 3.3 ps of hold at FF from slice 2's drain output into the top.
-`make signoff` has not yet run to its end in one piece.
+Status: not signed off. Every level's layout is built on the RTL of
+commit b50cd9d; the specification lists the RTL changes since the freeze
+under RTL freeze. The lookup (run R16) is signed off: SIGNOFF PASS with
+setup +5.0 ps at SS, hold +7.5 ps at FF and IR drop 0.299%. The slice
+(run R17) passes every sign-off check but its IR drop (SIGNOFF OPEN):
+setup +1.2 ps at SS, hold +0.3 ps at FF, and 0.600% on VDD and 0.581% on
+VSS against its 0.5% share, which the locked limits count with each band
+register file at 7.5 mW where the requirements take 2 mW. The top (run
+R17) meets setup (+14.9 ps at SS) and hold (+4.4 ps at FF) in sign-off,
+which times the partitions by their views, and passes clocks, DRC, LVS
+and routing; it is SIGNOFF OPEN on one pin over the slew limit (333.9 ps
+against 320 ps at slice 3's fwr_data[64]), on sign-off's IR check, which
+reads 2.816% (VDD) and 3.478% (VSS) against 2.5% with each partition's
+current drawn at its pins' middles (a 'tool:' row), and on the levels
+check while the slice is open. The project's own flat timing of the whole
+design fails on the top of run R17: 29.4 ps of setup at SS from the top's
+drain row register into slice 3, and 3.3 ps of hold at FF from slice 2's
+drain output into the top. `make signoff` has not yet run to its end in
+one piece.
 
 ![Routed top, run R17](runs/mbalen_rc_routed.png)
 
@@ -57,7 +54,7 @@ R17: 29.4 ps of setup at SS from the top's drain row register into slice
 | SLVT share | at most 28% of cells | slice 2.5% (R17), lookup 2.2% (R16), top 0.9% (R17) of the final cells (`make check-slvt`) | R16, R17 |
 | starting utilization | 46% slice, 48% lookup | 44.9% (slice, whose width is set by its macro rows; `make check-utilization`), 47.8% (lookup), within the floorplan check's 2 points | R17, R16 |
 | channels between partitions | at most 10 um | 4.32 um | P3 |
-| coverage | 90% of lines and branches | 100% at every level (one drain wait left out with its reason) | CI |
+| coverage | 90% of lines and branches | 100% at every level, with two waits of the top left out with their reasons (the drain's wait for a tile-row's last beat to enter the output buffer, and the input FIFO's wait for the flush acknowledge) | CI |
 
 The bench and coverage figures come from `signoff run signoff/<level>.toml
 --only bench,coverage`. Runs are described in runs/runs.rst and the run
@@ -69,24 +66,9 @@ from run R17.
 ## RTL freeze
 
 The RTL is frozen at commit 4636ebd. Later RTL changes need a reason from a
-report, a review finding or a failing test. Changes since: fe9722b holds the
-rotation's load enable and source select once instead of once per
-destination, where synthesis had merged the equal registers and sign-off's
-RTL-to-netlist check found 256 registers apart (run R6); the check passes
-in run R7. A second change holds the top's scan_out[3:0] low while scan_en
-is low, since sign-off of run R9 found them 140.6 ps short of output setup
-at SS in func mode, where they cross the band from slice 3 to the west
-edge; the top is built on it from run R11, where scan_out no longer
-appears among the misses. Three changes mend defects that tests of the
-testbench found, and runs R16 and R17 build every level on them: the
-slices drop rows past 65535 (23a610a, the slice input iss_last_band), a
-dec reset keeps the input FIFO's contents (c0b7045), and the drain claims
-issue slots only while a slice waits for a beat (b50cd9d). Die outlines from the floorplan
-of the frozen RTL: slice 154.224 x 97.200 um (14,990.6 um2; 152.064 um
-before run R12 widened its register file columns), lookup 98.928 x
-97.200 um (9,615.8 um2), top 735.696 x 154.440 um (113,620.9 um2, run
-R13 on that slice; 727.056 um on the 152.064 um slice). The
-specification gives the same under RTL freeze.
+report, a review finding or a failing test. The specification lists every
+change since the freeze, with its reason and the first run built on it,
+and the die outlines that the floorplan gives, under RTL freeze.
 
 ## What is closed and what is open
 
