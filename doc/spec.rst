@@ -877,10 +877,14 @@ period).
 The top is built on its partitions' routed views, after their ECO: an
 abstract that blocks every layer from M1 to M6 over the partition, and a
 timing view per corner, each written in a session of its own. A view's
-setup and hold constraints at an input are single values, blind to the
-slew that the top brings, so every input pin of a view carries the cell
-libraries' slew limit of 320 ps, and the top's repair buffers its nets up
-to the pin. (The flow can also build the top on early views written from
+clock-to-output arcs are the partition's longest paths without derates,
+which the top applies to them. The fast view, which carries hold at the
+top, takes the shortest paths instead. The top derates no setup or hold
+check, so each input's checks are measured in the partition with its
+derates, at input slews from 5 to 320 ps, and the view holds them as
+tables of the slew that the top brings to the pin. Every input pin of a
+view carries the cell libraries' slew limit of 320 ps, up to which the
+top's repair buffers its nets. (The flow can also build the top on early views written from
 the partitions' global route, so that it is placed while they route; the
 top is then signed off on the routed views.)
 
