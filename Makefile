@@ -35,7 +35,7 @@ floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
 gpl-$(1): build/$(1)/4_gpl.odb
 place-$(1): build/$(1)/5_place.odb build/$(1)/reports/place.txt
-.PHONY: cts-$(1) grt-$(1) route-$(1) repair-$(1) eco-$(1) swap-$(1) fix-$(1) final-$(1) gds-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) repair-$(1) eco-$(1) swap-$(1) fix-$(1) patch-$(1) final-$(1) gds-$(1)
 cts-$(1): build/$(1)/6_cts.odb
 grt-$(1): build/$(1)/7_grt.odb
 route-$(1): build/$(1)/8_route.odb
@@ -43,6 +43,7 @@ eco-$(1): build/$(1)/9_eco.odb
 swap-$(1): build/$(1)/9_swap.odb
 repair-$(1): build/$(1)/10_repair.odb
 fix-$(1): build/$(1)/10_fix.odb
+patch-$(1): build/$(1)/11_patch.odb
 final-$(1): build/$(1)/final.odb build/$(1)/reports/final_func.txt build/$(1)/reports/final_shift.txt build/$(1)/routed.png
 gds-$(1): build/$(1)/final.gds
 clean-$(1):
@@ -181,7 +182,7 @@ build/%/9_swap.odb: build/%/swap.key
 # shorts that it left are taken out (flow/supply_short.tcl)
 eco_db = $(if $(filter 1,$($(1)_ECO)),$(if $(filter 1,$($(1)_POST_SWAP)),9_swap,9_eco),8_route)
 eco_drc = $(if $(filter 1,$($(1)_ECO)),eco_drc.rpt,route_drc.rpt)
-repair_script = $(if $(filter supply,$($(1)_DRC_REPAIR)),flow/supply_short.tcl,flow/drc_repair.tcl flow/reroute.tcl)
+repair_script = $(if $(filter supply,$($(1)_DRC_REPAIR)),flow/supply_short.tcl,flow/drc_repair.tcl flow/route_retry.tcl flow/reroute.tcl)
 build/%/repair.key: build/%/$$(call eco_db,$$*).odb FORCE
 	$(call update_key,$< build/$*/reports/$(call eco_drc,$*) flow/common.tcl $(call repair_script,$*),$(call route_threads,$*) $($*_DRC_REPAIR))
 
@@ -199,9 +200,21 @@ build/%/fix.key: build/%/$$(call fix_in,$$*).odb $$(call block_views,$$*) FORCE
 build/%/10_fix.odb: build/%/fix.key
 	$(call run,$*,10_fix,$(OPENROAD) flow/eco.tcl,THREADS=$(call eco_threads,$*) BLOCKS='$($*_BLOCKS)' LAYER_ADJUST='$($*_LAYER_ADJUST)' ROUTE_END_ITER=$($*_ECO_END_ITER) ECO_IN=$(call fix_in,$*) ECO_OUT=10_fix ECO_TAG=fix ECO_SDC_ON_SPEF=1 ECO_BLOCK_DERATE=1 ECO_GRT=$($*_ECO_GRT) ECO_ESTIMATE=$($*_ECO_ESTIMATE) ECO_MOVES=$($*_ECO_MOVES) ECO_ROUTE=$($*_FIX_ROUTE) ECO_CLOCK_SLEW=$($*_ECO_CLOCK_SLEW) ECO_SPLIT=$($*_ECO_SPLIT) ECO_SLEW=$($*_ECO_SLEW) ECO_TRIM_HOLD=$($*_ECO_TRIM_HOLD) ECO_SLEW_MARGIN=$($*_FIX_SLEW_MARGIN) ECO_HOLD_MARGIN=$($*_FIX_HOLD_MARGIN))
 
+# Repeaters on partition pins near the slew limit, for a level that sets
+# PATCH (flow/slew_patch.tcl): the pins within PATCH_SLEW_MARGIN percent of
+# the limit on the last routed database move to copies of their drivers
+# halfway to them, and only the changed nets are routed again
+patch_in = $(if $(filter 1,$($(1)_FIX)),10_fix,$(call fix_in,$(1)))
+build/%/patch.key: build/%/$$(call patch_in,$$*).odb $$(call block_views,$$*) FORCE
+	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/slew_patch.tcl flow/route_retry.tcl flow/guides.tcl flow/reroute.tcl flow/extract.tcl,$(call eco_threads,$*) $($*_LAYER_ADJUST) slew-margin-$($*_PATCH_SLEW_MARGIN))
+
+build/%/11_patch.odb: build/%/patch.key
+	$(call run,$*,11_patch,$(OPENROAD) flow/slew_patch.tcl,THREADS=$(call eco_threads,$*) BLOCKS='$($*_BLOCKS)' LAYER_ADJUST='$($*_LAYER_ADJUST)' PATCH_IN=$(call patch_in,$*) PATCH_SLEW_MARGIN=$($*_PATCH_SLEW_MARGIN))
+
 # fill, extraction, netlists and DEF, from the last of the detailed route,
-# the ECO, the DRC repair and the second ECO that the level runs
-routed_db = $(if $(filter 1,$($(1)_FIX)),10_fix,$(call fix_in,$(1)))
+# the ECO, the DRC repair, the second ECO and the repeater patch that the
+# level runs
+routed_db = $(if $(filter 1,$($(1)_PATCH)),11_patch,$(call patch_in,$(1)))
 build/%/final.key: build/%/$$(call routed_db,$$*).odb FORCE
 	$(call update_key,$< flow/common.tcl flow/final.tcl,$(call level_threads,$*))
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/route_retry.tcl
 
 # DRC repair on the routed database, after the ECO where the level has
 # one (REPAIR_IN, and REPAIR_DRC for its router's report). The last report
@@ -136,53 +137,6 @@ proc nets_at {block violations grow limit} {
   return [dict keys $chosen]
 }
 
-# Routes the round's database (written to unrouted) into out in sessions
-# of their own; after a stop on DRT-1231 the nets of the named pins' cells
-# lose their wires too, and the router starts again.
-proc route_round {block unrouted out round args} {
-  for {set attempt 1} {$attempt <= 6} {incr attempt} {
-    write_db $unrouted
-    file delete $out
-    set log $::build/repair_route_${round}_$attempt.log
-    set failed [catch {exec env ODB_IN=$unrouted ODB_OUT=$out ROUTE_ARGS=$args \
-      openroad -no_init -no_splash -exit flow/reroute.tcl > $log 2>@1} message]
-    set f [open $log]
-    set text [read $f]
-    close $f
-    if {!$failed && [file exists $out]} {
-      puts "drc_repair: round $round: routed at attempt $attempt ($log)"
-      foreach line [lrange [split $text \n] end-12 end] {
-        puts "  $line"
-      }
-      file delete $unrouted
-      return
-    }
-    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {$pins eq ""} {
-      puts [join [lrange [split $text \n] end-30 end] \n]
-      error "drc_repair: round $round: the router failed at attempt $attempt without DRT-1231 ($log): $message"
-    }
-    set removed {}
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "drc_repair: DRT-1231 names $pin, whose cell is not in the design"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          lappend removed [$net getName]
-        }
-      }
-      puts "drc_repair: round $round, attempt $attempt: DRT-1231 on $pin"
-    }
-    puts "drc_repair: round $round, attempt $attempt: the wires of [llength $removed] more nets removed: [lsort $removed]"
-  }
-  error "drc_repair: round $round: the router stopped on DRT-1231 six times"
-}
-
 if {![info exists ::env(REPAIR_ROUND)]} {
   # the driver: up to three rounds, each on the report of the one before
   set from $::env(REPAIR_IN)
@@ -227,5 +181,5 @@ foreach name $names {
   }
 }
 puts "drc_repair: round $round: [llength $names] nets to route again: [lsort $names]"
-route_round $block $build/10_repair_unrouted.odb $build/10_repair.odb $round \
+route_retry $block $build/10_repair_unrouted.odb $build/10_repair.odb $build/repair_route_$round \
   -output_drc $reports/repair_drc_$round.rpt -output_maze $build/repair_maze.log -verbose 1

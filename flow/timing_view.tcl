@@ -44,15 +44,48 @@ write_timing_model -library_name ${module}_$corner -cell_name $module $path
 # measured again here, derated, at each slew of a table, from an input
 # delay of 0 with no uncertainty.
 set slews {5 20 40 80 160 320}
-set inputs [all_inputs -no_clocks]
-set_input_delay 0 -clock core_clk $inputs
+
+# Each input is measured against the clock of its checks in the model. An
+# input delay with a reference pin can be replaced only on its own clock
+# (the sign-off helper stops at any other), so at the top, with core_clk
+# and dec_clk, the model names each input's clock.
+set clocks [get_clocks *]
+set groups [dict create]
+if {[llength $clocks] == 1} {
+  dict set groups [get_full_name $clocks] [all_inputs -no_clocks]
+} else {
+  set channel [open $path]
+  set pin ""
+  foreach line [split [read $channel] \n] {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[regexp {related_pin : "([^"]+)";} $line -> related] && $pin ne ""} {
+      dict set related_clock $pin $related
+    }
+  }
+  close $channel
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {[info exists related_clock] && [dict exists $related_clock $name]} {
+      dict lappend groups [dict get $related_clock $name] $port
+    }
+  }
+}
+set inputs {}
+set periods [dict create]
+dict for {clock ports} $groups {
+  set_input_delay 0 -clock $clock $ports
+  foreach port $ports {
+    lappend inputs $port
+    dict set periods [get_full_name $port] [expr {[get_property [get_clocks $clock] period]}]
+  }
+}
 set_clock_uncertainty 0 [all_clocks]
-set period [expr {[get_property [get_clocks core_clk] period]}]
 set checks [dict create]
 foreach slew $slews {
   set_input_transition $slew $inputs
   foreach port $inputs {
     set name [get_full_name $port]
+    set period [dict get $periods $name]
     foreach edge {rise fall} {
       set setup [lindex [find_timing_paths -${edge}_from $port -path_delay max -group_path_count 1] 0]
       if {$setup ne "" && [$setup is_check]} {

@@ -120,3 +120,11 @@ mbalen_rc_FIX = 1
 mbalen_rc_FIX_ROUTE = incremental
 mbalen_rc_FIX_SLEW_MARGIN = 20
 mbalen_rc_FIX_HOLD_MARGIN = 8
+
+# Repeaters on partition pins that the second ECO's route leaves within 5%
+# of the slew limit (flow/slew_patch.tcl). Slice 3's fwr_data[64] read
+# 324.9 ps at sign-off in run R15b and 333.9 ps in run R17, from a BUFx16f
+# above slice 2 that also drives slice 2's pin; the ECOs' repair takes the
+# net as met at its margin before the route, and can only upsize after it.
+mbalen_rc_PATCH = 1
+mbalen_rc_PATCH_SLEW_MARGIN = 5
