@@ -200,20 +200,22 @@ build/%/fix.key: build/%/$$(call fix_in,$$*).odb $$(call block_views,$$*) FORCE
 build/%/10_fix.odb: build/%/fix.key
 	$(call run,$*,10_fix,$(OPENROAD) flow/eco.tcl,THREADS=$(call eco_threads,$*) BLOCKS='$($*_BLOCKS)' LAYER_ADJUST='$($*_LAYER_ADJUST)' ROUTE_END_ITER=$($*_ECO_END_ITER) ECO_IN=$(call fix_in,$*) ECO_OUT=10_fix ECO_TAG=fix ECO_SDC_ON_SPEF=1 ECO_BLOCK_DERATE=1 ECO_GRT=$($*_ECO_GRT) ECO_ESTIMATE=$($*_ECO_ESTIMATE) ECO_MOVES=$($*_ECO_MOVES) ECO_ROUTE=$($*_FIX_ROUTE) ECO_CLOCK_SLEW=$($*_ECO_CLOCK_SLEW) ECO_SPLIT=$($*_ECO_SPLIT) ECO_SLEW=$($*_ECO_SLEW) ECO_TRIM_HOLD=$($*_ECO_TRIM_HOLD) ECO_SLEW_MARGIN=$($*_FIX_SLEW_MARGIN) ECO_HOLD_MARGIN=$($*_FIX_HOLD_MARGIN))
 
-# Repeaters on partition pins near the slew limit, for a level that sets
-# PATCH (flow/slew_patch.tcl): the pins within PATCH_SLEW_MARGIN percent of
-# the limit on the last routed database move to copies of their drivers
-# halfway to them, and only the changed nets are routed again
+# A last patch of the routed database, for a level that sets PATCH
+# (flow/patch.tcl): threshold-voltage swaps where setup comes within
+# PATCH_SETUP_MARGIN ps, guarded by PATCH_HOLD_GUARD ps of hold, then the
+# partition pins within PATCH_SLEW_MARGIN percent of the slew limit moved
+# to copies of their drivers halfway to them, with only the changed nets
+# routed again
 patch_in = $(if $(filter 1,$($(1)_FIX)),10_fix,$(call fix_in,$(1)))
 build/%/patch.key: build/%/$$(call patch_in,$$*).odb $$(call block_views,$$*) FORCE
-	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/slew_patch.tcl flow/route_retry.tcl flow/guides.tcl flow/reroute.tcl flow/extract.tcl,$(call eco_threads,$*) $($*_LAYER_ADJUST) slew-margin-$($*_PATCH_SLEW_MARGIN))
+	$(call update_key,$< $(call block_views,$*) $($*_CONSTRAINTS) flow/common.tcl flow/summary.tcl flow/patch.tcl flow/apply_swaps.tcl flow/route_retry.tcl flow/guides.tcl flow/reroute.tcl flow/extract.tcl,$(call eco_threads,$*) $($*_LAYER_ADJUST) slew-margin-$($*_PATCH_SLEW_MARGIN) setup-margin-$($*_PATCH_SETUP_MARGIN) hold-guard-$($*_PATCH_HOLD_GUARD))
 
 build/%/11_patch.odb: build/%/patch.key
-	$(call run,$*,11_patch,$(OPENROAD) flow/slew_patch.tcl,THREADS=$(call eco_threads,$*) BLOCKS='$($*_BLOCKS)' LAYER_ADJUST='$($*_LAYER_ADJUST)' PATCH_IN=$(call patch_in,$*) PATCH_SLEW_MARGIN=$($*_PATCH_SLEW_MARGIN))
+	$(call run,$*,11_patch,$(OPENROAD) flow/patch.tcl,THREADS=$(call eco_threads,$*) BLOCKS='$($*_BLOCKS)' LAYER_ADJUST='$($*_LAYER_ADJUST)' PATCH_IN=$(call patch_in,$*) PATCH_SLEW_MARGIN=$($*_PATCH_SLEW_MARGIN) PATCH_SETUP_MARGIN=$($*_PATCH_SETUP_MARGIN) PATCH_HOLD_GUARD=$($*_PATCH_HOLD_GUARD))
 
 # fill, extraction, netlists and DEF, from the last of the detailed route,
-# the ECO, the DRC repair, the second ECO and the repeater patch that the
-# level runs
+# the ECO, the DRC repair, the second ECO and the patch that the level
+# runs
 routed_db = $(if $(filter 1,$($(1)_PATCH)),11_patch,$(call patch_in,$(1)))
 build/%/final.key: build/%/$$(call routed_db,$$*).odb FORCE
 	$(call update_key,$< flow/common.tcl flow/final.tcl,$(call level_threads,$*))

@@ -121,10 +121,15 @@ mbalen_rc_FIX_ROUTE = incremental
 mbalen_rc_FIX_SLEW_MARGIN = 20
 mbalen_rc_FIX_HOLD_MARGIN = 8
 
-# Repeaters on partition pins that the second ECO's route leaves within 5%
-# of the slew limit (flow/slew_patch.tcl). Slice 3's fwr_data[64] read
-# 324.9 ps at sign-off in run R15b and 333.9 ps in run R17, from a BUFx16f
-# above slice 2 that also drives slice 2's pin; the ECOs' repair takes the
-# net as met at its margin before the route, and can only upsize after it.
+# A last patch on the second ECO's database (flow/patch.tcl). Threshold-
+# voltage swaps where setup comes within 12 ps: the views time a path
+# launched in a partition from a clock pin without slew, and flat timing of
+# run R18 read 7.4 ps less setup than sign-off on slice 3's drn_out_valid
+# (-9.8 against -2.4 ps at SS). Repeaters on partition pins within 5% of
+# the slew limit: slice 3's fwr_data[64] read 324.9 ps at sign-off in run
+# R15b and 333.9 ps in run R17, from a BUFx16f above slice 2 that also
+# drives slice 2's pin.
 mbalen_rc_PATCH = 1
+mbalen_rc_PATCH_SETUP_MARGIN = 12
+mbalen_rc_PATCH_HOLD_GUARD = 3
 mbalen_rc_PATCH_SLEW_MARGIN = 5
