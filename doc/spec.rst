@@ -932,9 +932,14 @@ straps of 1.9 um with 1.1 um between the nets, a pair every 6 um (M8 and
 M9 may be at most 2 um wide). The partitions draw almost all of the top's
 current (426 of 437 mW in run R7).
 
-Sign-off's IR check judges the top's share, with each partition's current
-drawn at its supply pins: 0.55% on VDD and 0.57% on VSS on run R18's top.
-``make check-ir-spread`` (scripts/ir_spread.tcl), which draws each
-partition's current, from its own sign-off run, in equal parts at the
-crossings of its pins with the top's straps, served for the grid trials of
-run R8, whose run record gives them.
+Sign-off's IR check draws each hardened partition's current at one node in
+the middle of each of its M6 supply pins, where the partition's own M5
+straps draw it all along the pin, every 5.4 um, and the partition's own run
+covers the drop under its pins. On the 0.288 um pins that alone adds about
+4 points of the supply: with this grid the check reads 4.71% on VDD and
+5.84% on VSS at the partitions' middles (run R8). The top's share is
+therefore judged by ``make check-ir-spread`` (scripts/ir_spread.tcl), which
+draws each partition's current, from its own sign-off run, in equal parts
+at those crossings, and otherwise reads the top as the check does
+(signoff/pending names the check's row). Run R8's grid trials are in its
+run record.

@@ -50,9 +50,9 @@ endef
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
   $(if $(shell grep -s 'flow/signoff.mk' $(firstword $(MAKEFILE_LIST))),,-f flow/signoff.mk)
 OWN_CHECKS = check-flat-timing check-scan-shift-slice check-scan-shift-lookup check-scan-shift-mbalen_rc \
-  check-four-state-rtl check-four-state-netlist check-slvt check-utilization check-ir-shares
+  check-four-state-rtl check-four-state-netlist check-slvt check-utilization check-ir-spread check-ir-shares
 OWN_FAULTS = check-flat-timing-fault check-scan-shift-fault check-four-state-fault check-slvt-fault \
-  check-utilization-fault check-ir-shares-fault
+  check-utilization-fault check-ir-spread-fault check-ir-shares-fault
 
 .PHONY: signoff own-checks own-faults $(OWN_CHECKS) $(OWN_FAULTS)
 
@@ -117,13 +117,13 @@ check-utilization:
 # its --out folder if it had one
 $(foreach level,$(OWN_LEVELS),$(eval IR_REPORT_$(level) ?= build/signoff/$(level)/report.json))
 check-ir-shares:
-	$(PYTHON) scripts/ir_shares.py $(foreach level,$(OWN_LEVELS),--$(level) $(IR_REPORT_$(level)))
+	$(PYTHON) scripts/ir_shares.py $(foreach level,$(OWN_LEVELS),--$(level) $(IR_REPORT_$(level))) \
+	  --top-spread $(OWN)/ir_spread
 
 # The top's static drop with each partition's current drawn along its
 # supply pins (scripts/ir_spread.tcl), on the top's final database, with the
 # powers and feed points of the last whole sign-off runs; the top's share is
-# 2.5% of the supply. Not among the own checks since sign-off's check ir
-# spreads a partition's current over its pins (run R18).
+# 2.5% of the supply.
 IR_SPREAD_INPUTS = ODB=$(call own_odb,mbalen_rc) \
   INSTANCES=$(dir $(IR_REPORT_mbalen_rc))power/instances.tsv \
   PARTITIONS='rc_slice $(IR_REPORT_slice) rc_lookup $(IR_REPORT_lookup)' MACRO_MW=none LIMIT=2.5
