@@ -528,3 +528,15 @@ from the clock tree on include clock and hold buffers.
      - 0 after the route, the ECO's whole route and the second ECO's whole route (sign-off routing, lvs and drc pass)
      - 111,640
      - run_r17
+   * - R18-top
+     - top
+     - 16
+     - the partitions' views written again (derated input checks by input slew, shortest clock-to-output at FF); floorplan to GDS and views on them, 12 threads; ECO with whole route, swaps, second ECO (incremental route, no stop), patch stage (14 swaps); make signoff (SIGNOFF OPEN: ir, levels)
+     - 12,180 (sign-off's count) / 21,539 (final report)
+     - +13.7 (sign-off, SS)
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 after the route, the ECO's whole route and the second ECO's incremental route (sign-off routing, lvs and drc pass)
+     - 111,637
+     - run_r18

@@ -21,20 +21,20 @@ mbalen_rc,bench_hit_cycles_per_instance,4
 mbalen_rc,bench_hit_latency_cycles,14
 mbalen_rc,bench_paired_cycles_per_instance,4
 mbalen_rc,bench_slice_pixels_per_cycle,16
-mbalen_rc,cell_area_um2,3755.95
+mbalen_rc,cell_area_um2,3703.51
 mbalen_rc,core_area_um2,111637
 mbalen_rc,die_area_um2,113621
 mbalen_rc,excepted_endpoints,468
 mbalen_rc,exceptions,10
 mbalen_rc,hit_rate_vs_planned,1
-mbalen_rc,hold_slack_ns,0.00439
+mbalen_rc,hold_slack_ns,0.006396
 mbalen_rc,max_delays_ns,1
 mbalen_rc,period_ns,1
-mbalen_rc,power_mw,436.911
-mbalen_rc,setup_slack_ns,0.014853
+mbalen_rc,power_mw,436.686
+mbalen_rc,setup_slack_ns,0.013715
 mbalen_rc,synth_cells,12180
 mbalen_rc,timed_endpoints,19772
-mbalen_rc,wire_length_um,495189
+mbalen_rc,wire_length_um,495333
 slice,bench_column_cycles_per_instance,4
 slice,bench_hit_cycles_per_instance,4
 slice,bench_hit_latency_cycles,14

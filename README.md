@@ -18,19 +18,20 @@ setup +5.0 ps at SS, hold +7.5 ps at FF and IR drop 0.299%. The slice
 setup +1.2 ps at SS, hold +0.3 ps at FF, and 0.600% on VDD and 0.581% on
 VSS against its 0.5% share, which the locked limits count with each band
 register file at 7.5 mW where the requirements take 2 mW. The top (run
-R17) meets setup (+14.9 ps at SS) and hold (+4.4 ps at FF) in sign-off,
-which times the partitions by their views, and passes clocks, DRC, LVS
-and routing; it is SIGNOFF OPEN on one pin over the slew limit (333.9 ps
-against 320 ps at slice 3's fwr_data[64]), on sign-off's IR check, which
-reads 2.816% (VDD) and 3.478% (VSS) against 2.5% with each partition's
-current drawn at its pins' middles (a 'tool:' row), and on the levels
-check while the slice is open. The project's own flat timing of the whole
-design fails on the top of run R17: 29.4 ps of setup at SS from the top's
-drain row register into slice 3, and 3.3 ps of hold at FF from slice 2's
-drain output into the top. `make signoff` has not yet run to its end in
-one piece.
+R18) is built on both partitions' views as written again in run R18, with
+their input checks derated and indexed by the slew that the top brings.
+It passes every sign-off check but IR and levels (SIGNOFF OPEN): setup
++13.7 ps at SS, hold +6.4 ps at FF, no pin over the slew limit, clocks,
+DRC, LVS and routing. Sign-off's IR check reads 2.816% (VDD) and 3.478%
+(VSS) against 2.5% with each partition's current drawn at its pins'
+middles (a 'tool:' row), and the levels check stays open while the slice
+is. The project's own checks pass but the IR shares (the slice's drop):
+flat timing of the whole design reads +6.1 ps of setup at SS and +0.4 ps
+of hold at FF. `make signoff` ran to its end in one piece on the build
+folder of these runs (13 of its 14 steps pass; the IR shares fail on the
+slice).
 
-![Routed top, run R17](runs/mbalen_rc_routed.png)
+![Routed top, run R18](runs/mbalen_rc_routed.png)
 
 ![Routed lookup, run R16 (signed off)](runs/lookup_routed.png)
 
@@ -40,28 +41,29 @@ one piece.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +5.0 ps (R16); slice +1.2 ps (R17); top +14.9 ps (R17); all sign-off | R16, R17 |
-| hold WNS at SS and FF | 0 ps | lookup +7.5 ps (FF, R16); slice +0.3 ps (FF, R17); top +4.4 ps (FF, R17); all sign-off; flat timing of the whole design (own check) -29.4 ps setup at SS and -3.3 ps hold at FF on the top of R17 | R16, R17 |
-| global route overflow | 0 | lookup 0 (R16), slice 0 (R16), top 0 (R17) | R16, R17 |
-| detailed route violations | 0 | lookup 0 after its route and its ECO's route (R16); slice 2 after its route's 32 passes and 1 after its ECO's whole route (R16), a short that the supply via stack's removal cleared (R17; sign-off's routing passes); top 0 after its route, its ECO's whole route and its second ECO's whole route (R17) | R16, R17 |
-| DRC, LVS | clean | lookup clean (R16); slice DRC (36 of 160 windows), LVS and routing pass (R17); top DRC (237 of 1,184 windows), LVS and routing pass (R17); all sign-off | R16, R17 |
-| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.210% (VDD), 0.299% (VSS) (R16); slice 0.600% (VDD), 0.581% (VSS) (R17); top 2.816% (VDD) and 3.478% (VSS) in sign-off's check, which draws each partition's current at its pins' middles (R17), and 0.718% and 0.958% in `make check-ir-spread` (R17) | R16, R17 |
-| clock slew | at most 60 ps at typical | every level passes the sign-off clocks check (lookup 40.8 ps, R16; slice 50.1 ps, R17; top 30.5 ps, R17) | R16, R17 |
-| power, workload at TT | none set | lookup 13.9 mW (R16), slice 102.9 mW (R17), top 436.9 mW (R17, with the partitions at their own runs' figures) | R16, R17 |
+| core_clk, setup WNS at SS | 0 ps at 1.0 GHz, extracted | lookup +5.0 ps (R16); slice +1.2 ps (R17); top +13.7 ps (R18); all sign-off; flat timing of the whole design (own check) +6.1 ps (R18) | R16, R17, R18 |
+| hold WNS at SS and FF | 0 ps | lookup +7.5 ps (FF, R16); slice +0.3 ps (FF, R17); top +6.4 ps (FF, R18); all sign-off; flat timing of the whole design (own check) +0.4 ps at FF (R18) | R16, R17, R18 |
+| global route overflow | 0 | lookup 0 (R16), slice 0 (R16), top 0 (R18) | R16, R18 |
+| detailed route violations | 0 | lookup 0 after its route and its ECO's route (R16); slice 2 after its route's 32 passes and 1 after its ECO's whole route (R16), a short that the supply via stack's removal cleared (R17; sign-off's routing passes); top 0 after its route, its ECO's whole route and its second ECO's incremental route (R18) | R16, R17, R18 |
+| DRC, LVS | clean | lookup clean (R16); slice DRC (36 of 160 windows), LVS and routing pass (R17); top DRC (237 of 1,184 windows), LVS and routing pass (R18); all sign-off | R16, R17, R18 |
+| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.210% (VDD), 0.299% (VSS) (R16); slice 0.600% (VDD), 0.581% (VSS) (R17); top 2.816% (VDD) and 3.478% (VSS) in sign-off's check, which draws each partition's current at its pins' middles (R18), and 0.718% and 0.958% in `make check-ir-spread` (R18) | R16, R17, R18 |
+| clock slew | at most 60 ps at typical | every level passes the sign-off clocks check (lookup 40.8 ps, R16; slice 50.1 ps, R17; top 27.6 ps, R18) | R16, R17, R18 |
+| power, workload at TT | none set | lookup 13.9 mW (R16), slice 102.9 mW (R17), top 436.7 mW (R18, with the partitions at their own runs' figures) | R16, R17, R18 |
 | hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles, also with a marker to every second tile-row and on one word column | bench `workload`, `drain`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
-| SLVT share | at most 28% of cells | slice 2.5% (R17), lookup 2.2% (R16), top 0.9% (R17) of the final cells (`make check-slvt`) | R16, R17 |
+| SLVT share | at most 28% of cells | slice 2.5% (R17), lookup 2.2% (R16), top 1.2% (R18) of the final cells (`make check-slvt`) | R16, R17, R18 |
 | starting utilization | 46% slice, 48% lookup | 44.9% (slice, whose width is set by its macro rows; `make check-utilization`), 47.8% (lookup), within the floorplan check's 2 points | R17, R16 |
 | channels between partitions | at most 10 um | 4.32 um | P3 |
 | coverage | 90% of lines and branches | 100% at every level, with two waits of the top left out with their reasons (the drain's wait for a tile-row's last beat to enter the output buffer, and the input FIFO's wait for the flush acknowledge) | CI |
 
 The bench and coverage figures come from `signoff run signoff/<level>.toml
 --only bench,coverage`. Runs are described in runs/runs.rst and the run
-records beside it (runs R16 and R17 in runs/run_r16.rst and
-runs/run_r17.rst); the sign-off figures of every level are in
-runs/signoff.csv, the lookup's from run R16 and the slice's and the top's
-from run R17.
+records beside it (runs R16, R17 and R18 in runs/run_r16.rst,
+runs/run_r17.rst and runs/run_r18.rst); the sign-off figures of every
+level are in runs/signoff.csv, from the whole sign-off runs of `make
+signoff` on the lookup of run R16, the slice of run R17 and the top of run
+R18.
 
 ## RTL freeze
 
@@ -177,57 +179,47 @@ Open:
   flow/supply_short.tcl). The routing mode now restarts its router after
   a stop on a pin without an access point (DRT-1231) with the wires of
   that pin's cell removed; no run has met that stop in it yet.
-- The top of run R17, on the mended RTL and on the lookup's run R16 and
-  the slice's run R17 views, meets setup (+14.9 ps at SS) and hold (+4.4
-  ps at FF) in sign-off in both modes, and has one pin over the slew
-  limit at SS: slice 3's fwr_data[64] at 333.9 ps, the same pin as in
-  run R15b (324.9 ps there). Clocks, DRC (237 of 1,184 windows), LVS
-  and routing pass. Its second ECO
-  stage (10_fix) stopped in its incremental route on a pin without an
-  access point (DRT-1231) and routed the whole top again (0 violations).
-  Sign-off's IR check reads 2.816% (VDD) and 3.478% (VSS) at the
-  partitions' pins' middles, a pending row of the tool's model, tried
-  again with signoff 1.6d; `make check-ir-spread` stands in for it. The
-  levels check stays open while the slice is open on its ir.
+- The top of run R18 is built on the lookup of run R16 and the slice of
+  run R17 with their views written again: each input's setup and hold is
+  measured with the partition's derates at input slews from 5 to 320 ps,
+  and the fast view's clock-to-output arcs are the shortest paths
+  (flow/timing_view.tcl). The views written by write_timing_model alone
+  had left out the derates of the partitions' own paths and the slew at
+  the pin, and sign-off had read +23.4 ps where flat timing read -29.4 ps
+  (run R17). A last stage (flow/patch.tcl) swaps cells to SLVT where
+  setup comes within 12 ps, since the views still time a path launched in
+  a partition from a clock pin without slew (flat timing read 7.4 ps less
+  than sign-off on slice 3's drn_out_valid before it), and moves partition
+  pins within 5% of the slew limit to repeaters. In run R18 it made 14
+  swaps and found no such pin; its repeater step was tried only on run
+  R17's database, where it placed one repeater for slice 3's fwr_data[64]
+  and whose route was not run to its end. Sign-off reads setup +13.7 ps
+  at SS, hold +6.4 ps at FF, no pin over the slew limit, clock slew 27.6
+  ps at TT and port skew 42.6 ps; DRC (237 of 1,184 windows), LVS and
+  routing pass. Sign-off's IR check reads 2.816% (VDD) and 3.478% (VSS)
+  at the partitions' pins' middles, a pending row of the tool's model,
+  tried again with signoff 1.6d; `make check-ir-spread` stands in for it.
+  The levels check stays open while the slice is open on its ir.
 - The partitions' SRAMs count their Liberty's power with the
   specification's figure added by the sign-off configuration's locked
   limits (a 256x128 8.8 mW, a 64x64 register file 7.5 mW, the 64x256 tag
   SRAM 7.85 mW), where the requirements take 6, 2 and 5 mW for the drop.
   The locked figures are kept as they are; the difference is listed here.
-- Of the project's own checks on the final data of every level (run
-  R17: the top of run R17 with the lookup of run R16 and the slice of run
-  R17), flat timing fails in func mode: setup -29.4 ps at SS from the
-  top's u_drain.row[2]_reg to slice 3's u_drain.row_q[2]_reg (the next
-  path reads +2.4 ps), and hold -3.3 ps at FF from slice 2's
-  u_drain.out_data_q[19]_reg into the top's drain chain, with four more
-  hold paths up to -0.2 ps from the rotation into slice 1. Sign-off, which
-  times the partitions by their views, reads +14.9 ps and +4.4 ps on the
-  same top, so the views and the flat netlists disagree by more than 30
-  ps on the drain row path. A flat report of that path (an own sta
-  session on the check's set-up, outside the repository) shows four of
-  the top's hold buffers after u_drain.row[2]_reg (about 110 ps), five
-  BUFx16f repeaters across the top to slice 3 with wire delays of up to
-  150 ps, and three hold buffers inside slice 3 behind its input pin,
-  whose capture clock runs 259 ps inside the slice. By reasoning, not
-  checked: sign-off's 5% cell derate reaches the views' delay arcs but
-  not their setup arcs, which fold in the slice's own clock and data
-  delays, so the flat timing derates some 400 ps that the views carry
-  without derate (about 20 ps of the gap); the rest has not been traced. Shift mode
-  passes flat (hold +3.5 ps at FF). Scan shift through every chain,
-  four-state, SLVT share (slice 2.5%, lookup 2.2%, top 0.9%) and
-  utilization pass, and so does check-ir-spread (0.718% on VDD, 0.958% on
-  VSS); the IR shares fail on the slice (0.600% against 0.5%; the lookup
-  0.299%, the top 0.958% and the top with the slice 1.558% pass). The
-  misses stand in signoff/pending.
+- The project's own checks on the final data of every level (the top
+  of run R18 with the lookup of run R16 and the slice of run R17) pass
+  but the IR shares, which fail on the slice's 0.600% against its 0.5%
+  share. Flat timing reads +6.1 ps of setup at SS (slice 0's rotation
+  output into the top) and +0.4 ps of hold at FF (inside the slices, as
+  in the slice's own run), +14.7 ps of hold through partition pins, and
+  passes shift mode. Scan shift through every chain, four-state on RTL
+  and netlist, SLVT share, utilization and check-ir-spread (0.718% on VDD,
+  0.958% on VSS) pass. The misses stand in signoff/pending.
 - `make signoff` (every level from a clean checkout to GDS, the signoff
-  command at every level and the own scripts) has not run to its end in
-  one piece. Run R16 is the first build of every level from an empty
-  build folder, by make's stages (`make final-LEVEL gds-LEVEL
-  views-LEVEL` for the partitions side by side, then `make gds views`);
-  run R17 took the slice on from its ECO database and built the top, and
-  the signoff command and the own checks were run one by one on the
-  result. The top of run R17 is the first built with the partitions'
-  views derated by 5% at every stage, as sign-off does.
+  command at every level and the own scripts) ran to its end in one piece
+  on the build folder of runs R16 to R18, whose stages it found up to
+  date: 13 of 14 steps pass, and the IR shares fail on the slice. It has
+  not run from a clean checkout; run R16 is the last build of every level
+  from an empty build folder, by make's stages.
 - Mutant survivors that no test kills, with the reason in the run logs of
   the mutant check: at the lookup, bit 12 of the cycle-1 tile-row (no legal
   stream puts a waiting entry at tile-row 4095 while a probe is at tile-row
@@ -245,6 +237,8 @@ Open:
     make eco-LEVEL   # the timing ECO on a routed level (on at every level; the slice by swaps and hold buffers)
     make swap-LEVEL  # threshold-voltage swaps after the ECO, on its extraction (lookup and slice)
     make repair-LEVEL  # the DRC repair of a routed level (off in the flow)
+    make fix-LEVEL   # the second ECO on the last routed database (the top)
+    make patch-LEVEL # swaps near a setup miss and repeaters on partition pins near the slew limit (the top)
     make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC per level
     make signoff     # every level to GDS, the signoff command and own scripts
     make own-checks  # the project's own scripts on existing results
