@@ -131,8 +131,12 @@ Not run or left open
 
 ``make signoff`` from a clean checkout. The patch stage's repeater step
 has routed nothing in a run: on run R17's second-ECO database its router
-read 398 violations after its first pass and 375 after its second (at 3
-threads beside the top's build), and that trial was stopped; a second
-trial at 2 threads had not ended its second pass when the session
-closed. The views still time every path from a partition's clock pin
+read 398 violations after its first pass and 375 after its second, and
+the trial was stopped. The router in a session of its own (flow/reroute.tcl
+with two passes) on the same database unchanged read 493 violations after
+each pass, every one Metal Spacing, on VDD and VSS (103 and 101) and on
+clock nets such as clknet_0_u_out_buffer.g_entry[1].entry_clk (26); sign-off's
+routing check passed that database. So the repeater step, which fails on
+any violation that its router leaves, cannot finish on such a database as
+it stands. The views still time every path from a partition's clock pin
 without slew.

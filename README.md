@@ -191,9 +191,12 @@ Open:
   a partition from a clock pin without slew (flat timing read 7.4 ps less
   than sign-off on slice 3's drn_out_valid before it), and moves partition
   pins within 5% of the slew limit to repeaters. In run R18 it made 14
-  swaps and found no such pin; its repeater step was tried only on run
-  R17's database, where it placed one repeater for slice 3's fwr_data[64]
-  and whose route was not run to its end. Sign-off reads setup +13.7 ps
+  swaps and found no such pin. Its repeater step was tried only on run
+  R17's database, where it placed one repeater for slice 3's fwr_data[64];
+  its router, in a session of its own, reads Metal Spacing violations on
+  the supply and clock nets of that database even unchanged (493 after
+  each of two passes), so the step, which fails on any violation left,
+  cannot finish there as it stands. Sign-off reads setup +13.7 ps
   at SS, hold +6.4 ps at FF, no pin over the slew limit, clock slew 27.6
   ps at TT and port skew 42.6 ps; DRC (237 of 1,184 windows), LVS and
   routing pass. Sign-off's IR check reads 2.816% (VDD) and 3.478% (VSS)
