@@ -916,7 +916,17 @@ Power and IR drop
 The static IR drop limit of 3% of the supply per rail is shared between the
 levels, because their drops add: 0.5% in each partition and 2.5% in the top.
 A slice's SRAMs alone draw 40 mW (four 256x128 at 6 mW and eight 64x64 at
-2 mW) over 14,247 um2, about 2.8 W/mm2.
+2 mW) over 14,452 um2, about 2.8 W/mm2.
+
+Sign-off counts each SRAM at its Liberty's power, which at 1 GHz is the
+clock pins' internal power and the leakage, with the figure of the
+sign-off limits added: 3.2 mW for a 256x128, 2.2 mW for the 64x256 tag
+SRAM and nothing for a 64x64 register file. In run R19's power reports the
+Liberty gives 2.83 to 2.85 mW for a 256x128 or the 64x256 and 5.52 to
+5.54 mW for a 64x64 (two clock pins), so every SRAM counts at least the
+figure above: about 6.0 mW a 256x128, 5.05 mW the 64x256 and 5.5 mW a
+64x64. With the workload at TT, a slice draws 75.7 mW, the lookup 11.1 mW
+and the top 325.1 mW with its partitions (run R19).
 
 The top is fed at bumps at a pitch of 40 um for each net: VDD at (20 + 40i,
 20 + 40j) um and VSS 20 um off in both directions, so that a bump's nearest
@@ -930,16 +940,19 @@ cells, M7 straps of 0.544 um every 10.8 um per net, which cross the
 partitions' M6 supply pins, and M8 and M9, which carry power only, in
 straps of 1.9 um with 1.1 um between the nets, a pair every 6 um (M8 and
 M9 may be at most 2 um wide). The partitions draw almost all of the top's
-current (426 of 437 mW in run R7).
+current (314 of 325 mW in run R19).
 
 Sign-off's IR check draws each hardened partition's current at one node in
 the middle of each of its M6 supply pins, where the partition's own M5
-straps draw it all along the pin, every 5.4 um, and the partition's own run
+straps draw it all along the pin, every 2.7 um, and the partition's own run
 covers the drop under its pins. On the 0.288 um pins that alone adds about
-4 points of the supply: with this grid the check reads 4.71% on VDD and
-5.84% on VSS at the partitions' middles (run R8). The top's share is
+1.5 to 1.9 points of the supply: with this grid the check reads 2.072% on
+VDD and 2.559% on VSS at slice 0's middle (run R19). The top's share is
 therefore judged by ``make check-ir-spread`` (scripts/ir_spread.tcl), which
 draws each partition's current, from its own sign-off run, in equal parts
-at those crossings, and otherwise reads the top as the check does
-(signoff/pending names the check's row). Run R8's grid trials are in its
-run record.
+at those crossings, and otherwise reads the top as the check does: 0.582%
+on VDD and 0.705% on VSS (run R19; signoff/pending names the check's row).
+``make check-ir-shares`` holds each level's drop to its share and the top's
+with the slice's to the 3%: the slice 0.441%, the lookup 0.299% and the top
+with the slice 1.146% (run R19). Run R8's grid trials are in its run
+record.

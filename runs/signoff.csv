@@ -11,7 +11,7 @@ lookup,excepted_endpoints,0
 lookup,exceptions,2
 lookup,hold_slack_ns,0.007526
 lookup,period_ns,1
-lookup,power_mw,13.9009
+lookup,power_mw,11.1009
 lookup,setup_slack_ns,0.005044
 lookup,synth_cells,23515
 lookup,timed_endpoints,20140
@@ -30,7 +30,7 @@ mbalen_rc,hit_rate_vs_planned,1
 mbalen_rc,hold_slack_ns,0.006396
 mbalen_rc,max_delays_ns,1
 mbalen_rc,period_ns,1
-mbalen_rc,power_mw,436.686
+mbalen_rc,power_mw,325.086
 mbalen_rc,setup_slack_ns,0.013715
 mbalen_rc,synth_cells,12180
 mbalen_rc,timed_endpoints,19772
@@ -48,7 +48,7 @@ slice,exceptions,4
 slice,hold_slack_ns,0.000338
 slice,max_delays_ns,1
 slice,period_ns,1
-slice,power_mw,102.904
+slice,power_mw,75.7037
 slice,setup_slack_ns,0.001188
 slice,synth_cells,18767
 slice,timed_endpoints,20418

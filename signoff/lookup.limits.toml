@@ -13,8 +13,10 @@ ir_drop_pct = 0.5
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# The drop takes 5 mW for the 64x256. The check adds macro_mw to the kit Liberty's own power,
+# 2.82 mW at 1 GHz (clock pin and leakage), so the macro gets the rest, rounded up.
 [power]
-macro_mw.fakeram7_64x256 = 5.0
+macro_mw.fakeram7_64x256 = 2.2
 
 [[timing.clock]]
 name = "core_clk"

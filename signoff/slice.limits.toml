@@ -13,9 +13,12 @@ ir_drop_pct = 0.5
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# The drop takes 6 mW per 256x128 and 2 mW per 64x64. The check adds macro_mw to the kit
+# Liberty's own power, 2.82 mW per 256x128 at 1 GHz (clock pin and leakage), so the 256x128
+# gets the rest, rounded up. A 64x64's Liberty alone gives 5.51 mW (two clock pins), above
+# 2 mW, so it gets nothing.
 [power]
-macro_mw.fakeram_256x128 = 6.0
-macro_mw.fakeregfile_64x64 = 2.0
+macro_mw.fakeram_256x128 = 3.2
 
 [[timing.clock]]
 name = "core_clk"

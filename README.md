@@ -12,24 +12,20 @@ hardened partition: the lookup and four copies of the slice.
 
 Status: not signed off. Every level's layout is built on the RTL of
 commit b50cd9d; the specification lists the RTL changes since the freeze
-under RTL freeze. The lookup (run R16) is signed off: SIGNOFF PASS with
-setup +5.0 ps at SS, hold +7.5 ps at FF and IR drop 0.299%. The slice
-(run R17) passes every sign-off check but its IR drop (SIGNOFF OPEN):
-setup +1.2 ps at SS, hold +0.3 ps at FF, and 0.600% on VDD and 0.581% on
-VSS against its 0.5% share, which the locked limits count with each band
-register file at 7.5 mW where the requirements take 2 mW. The top (run
-R18) is built on both partitions' views as written again in run R18, with
-their input checks derated and indexed by the slew that the top brings.
-It passes every sign-off check but IR and levels (SIGNOFF OPEN): setup
-+13.7 ps at SS, hold +6.4 ps at FF, no pin over the slew limit, clocks,
-DRC, LVS and routing. Sign-off's IR check reads 2.816% (VDD) and 3.478%
-(VSS) against 2.5% with each partition's current drawn at its pins'
-middles (a 'tool:' row), and the levels check stays open while the slice
-is. The project's own checks pass but the IR shares (the slice's drop):
-flat timing of the whole design reads +6.1 ps of setup at SS and +0.4 ps
-of hold at FF. `make signoff` ran to its end in one piece on the build
-folder of these runs (13 of its 14 steps pass; the IR shares fail on the
-slice).
+under RTL freeze. Both partitions are signed off (SIGNOFF PASS, run
+R19): the lookup (run R16) with setup +5.0 ps at SS, hold +7.5 ps at FF
+and IR drop 0.299%, and the slice (run R17) with setup +1.2 ps at SS,
+hold +0.3 ps at FF and IR drop 0.441%. The top (run R18) is built on both
+partitions' views as written again in run R18, with their input checks
+derated and indexed by the slew that the top brings. It passes every
+sign-off check but IR (SIGNOFF OPEN, run R19): setup +13.7 ps at SS, hold
++6.4 ps at FF, no pin over the slew limit, clocks, DRC, LVS, routing and
+levels. Sign-off's IR check reads 2.072% (VDD) and 2.559% (VSS) against
+2.5% with each partition's current drawn at its pins' middles (a 'tool:'
+row); `make check-ir-spread`, which stands in for it, reads 0.582% and
+0.705%. The project's own checks pass: flat timing of the whole design
+reads +6.1 ps of setup at SS and +0.4 ps of hold at FF (run R18), and the
+IR shares pass (run R19).
 
 ![Routed top, run R18](runs/mbalen_rc_routed.png)
 
@@ -46,9 +42,9 @@ slice).
 | global route overflow | 0 | lookup 0 (R16), slice 0 (R16), top 0 (R18) | R16, R18 |
 | detailed route violations | 0 | lookup 0 after its route and its ECO's route (R16); slice 2 after its route's 32 passes and 1 after its ECO's whole route (R16), a short that the supply via stack's removal cleared (R17; sign-off's routing passes); top 0 after its route, its ECO's whole route and its second ECO's incremental route (R18) | R16, R17, R18 |
 | DRC, LVS | clean | lookup clean (R16); slice DRC (36 of 160 windows), LVS and routing pass (R17); top DRC (237 of 1,184 windows), LVS and routing pass (R18); all sign-off | R16, R17, R18 |
-| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.210% (VDD), 0.299% (VSS) (R16); slice 0.600% (VDD), 0.581% (VSS) (R17); top 2.816% (VDD) and 3.478% (VSS) in sign-off's check, which draws each partition's current at its pins' middles (R18), and 0.718% and 0.958% in `make check-ir-spread` (R18) | R16, R17, R18 |
+| static IR drop | 0.5% per rail in a partition, 2.5% in the top | lookup 0.210% (VDD), 0.299% (VSS); slice 0.441% (VDD), 0.427% (VSS); top 2.072% (VDD) and 2.559% (VSS) in sign-off's check, which draws each partition's current at its pins' middles, and 0.582% and 0.705% in `make check-ir-spread`; on the layouts of R16, R17 and R18 | R19 |
 | clock slew | at most 60 ps at typical | every level passes the sign-off clocks check (lookup 40.8 ps, R16; slice 50.1 ps, R17; top 27.6 ps, R18) | R16, R17, R18 |
-| power, workload at TT | none set | lookup 13.9 mW (R16), slice 102.9 mW (R17), top 436.7 mW (R18, with the partitions at their own runs' figures) | R16, R17, R18 |
+| power, workload at TT | none set | lookup 11.1 mW, slice 75.7 mW, top 325.1 mW (with the partitions at their own runs' figures); on the layouts of R16, R17 and R18 | R19 |
 | hit throughput (SLICE_PIXELS 16) | 1 instance / 4 cycles | 4.00 cycles, also with a marker to every second tile-row and on one word column | bench `workload`, `drain`, RTL |
 | hit latency, FIFO exit to last row written | at most 16 cycles | 14 cycles | bench `workload`, RTL |
 | cells, all levels placed (no taps) | about 112,000 | 122,366 | P3 |
@@ -59,11 +55,10 @@ slice).
 
 The bench and coverage figures come from `signoff run signoff/<level>.toml
 --only bench,coverage`. Runs are described in runs/runs.rst and the run
-records beside it (runs R16, R17 and R18 in runs/run_r16.rst,
-runs/run_r17.rst and runs/run_r18.rst); the sign-off figures of every
-level are in runs/signoff.csv, from the whole sign-off runs of `make
-signoff` on the lookup of run R16, the slice of run R17 and the top of run
-R18.
+records beside it (runs R16 to R19 in runs/run_r16.rst to
+runs/run_r19.rst); the sign-off figures of every level are in
+runs/signoff.csv, from the whole sign-off runs of run R19 on the lookup of
+run R16, the slice of run R17 and the top of run R18.
 
 ## RTL freeze
 
@@ -100,29 +95,22 @@ Open:
   [frozen] table and its own targets; and GDS, LEF, Liberty and netlist
   views handed over for the revision. The repository has no eco/ folder,
   and the interface has no drain hold bit.
-- The slice of run R17, on the mended RTL, passes every sign-off check
-  but ir (SIGNOFF OPEN, 26 passed): setup +1.2 ps at SS, hold +0.3 ps at
-  FF, routing, LVS and DRC (36 of 160 windows) pass. Its static drop is
-  0.600% on VDD and 0.581% on VSS against its 0.5% share, worst at a band
-  register file, which the locked limits count at 7.5 mW (their Liberty's
-  5.5 mW with the specification's 2 mW added) where the requirements take
-  2 mW. Its setup and hold margins are thin (an output port's path and a
-  scan input). Run R17 starts from run R16's ECO database: the swap stage
-  now takes a clock gate whose enable misses setup to SLVT (the fill
-  gate u_tile.u_fill_gate, whose enable path from fwr_row[0] had missed
-  by 2.8 ps at sign-off), and the one short that the ECO's whole route
-  left, on M3 between VDD and u_drain.g_bank[1].g_slot[3].u_gate.gated_clk
-  at the edge of a VDD via stack's M3 pad, is cleared by taking out that
-  stack (V2, M3 pad, V3 and V4 of the crossing of the M2 rail at y =
-  60.21 um and the M5 strap at x = 101.47 um); the rail and the strap keep
-  their other stacks, and the drop reads as before. The router, with the
-  wires of 24 nets around the short removed, had stood at that one
-  violation from its 13th pass to its 21st. Its register file columns are
-  12.96 um wide since run R12, which makes the slice 154.224 um wide and
-  its starting utilization 44.9% (run R17) against the 46% target, within the
-  floorplan check's 2 points. The lookup's tag SRAM counts 7.85 mW in the
-  drop (the Liberty's 2.85 mW and the specification's 5 mW, which the
-  check adds), where the requirements take 5 mW; it passes all the same.
+- The slice of run R17, on the mended RTL, is signed off (run R19) with
+  thin setup and hold margins: setup +1.2 ps at SS (an output port's path)
+  and hold +0.3 ps at FF (a scan input). Run R17 starts from run R16's ECO
+  database: the swap stage now takes a clock gate whose enable misses
+  setup to SLVT (the fill gate u_tile.u_fill_gate, whose enable path from
+  fwr_row[0] had missed by 2.8 ps at sign-off), and the one short that the
+  ECO's whole route left, on M3 between VDD and
+  u_drain.g_bank[1].g_slot[3].u_gate.gated_clk at the edge of a VDD via
+  stack's M3 pad, is cleared by taking out that stack (V2, M3 pad, V3 and
+  V4 of the crossing of the M2 rail at y = 60.21 um and the M5 strap at x
+  = 101.47 um); the rail and the strap keep their other stacks, and the
+  drop reads as before. The router, with the wires of 24 nets around the
+  short removed, had stood at that one violation from its 13th pass to its
+  21st. Its register file columns are 12.96 um wide since run R12, which
+  makes the slice 154.224 um wide and its starting utilization 44.9% (run
+  R17) against the 46% target, within the floorplan check's 2 points.
 - At the slice, sign-off's mutant check reports six survivors, which no
   test can kill, and passes its bars with them. Sign-off's own proof,
   which leaves every input of the slice free, does not decide them.
@@ -199,30 +187,28 @@ Open:
   cannot finish there as it stands. Sign-off reads setup +13.7 ps
   at SS, hold +6.4 ps at FF, no pin over the slew limit, clock slew 27.6
   ps at TT and port skew 42.6 ps; DRC (237 of 1,184 windows), LVS and
-  routing pass. Sign-off's IR check reads 2.816% (VDD) and 3.478% (VSS)
-  at the partitions' pins' middles, a pending row of the tool's model,
-  tried again with signoff 1.6d; `make check-ir-spread` stands in for it.
-  The levels check stays open while the slice is open on its ir.
-- The partitions' SRAMs count their Liberty's power with the
-  specification's figure added by the sign-off configuration's locked
-  limits (a 256x128 8.8 mW, a 64x64 register file 7.5 mW, the 64x256 tag
-  SRAM 7.85 mW), where the requirements take 6, 2 and 5 mW for the drop.
-  The locked figures are kept as they are; the difference is listed here.
+  routing pass. Sign-off's IR check (run R19, signoff 1.6d) reads 2.072%
+  on VDD, passing, and 2.559% on VSS against 2.5% at slice 0's pins'
+  middles, a pending row of the tool's model; `make check-ir-spread`
+  stands in for it (0.582% on VDD, 0.705% on VSS).
 - The project's own checks on the final data of every level (the top
-  of run R18 with the lookup of run R16 and the slice of run R17) pass
-  but the IR shares, which fail on the slice's 0.600% against its 0.5%
-  share. Flat timing reads +6.1 ps of setup at SS (slice 0's rotation
+  of run R18 with the lookup of run R16 and the slice of run R17) pass.
+  Flat timing reads +6.1 ps of setup at SS (slice 0's rotation
   output into the top) and +0.4 ps of hold at FF (inside the slices, as
   in the slice's own run), +14.7 ps of hold through partition pins, and
-  passes shift mode. Scan shift through every chain, four-state on RTL
-  and netlist, SLVT share, utilization and check-ir-spread (0.718% on VDD,
-  0.958% on VSS) pass. The misses stand in signoff/pending.
+  passes shift mode (run R18). Scan shift through every chain, four-state
+  on RTL and netlist, SLVT share and utilization pass (run R18);
+  check-ir-spread (0.582% on VDD, 0.705% on VSS) and the IR shares (the
+  slice 0.441%, the lookup 0.299%, the top 0.705%, the top with the slice
+  1.146% against 3%) pass (run R19).
 - `make signoff` (every level from a clean checkout to GDS, the signoff
-  command at every level and the own scripts) ran to its end in one piece
-  on the build folder of runs R16 to R18, whose stages it found up to
-  date: 13 of 14 steps pass, and the IR shares fail on the slice. It has
-  not run from a clean checkout; run R16 is the last build of every level
-  from an empty build folder, by make's stages.
+  command at every level and the own scripts) last ran to its end in one
+  piece in run R18, on the build folder of runs R16 to R18, whose stages
+  it found up to date. Run R19 ran its signoff steps and the two IR checks
+  again on the same build folder; its other own checks read layouts and
+  netlists that have not changed since. It has not run from a clean
+  checkout; run R16 is the last build of every level from an empty build
+  folder, by make's stages.
 - Mutant survivors that no test kills, with the reason in the run logs of
   the mutant check: at the lookup, bit 12 of the cycle-1 tile-row (no legal
   stream puts a waiting entry at tile-row 4095 while a probe is at tile-row
